@@ -1,0 +1,23 @@
+// ---------------------------------------------------------------------------
+// kfp_sram_64x28.sv : 64x28 single-port SRAM wrapper
+// ---------------------------------------------------------------------------
+
+module kfp_sram_64x28 (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        we,
+  input  logic [5:0]  addr,
+  input  logic [27:0] wdata,
+  output logic [27:0] rdata
+);
+
+  fakeram7_64x28 u_mem (
+    .clk     (clk),
+    .ce_in   (en),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

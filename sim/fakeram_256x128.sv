@@ -1,0 +1,29 @@
+// ---------------------------------------------------------------------------
+// fakeram_256x128.sv : 256x128 single-port SRAM model
+// ---------------------------------------------------------------------------
+
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] mem [0:255];
+
+  // Every enabled cycle reads the old word, writes included
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+  end
+
+endmodule
