@@ -1,0 +1,156 @@
+=====================================
+Panaji-KFP design review
+=====================================
+
+1 Scope
+=======
+
+The plan was reviewed against the requirements before design work began. The
+review worked concrete cases through the plan (area and pin counts, timing
+budgets across boundaries and corners, clock and power plans, and the design's
+own hazards) and kept only faults shown by a failing case. The plan was then
+fixed. Later changes to the architecture went through the same review.
+
+Test and run names in the tables are those of the top-level testbench runs
+(``+test=<run>``, vectors in ``tests/cases/<run>/``), the model check
+(``model/check_model.py``), the unit benches in ``tests/unit/`` and the flow's
+own reports.
+
+2 Review of the plan
+====================
+
+The findings on the plan are listed in the following table. Each fix is part of
+``doc/spec.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Three rows in flight leave the rotation processor idle. Row 15 ends at
+       step 48, so an update takes about 1,930 cycles against 1,300.
+     - high
+     - Array time is the larger of rotation work and the dependency chain. Up
+       to four items are in flight, the chain is about 28 boundary steps of
+       about 25 cycles.
+     - ``python3 model/kfp_model.py --schedule`` at FOLD 1, 2 and 3. Bench
+       run ``latency`` (``FIGURE track_latency_cycles``).
+   * - R2
+     - Observation rows rotated into the covariance triangle give P = 3I
+       where the filter gives 2/3 I (P = I, a = q = sigma = 1).
+     - high
+     - Covariance factor L with P = L L^H. Noise columns are annihilated into
+       L in the time update, and each observation forms a pivot array that
+       collects the gain.
+     - ``model/check_model.py`` (random tracks against a double-precision
+       filter, and the directed case). Bench run ``covariance``.
+   * - R3
+     - Two Newton steps from the three-point seed table reach about 2^-12.8.
+       A zero input gives c = s = 0 and wipes the row.
+     - high
+     - Seed table of 16 entries an octave, Newton datapath of 21 bits, c = 1
+       and s = 0 forced for a zero sum.
+     - ``model/check_invsqrt.py`` (sweep of 1/sqrt over the whole input
+       range, at most 2^-15.80). Unit bench ``tests/unit/arith``.
+       ``model/check_model.py`` zero case. Bench run ``zero``.
+   * - R4
+     - A reset of one side of the register crossing leaves a stale handshake.
+       A later access takes an old acknowledge, or an initialise runs twice.
+     - high
+     - Each reset clears both halves of the handshake. The core latches the
+       request. Neither side starts a new handshake until it has seen the
+       other side low. The outcome of an interrupted access is specified.
+     - Bench runs ``reset_core`` and ``reset_reg`` (mid-access, mid-traffic,
+       access in the first cycle after each reset). Crossing bench
+       ``scripts/check_crossing.sh``.
+   * - R5
+     - The gated tile logic sees no clock edge in reset and starts from an
+       unknown state.
+     - high
+     - The tile's reset forces the clock gate's enable.
+     - Four-state simulation after reset (no unknown control output). Bench
+       run ``reset_core``.
+   * - R6
+     - A second packet queues a track that is still in the array, and the
+       second load reads the old record. One update is lost.
+     - medium
+     - A queued track that holds a working slot is not loaded again until its
+       write-back ends.
+     - Bench run ``inflight`` (both updates checked against the model).
+   * - R7
+     - The cross-partition budget of 189 ps left out clock mismatch and OCV,
+       leaving 12 ps for the route.
+     - medium
+     - Partition port delays of 70% of the period. One insertion target for
+       all partition port registers (250 +/- 15 ps at SS).
+     - Flat timing script at SS and FF. Clock insertion report of each
+       partition.
+   * - R8
+     - About 530 wires of two return buses meet in one channel section.
+     - medium
+     - Return pins on the edge facing the predictor. Tiles 1 and 2 enter its
+       side edges, tiles 0 and 3 run in the north channel.
+     - Top global route (no overflow) and the channel track report.
+   * - R9
+     - The latency table summed wrongly and left out the 32 output beats.
+     - low
+     - Table recomputed. The lanes share one horizon at a time, so beats leave
+       during the MAC work. FOLD 1 is held to the FOLD 2 bounds.
+     - Bench run ``latency``.
+   * - R10
+     - The power density was given as 2.2 W/mm2.
+     - low
+     - 180 mW over 700 x 140 um is 1.84 W/mm2, which sizes the bumps and grid.
+     - Sign-off power and IR-drop checks at each level.
+
+3 Review of the changed architecture
+====================================
+
+The interface and the algorithm were reviewed again once the register map,
+the stream rules and the prediction were written down. The findings are listed
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A second observation for a queued track overwrote or mixed with the
+       first in words 10 and 11 before the first was loaded.
+     - high
+     - The intake holds the new packet by back-pressure until the track has
+       left the queue and its load has finished. A track is queued only after
+       word 11 is written.
+     - Bench run ``inflight`` (second packet for a queued track and for a
+       track in the array).
+   * - S2
+     - One transition coefficient served both the step per SRS symbol and the
+       step per slot, so the prediction was wrong whenever a slot held more
+       than one SRS symbol.
+     - high
+     - a is defined per SRS symbol. N symbols per slot is global (CONFIG).
+       Each return carries a, and the predictor uses a^N and a^(2N).
+     - Bench runs ``workload`` (N = 3), ``backpressure`` (N = 2) and ``regs``
+       (N = 0, which acts as 1). Predictor unit bench.
+   * - S3
+     - After a short core reset the core half could take the still-high
+       request of an access it had already executed and run it again.
+     - high
+     - The core half takes no request until it has seen the synchronised
+       request low, in two consecutive cycles after the reset, because the
+       request may still be rising through the synchroniser when the reset
+       begins.
+     - Bench run ``reset_core`` (pulse shorter than one register clock
+       period, and a reset during a held initialise). Crossing bench
+       ``scripts/check_crossing.sh`` (85 core resets shorter than one
+       register clock period).

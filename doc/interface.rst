@@ -1,0 +1,577 @@
+=====================================
+Panaji-KFP interface specification
+=====================================
+
+1 Design at the ports
+=====================
+
+Panaji-KFP tracks 256 channels (tracks). An SRS packet carries one track's
+eight complex beam observations. Each good packet starts one update of that
+track, and each update produces exactly one prediction packet with the
+track's 64 antenna coefficients one slot and two slots ahead. A register port
+on its own clock sets the per-track model parameters and beam indices,
+initialises tracks and reports status.
+
+The block has two clocks, ``clk_core`` (943 ps) and ``clk_reg`` (8 ns), which
+are asynchronous to each other. Both streams run on ``clk_core`` and the
+register port runs on ``clk_reg``.
+
+2 Ports
+=======
+
+The top-level ports are listed in the following table. Every stream port is
+registered inside the block in both directions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 12 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``srs_tvalid``
+     - in
+     - 1
+     - ``clk_core``
+     - SRS beat valid
+   * - ``srs_tready``
+     - out
+     - 1
+     - ``clk_core``
+     - SRS beat taken when high together with ``srs_tvalid``
+   * - ``srs_tdata``
+     - in
+     - 64
+     - ``clk_core``
+     - two complex observations (section 3.1)
+   * - ``srs_tuser``
+     - in
+     - 8
+     - ``clk_core``
+     - track, taken from the first beat of a packet
+   * - ``srs_tlast``
+     - in
+     - 1
+     - ``clk_core``
+     - last beat of a packet
+   * - ``pred_tvalid``
+     - out
+     - 1
+     - ``clk_core``
+     - prediction beat valid
+   * - ``pred_tready``
+     - in
+     - 1
+     - ``clk_core``
+     - prediction beat taken when high together with ``pred_tvalid``
+   * - ``pred_tdata``
+     - out
+     - 128
+     - ``clk_core``
+     - four complex antenna coefficients (section 3.2)
+   * - ``pred_tuser``
+     - out
+     - 9
+     - ``clk_core``
+     - {horizon, track[7:0]}, horizon 0 for one slot ahead and 1 for two
+   * - ``pred_tlast``
+     - out
+     - 1
+     - ``clk_core``
+     - beat 31 of a packet
+   * - ``reg_req``
+     - in
+     - 1
+     - ``clk_reg``
+     - register request, held until ``reg_ack``
+   * - ``reg_we``
+     - in
+     - 1
+     - ``clk_reg``
+     - 1 for a write, 0 for a read
+   * - ``reg_addr``
+     - in
+     - 16
+     - ``clk_reg``
+     - word address (section 5)
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``clk_reg``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``clk_reg``
+     - one-cycle acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``clk_reg``
+     - read data, valid in the cycle of ``reg_ack``
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - core clock, 943 ps
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register clock, 8 ns
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rst_reg_n``
+     - in
+     - 1
+     - async
+     - register reset, active low
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - bypasses the reset synchronisers from the pins
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 17
+     -
+     - scan chains 0 to 15 on ``clk_core``, chain 16 on ``clk_reg``
+
+3 Streams
+=========
+
+3.1 SRS input
+-------------
+
+An SRS packet has exactly four beats, with ``srs_tlast`` on the fourth. Beat
+n carries the observations of beams 2n and 2n+1 in the layout of the
+following table. Each observation is complex in format F (section 4).
+
+=============== ==============================
+Bits            Content
+=============== ==============================
+``[15:0]``      beam 2n, real part
+``[31:16]``     beam 2n, imaginary part
+``[47:32]``     beam 2n+1, real part
+``[63:48]``     beam 2n+1, imaginary part
+=============== ==============================
+
+The track is ``srs_tuser`` of the first beat. Track t is updated by tile
+t[1:0] as its local track t[7:2], so consecutive tracks go to different tiles.
+
+The framer collects each packet into one of two buffers and passes it on only
+once its fourth beat has arrived with ``srs_tlast``. While one buffer is sent
+on, the other fills, and good packets pass at one beat a cycle. A chain of four
+register slices along the tile row then carries the beats to the tiles. When
+nothing stalls, the last beat of a packet for tile t enters the tile 6 + t
+``clk_core`` cycles after the edge that takes ``srs_tlast``.
+
+A packet is malformed when ``srs_tlast`` comes before its fourth beat, or when
+its fourth beat has no ``srs_tlast``. A malformed packet is dropped whole, as
+given in the following table. Each malformed packet adds one to DROP_COUNT
+and sets STATUS[1]. No beat of a malformed packet reaches a tile, and no state
+of any track changes.
+
+================================== =================================================
+Case                               Beats dropped
+================================== =================================================
+``srs_tlast`` on beat 1, 2 or 3    the beats up to and including that beat
+no ``srs_tlast`` on beat 4         beats 1 to 4, and every beat up to and including
+                                   the next ``srs_tlast``
+================================== =================================================
+
+``srs_tready`` is low while the core is in reset and while a tile holds back
+a packet. A tile holds back a packet while its intake still writes the
+previous one, while the packet's track is queued or being loaded (section
+6.1), and while an initialise command waits for the track (section 6.2). A
+packet that is held back stops every later packet behind it, for whichever
+tile.
+
+3.2 Prediction output
+---------------------
+
+A prediction packet has 32 beats with ``pred_tlast`` on beat 31. Beats 0 to
+15 carry horizon 1 (one slot ahead) and beats 16 to 31 horizon 2 (two slots
+ahead). Beat i of a horizon carries antennas 4i to 4i+3, antenna m at bits
+``[32(m%4)+31 : 32(m%4)]`` with the real part in the low half. The
+coefficients are in format O. ``pred_tuser`` is {horizon, track} on every
+beat.
+
+The coefficients are
+
+   h_m = sum over b of a^(N h) x_b exp(j 2 pi m k_b / 256),  m = 0 to 63, h = 1, 2
+
+where x is the track's state after its update, a the track's transition per
+SRS symbol (PARAM), N the symbols per slot (CONFIG) and k_b the index of beam
+b (BEAMS). The exact integer results are those of the design model
+(``model/kfp_model.py``).
+
+The stream leaves ``u_pred`` through one register slice, which adds one cycle
+of latency and no gaps. Packets of one track leave in the order of their SRS
+packets. The order of packets of different tracks is free, because it depends
+on the load of the tiles.
+The beats of one packet are never interleaved with another packet's beats.
+
+4 Number formats
+================
+
+All values are two's complement. The formats are listed in the following
+table. Every rounding adds half an LSB of the result to the exact sum of
+products, shifts right and saturates to the result's range.
+
+========= ======= ========= ======================== =========================================
+Name      Width   Format    Range                    Used for
+========= ======= ========= ======================== =========================================
+F         16      Q2.14     -2 to 2 - 2^-14          observations, state, factor
+O         16      Q5.11     -16 to 16 - 2^-11        antenna coefficients
+a         12      uQ1.11    0 to 2 - 2^-11           transition per SRS symbol
+q, sigma  8       uQ1.7     0 to 2 - 2^-7            process and measurement noise scales
+========= ======= ========= ======================== =========================================
+
+A complex value occupies 32 bits, the real part in ``[15:0]`` and the
+imaginary part in ``[31:16]``.
+
+5 Register port
+===============
+
+5.1 Protocol
+------------
+
+The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
+and holds all four until ``reg_ack``, which is high for one ``clk_reg`` cycle.
+Every access gets exactly one ``reg_ack``. For a read, ``reg_rdata`` is valid
+in that cycle, and for a write it is 0. The host may raise the next request in
+the cycle after ``reg_ack``. One access is in progress at a time.
+
+The port samples ``reg_req`` only while it is idle, and latches the access in
+the edge that samples it. The timing of an access, in ``clk_reg`` edges from
+that edge, is given in the following table. The spread comes from the phase
+of ``clk_core``.
+
+============================================== =====================================
+Event                                          ``clk_reg`` edge
+============================================== =====================================
+``reg_req`` sampled, access latched            0
+``reg_ack``, global register or unmapped       3 to 5
+``reg_ack``, PARAM, BEAMS or COMMAND           3 to 5, later by the partition's
+                                               response and 3 ``clk_core`` cycles
+next ``reg_req`` sampled, at the earliest      4 after ``reg_ack``
+============================================== =====================================
+
+A host that keeps ``reg_req`` high completes one access to a global register
+every 7 to 9 ``clk_reg`` cycles. An initialise command of a busy track is
+acknowledged only once it has executed (section 6.2).
+
+The access crosses into ``clk_core`` by a four-phase handshake whose request
+and acknowledge each pass a two-flop synchroniser. The core side copies the
+access when it takes the request, answers the global registers and unmapped
+addresses itself, and passes PARAM and COMMAND to tile t[1:0] and BEAMS to the
+predictor over the configuration bus.
+
+5.2 Register map
+----------------
+
+Addresses are word addresses, and every register is 32 bits wide. The map is
+given in the following table, in which RC marks a read-only register that a
+read clears. A write to a read-only register is ignored. An unmapped address
+reads 0, ignores writes and is acknowledged normally.
+
+============================ ========== ====== ===================================================
+Address                      Name       Access Content
+============================ ========== ====== ===================================================
+``0x0000``                   ID         RO     ``0x4B465001``
+``0x0001``                   CONFIG     RW     [2:0] N, symbols per slot, [17:16] FOLD (RO)
+``0x0002``                   STATUS     RC     [0] core reset seen, [1] malformed packet
+``0x0003``                   DROP_COUNT RO     [15:0] malformed packets dropped, saturating
+``0x1000 + t``               PARAM      RW     [27:16] a, [15:8] q, [7:0] sigma of track t
+``0x2000 + 2t + h``          BEAMS      RW     indices of beams 4h to 4h+3 of track t
+``0x3000 + t``               COMMAND    RW     initialise command and track status
+============================ ========== ====== ===================================================
+
+The fields are defined in the following table. Bits not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 58
+
+   * - Register
+     - Bits
+     - Reset
+     - Behaviour
+   * - CONFIG
+     - [2:0]
+     - 3
+     - N, SRS symbols per slot. 0 reads back as 0 and acts as 1. Returns to
+       3 on ``rst_core_n``. N is static: it may be changed only while no
+       track has a packet in the block (section 7).
+   * - CONFIG
+     - [17:16]
+     - FOLD
+     - Cycles per rotated element of the tile's rotation processor (1, 2 or
+       3), fixed at synthesis.
+   * - STATUS
+     - [0]
+     - 0
+     - Set by every core reset, however short. Held in the ``clk_reg``
+       domain and cleared by ``rst_reg_n``. Cleared by a STATUS read that
+       completes, except one answered with 0 after a core reset (section
+       8.4).
+   * - STATUS
+     - [1]
+     - 0
+     - Set by every malformed packet. Held in the ``clk_core`` domain.
+       Cleared by a STATUS read that completes in the core, and by
+       ``rst_core_n``.
+   * - DROP_COUNT
+     - [15:0]
+     - 0
+     - Malformed packets since the last core reset, stopping at 0xFFFF. Not
+       cleared by a read.
+   * - PARAM
+     - [27:0]
+     - none
+     - Model parameters of track t, held in the parameter SRAM of tile
+       t[1:0] at address t[7:2]. Bits [31:28] of a write are ignored.
+   * - BEAMS
+     - [8i+7:8i]
+     - none
+     - Index k of beam 4h+i of track t (0 to 255). A write changes its own
+       half of the 64-bit SRAM word by a read-modify-write and leaves the
+       other half unchanged.
+   * - COMMAND write
+     - [31:28]
+     -
+     - Code 1 initialises the track: L = d I and x = 0, with d = wdata[15:0]
+       in format F. Every other code is ignored and acknowledged.
+   * - COMMAND read
+     - [2:0]
+     - 0
+     - [0] the track is queued, [1] the track holds a working slot (loaded,
+       running or being written back), [2] an initialise command is waiting
+       for the track.
+
+PARAM, BEAMS and the track records are held in SRAM. They have no reset
+value, and every track must have its PARAM and both BEAMS words written and
+be initialised before its first packet. A packet for a track that was not
+set up gives an undefined prediction.
+
+6 Busy tracks
+=============
+
+6.1 Packets
+-----------
+
+A packet's observation is written into words 10 and 11 of the track's record,
+and the track is queued only after word 11 has been written. A tile loads a
+queued track into one of its two working slots, updates it and writes words 0
+to 9 back. An observation that arrives while the track is running is kept,
+because the write-back never touches words 10 and 11.
+
+A new packet for a track that is queued, or whose load has not finished, is
+held by back-pressure on the SRS port until the track has left the queue and
+its load has finished. A packet for a track that is running or being written
+back is taken at once. The track is then queued again and loaded only after
+its write-back has ended. Every good packet therefore gives exactly one
+update, in arrival order, and each update starts from the record that the
+previous one wrote.
+
+6.2 Register accesses
+---------------------
+
+A PARAM write is acknowledged without waiting for the track. It takes effect
+at the track's next load, and an update in progress keeps the parameters it
+loaded.
+
+An initialise command waits, without acknowledge, until its track is neither
+queued nor in a working slot. While it waits, the intake holds back any new
+packet for that track, so the command cannot be starved. Once started, the
+command writes the record in four cycles, and it completes even if a core
+reset asserts meanwhile.
+
+A BEAMS write is acknowledged once its read-modify-write is done. The
+predictor reads a track's beam word once a prediction, when it takes the
+track's return from its tile.
+
+7 Where requests meet
+=====================
+
+The outcome wherever two requests meet on one track or one resource is given
+in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - Two packets for one track
+     - Both updates run, in arrival order, the second on the record written
+       by the first. Two prediction packets leave, in that order.
+   * - Packet and initialise command for one track
+     - A packet whose track was queued before the command reached the tile
+       is updated, written back and predicted first, and the command
+       executes after the write-back. A packet not yet queued when the
+       command arrives, including one held while the command waits, is
+       queued after the command has executed and updates the initialised
+       record.
+   * - PARAM write while the track is queued or running
+     - A write acknowledged before the load starts is used by that update.
+       A write that lands during the load or later is used from the next
+       update on. The host that needs a definite outcome waits for the
+       track's prediction packet, or for COMMAND[1] to read 1.
+   * - BEAMS write while the predictor reads that track
+     - A write acknowledged before the predictor takes the track's return
+       is used. A write still in progress at that moment may be used or not,
+       and the order is free. The host writes BEAMS of a track only while it
+       has no packet in the block.
+   * - CONFIG write while predictions run
+     - Each prediction uses the N in force when its transition step starts.
+       The order is free, and N is changed only while the block is idle.
+   * - Tile SRAM ports (A, B, C)
+     - Priority is write-back, then load, then initialise command, then the
+       intake, which uses SRAM C only. A request that loses waits for the
+       next free cycle, and no access is lost.
+   * - Parameter SRAM
+     - The load's parameter read has priority. A PARAM access waits while
+       it meets one.
+   * - Beam SRAM
+     - The predictor's read, once a track, has priority, and a BEAMS access
+       waits at most one cycle for it. BEAMS accesses never overlap, because
+       the register port carries one at a time.
+   * - Four tile returns at the predictor
+     - Round-robin among the ports that hold a return. A port takes one
+       return every second cycle at most. A tile whose return waits keeps its
+       other slot running and loading.
+   * - Two register accesses
+     - Cannot meet. The port carries one access at a time.
+
+8 Resets
+========
+
+8.1 Synchronisation
+-------------------
+
+``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low, and either
+can assert alone at any time. Each is synchronised in its own domain
+(asynchronous assertion, release after two edges of its clock) and, through a
+separate synchroniser chain, in the other domain, which sees it from its
+assertion until after its own domain has left reset. The core reset reaches
+every partition through one register, one ``clk_core`` cycle after the top's
+own logic. In ``test_mode`` every synchroniser is bypassed and the reset pins
+drive the resets directly. No reset touches the SRAM contents.
+
+8.2 Core reset alone
+--------------------
+
+The ports while ``rst_core_n`` is asserted and after its release behave as
+given in the following table.
+
+=============== =========================================== ================================================
+Port            While the core is in reset                  After the release
+=============== =========================================== ================================================
+``srs_tready``  0 from the assertion                        1 from the third ``clk_core`` edge
+``pred_tvalid`` 0 from the assertion                        0 until the predictor sends a new packet
+``reg_req``     an access that arrives is held without      the held access is taken, at the earliest at
+                acknowledge                                 the fourth ``clk_reg`` edge
+``reg_ack``     0                                           the interrupted access, see section 8.4
+=============== =========================================== ================================================
+
+The framer, the distribution slices, the output slice, the queues and working
+slots of the tiles, the predictor's pipeline and buffer, the core half of the
+crossing, CONFIG, STATUS[1] and DROP_COUNT are cleared, and STATUS[0] is set.
+A packet that was partly received is lost, and if the source sends the rest of
+it after the release, the rest is dropped and counted as a malformed packet. A
+prediction packet that was partly sent is not completed, so the sink sees it
+without ``pred_tlast``. Packets not yet sent are lost.
+
+PARAM, BEAMS and the records keep their contents. The record of a track that
+had a packet queued, loaded, running or in write-back is undefined after the
+reset, and the track must be initialised again before its next packet. The
+record of every other track stays valid. An initialise command that had
+started its four write cycles completes them, and a record is initialised
+completely or not at all.
+
+8.3 Register reset alone
+------------------------
+
+While ``rst_reg_n`` is asserted, ``reg_ack`` is 0 from the assertion and
+``reg_req`` is ignored. The register half, ``reg_rdata`` (0) and STATUS[0] are
+cleared. The streams, the partitions and every other register are not
+affected. After the release, the first request is sampled at the sixth
+``clk_reg`` edge at the earliest. The host must itself be reset by
+``rst_reg_n`` and drop ``reg_req`` while it is asserted. A request held
+high through the reset is taken as a new access after it.
+
+8.4 Interrupted register access
+-------------------------------
+
+The outcome of an access that meets a reset is given in the following table.
+Every access executes at most once, and no later access is answered with the
+acknowledge or data of an interrupted one.
+
+=============================================== ==================== =============================================
+Case                                            Executed             Seen by the host
+=============================================== ==================== =============================================
+``rst_core_n`` before the core takes the        not at all           ``reg_ack`` after the core leaves reset, with
+access                                                               ``reg_rdata`` 0, and STATUS[0] set
+``rst_core_n`` after the core takes it, before  once or not at all   as above
+the register half sees the acknowledge
+``rst_core_n`` after the register half sees     once                 normal ``reg_ack`` with its data, and
+the acknowledge                                                      STATUS[0] set for the next read
+access raised while the core is in reset        once, after release  normal ``reg_ack`` with its data
+``rst_reg_n`` before the core takes the access  not at all           no acknowledge
+``rst_reg_n`` after the core takes the access   once                 no acknowledge
+=============================================== ==================== =============================================
+
+An initialise command that waits for a busy track and meets ``rst_reg_n``
+executes once, after the track's update. One that meets ``rst_core_n``
+either completes or does not start. A STATUS read whose acknowledge is lost
+to ``rst_reg_n`` may still have cleared STATUS[1].
+
+8.5 Handshake after a reset
+---------------------------
+
+After a reset of either domain, the core half holds its acknowledge high and
+takes no request until it has seen the synchronised request low in two
+consecutive ``clk_core`` cycles after the reset has ended. One low sample is
+not enough, because the request may still be rising through the synchroniser
+when the reset begins. After any reset, and after any acknowledge, the
+register half raises no request until it sees the core out of reset and the
+synchronised acknowledge low. It takes an acknowledge only while a request is
+outstanding and no core reset has been seen since the request was raised.
+After ``rst_reg_n`` it also waits until the core half has seen that reset.
+
+No port accepts a transfer while the logic behind it is in reset. A transfer
+may be offered in the first clock cycle after a reset ends, and it is taken
+once the port is ready.
+
+9 Performance
+=============
+
+The bounds that verification measures are listed in the following table,
+without contention and with ``pred_tready`` high. Update latency counts from
+the first SRAM read of the load to the end of the write-back. End-to-end
+latency counts from the last beat of the SRS packet to the last beat of its
+prediction packet.
+
+========================== ============ ============ ============
+Measure                    FOLD 1       FOLD 2       FOLD 3
+========================== ============ ============ ============
+Update latency, cycles     1,300        1,300        1,950
+End-to-end latency, cycles 1,900        1,900        2,550
+One SRS symbol, 256 tracks 176,666      176,666      176,666
+========================== ============ ============ ============
+
+The last row is the time in which the block must take all 256 packets of one
+SRS symbol and return all 256 prediction packets at full rate, which sustains
+three SRS symbols in a 0.5 ms slot.

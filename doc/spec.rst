@@ -1,0 +1,1177 @@
+=====================================
+Panaji-KFP specification and plan
+=====================================
+
+1 Design
+========
+
+Panaji-KFP is the channel predictor of a 64T64R massive-MIMO radio unit. It
+tracks 256 channels (tracks), one per user and subband group. A track holds
+eight complex beam-domain coefficients x and the lower-triangular square root
+L of their covariance (P = L L^H). After each SRS symbol the track's update
+tile runs a time update and a measurement update by complex Givens rotations.
+The predictor then predicts the state one and two slots ahead and rebuilds the
+64 antenna coefficients of each horizon against a DFT beam basis.
+
+The kit is ASAP7 and the core clock is 1.06 GHz (943 ps). The ports, packets,
+register map and reset behaviour are specified in ``doc/interface.rst``. The
+size parameter is ``FOLD``, the rotation processor's cycles per rotated
+element, set in ``kfp_pkg`` (1 to 3, planned 2).
+
+2 Levels
+========
+
+The design has three levels, which are listed in the following table. The
+cell counts are planning estimates. Synthesized counts are recorded in
+section 16.
+
+============== ======================== ==================== ============= ======================================
+Level          Module                   Instances            Planned cells Macros
+============== ======================== ==================== ============= ======================================
+Top            ``kfp_top``              1                    9,000 own     none
+Update tile    ``kfp_tile``             ``u_tile0`` to ``3`` 25,000 each   3 x ``fakeram_256x128``,
+                                                                           1 x ``fakeram7_64x28``
+Predictor      ``kfp_pred``             ``u_pred``           20,000        1 x ``fakeram_256x64``,
+                                                                           2 x ``fakeram7_64x256``
+============== ======================== ==================== ============= ======================================
+
+The block holds 129,000 placed cells and 19 SRAMs in all. The top's ports are
+those of ``doc/interface.rst``. The partition ports are given in sections 6
+and 7.
+
+3 Algorithm
+===========
+
+3.1 Filter
+----------
+
+Each beam coefficient follows a first-order process with the real transition
+a per SRS symbol and process noise of scale q, and each SRS symbol observes
+every beam through noise of scale sigma (y_b = x_b + v_b). The parameters are
+per track. The filter is a square-root covariance filter. The factor L is
+lower triangular with a real non-negative diagonal. It is therefore the
+Cholesky factor of P and is unique.
+
+One update has three steps, in this order.
+
+1. Scaling. Every entry of L and x is multiplied by a. This gives the factor
+   of a^2 P.
+2. Process noise. The eight columns q e_k (k = 1 to 8) are annihilated into L
+   one after another. For column k and j = k to 8, a boundary operation on
+   (L_jj, n_j) gives c, s and r, r replaces L_jj, and the rows below j are
+   rotated with L's column j as the pivot. Afterwards L L^H = a^2 P + q^2 I.
+3. Measurement. For each beam b = 1 to 8 a pivot column p is formed with p0 =
+   sigma and p_i = 0. Row b of L is annihilated into p0 from column b down to
+   column 1. Each step is a boundary operation on (p0, L_bj) followed by the
+   rotation of rows j to 8 of (p, L's column j). The final p0 is the root of
+   the innovation variance, and p holds the gain scaled by it. The state then
+   moves by x_i = x_i + p_i e with e = (y_b - x_b) / p0.
+
+This is the array form of the square-root filter. The rotation that annihilates
+one element into a pivot is the Givens rotation of a QR-RLS array (High
+Performance Adaptive FIR Filter Systems Design Based on FPGA Architectures Using
+RLS Algorithm, section III, and QRD-RLS Adaptive Filter Based Antenna
+Beamforming for OFDM Systems, section 2), here applied to columns of the
+covariance factor instead of rows of the data matrix.
+
+3.2 No rephasing
+----------------
+
+Every pivot in the update is real and non-negative, and the diagonal of L
+stays real without any rephasing rotation. Scaling by the real, non-negative
+transition a keeps the diagonal real. In the time update every diagonal entry
+is written with r, the root of a sum of squares. In the measurement update the
+pivot p0 starts at sigma and is replaced by r at every step. When column j is
+rotated, p_j is still zero, because the columns done before it (j + 1 to b)
+touch only rows j + 1 and below. The new L_jj is then c L_jj with c real and
+non-negative. The record therefore stores the diagonal as eight real values.
+
+3.3 Transition and prediction
+-----------------------------
+
+a is the transition over one SRS symbol. A slot carries N SRS symbols (CONFIG,
+global), and the predictor forms x1 = a^N x and x2 = a^(2N) x from the state
+after the update. Each return from a tile carries the track's a with its
+state, and the predictor needs no copy of the parameters. The antenna
+coefficients are h_m = sum over b of x_b exp(j 2 pi m k_b / 256), with k_b
+the beam's index on a 256-point oversampled DFT grid.
+
+3.4 Operation counts
+--------------------
+
+One update needs the operations in the following table.
+
+======================= ========== =========================================
+Operation               Count      Where
+======================= ========== =========================================
+Boundary operation      72         36 time update, 36 measurement update
+Element rotation (ROT)  288        84 time update, 204 measurement update
+SCALE (two entries)     22         8 diagonal, 28 off-diagonal, 8 state
+GAIN1                   8          one a beam
+GAIN2                   64         eight a beam
+======================= ========== =========================================
+
+4 Arithmetic
+============
+
+4.1 Formats and rounding
+------------------------
+
+The formats at the ports are those of ``doc/interface.rst`` section 4. Inside
+the tile two more are used, as given in the following table.
+
+=========== ======== ==================================== ================================================
+Name        Width    Format                               Use
+=========== ======== ==================================== ================================================
+C           16       Q1.15, saturated at +-(1 - 2^-15)    c and both parts of s (so c = 1 is held as 32767)
+inverse     20       {exponent[3:0], mantissa[15:0]}      inverse of the pivot r, for GAIN1
+=========== ======== ==================================== ================================================
+
+The inverse has the value mantissa x 2^(exponent - 31) in units of the integer
+sum of squares, so 1/r = mantissa x 2^(exponent - 17) with r read in F. Every
+result sums the exact products, adds half an LSB, shifts right arithmetically
+and saturates to its format. ``model/kfp_arith.py`` defines both processors
+bit for bit, and the RTL matches it.
+
+4.2 Boundary processor
+----------------------
+
+The boundary processor (``kfp_boundary``) computes r = sqrt(a^2 + \|b\|^2),
+c = a / r, s = b / r and the inverse of r from one inverse square root. It
+accepts one operation a cycle and answers exactly ``BP_LATENCY`` = 15 cycles
+later. Its stages are given in the following table, numbered by the register
+that holds each result. Every multiplication takes two stages, partial
+products with carry-save reduction and then the final adder.
+
+======== ============================================================ ===========================================
+Stage    Operation                                                    Result
+======== ============================================================ ===========================================
+1        input register                                               a, b
+2, 3     three squares, reduced to one carry-save pair, one adder     m = a^2 + re(b)^2 + im(b)^2, 32 bits
+4        leading-zero count in pairs, even shift, seed look-up        exponent k, mantissa x (Q2.18), y0, y0^2
+5, 6     u0 = x y0^2, v0 = 1.5 - u0 / 2                               u0, v0 (Q1.20)
+7, 8     y1 = y0 v0 and w = v0^2 side by side                         y1, w
+9, 10    u1 = u0 w, v1 = 1.5 - u1 / 2                                 v1
+11, 12   y2 = y1 v1, rounded to 16 bits                               y2, inverse mantissa Y (Q0.16)
+13, 14   a, re(b), im(b) times Y, and x times y2                      four products
+15       shift by k, round, saturate                                  c, s, r, inverse
+======== ============================================================ ===========================================
+
+The second Newton step uses u1 = u0 v0^2, which equals x y1^2 and does not
+wait for y1 and the chain saves one multiplication time.
+
+The seed table and the Newton step y (1.5 - x y^2 / 2) follow the
+look-up-table boundary cell of FPGA based Architectures for High Performance
+Adaptive FIR Filter Systems, section III. That table of three breakpoints an
+octave leaves too large a seed error for two steps to reach 16-bit accuracy,
+so the table here has 16 segments an octave, 32 over [1, 4). The index is the
+octave bit and the four bits below the leading one. Each entry holds the
+constant of least relative error over its segment [l, h], 2 / (sqrt(l) +
+sqrt(h)), in Q0.10, together with its exact square. A step takes the error e
+to -(3/2) e^2 - (1/2) e^3, which gives the budget of the following table.
+
+=============================================================== ==========================
+Contribution                                                    Bound
+=============================================================== ==========================
+seed, with its rounding to Q0.10                                1.66%
+after the first step                                            4.2 x 10^-4
+after the second step                                           2.6 x 10^-7
+truncation of x to 20 bits and of each intermediate (measured)  4.21 x 10^-6 (2^-17.86)
+rounding y2 to Q0.16                                            1.53 x 10^-5
+total                                                           1.95 x 10^-5
+limit                                                           2^-15 = 3.05 x 10^-5
+=============================================================== ==========================
+
+The outputs are c = a Y / 2^(16 - k) and likewise each part of s, r = x y2 /
+2^(23 + k) with the unrounded y2, and the inverse {k, Y}, each rounded and
+saturated. A zero sum cannot be normalised and gives c = 32767, s = 0, r = 0
+and inverse 0. The rotations that follow then keep every entry below 1.0
+exactly and reduce larger entries by at most one LSB, and GAIN1 gives e = 0.
+
+4.3 Rotation processor
+----------------------
+
+The rotation processor (``kfp_rotator``) takes one operation every FOLD
+cycles and answers exactly ``RP_LATENCY`` = 5 + FOLD cycles later. Its
+operations are given in the following table. Each output part is the sum of at
+most three real products, and an output that passes unchanged is formed as the
+product with 2^14 and shifted by 14, and every operation uses the same adder
+and shifter.
+
+==== ======== ==================================== ================= ====================
+Code Op       p'                                   q'                Shift
+==== ======== ==================================== ================= ====================
+0    ROT      c p + conj(s) q                      -s p + c q        15
+1    SCALE    a p                                  a q               11
+2    GAIN1    e = (y_b - x_b) / p0                 x_b               17 - k, and 14
+3    GAIN2    p_i                                  x_i + p_i e       14
+==== ======== ==================================== ================= ====================
+
+The processor holds 12/FOLD signed 16x16 multipliers, organised as in the
+following table. The result does not depend on FOLD, because every sum is
+exact before it is rounded.
+
+====== ============ ============================================== =========
+FOLD   Multipliers  Products in one cycle                          Latency
+====== ============ ============================================== =========
+1      12           all four output parts                          6
+2      6            the two parts of p', then those of q'          7
+3      4            one product of each output part, accumulated   8
+====== ============ ============================================== =========
+
+For GAIN1 the difference y_b - x_b needs 17 bits and the inverse mantissa is
+unsigned, so the mantissa is split as Y = 2 Y_high + Y_low and each part of e
+is (2 (p Y_high - q Y_high) + Y_low (p - q)) / 2^(17 - k), rounded and
+saturated. The multipliers (``kfp_mul16``, an instance of ``kfp_mul_wide``)
+are radix-4 Booth multipliers with two pipeline stages, whose carry-save pair
+is also an output so that the boundary processor can fold 1.5 - u / 2 and its
+rounding into its own adders.
+
+4.4 Measured accuracy
+---------------------
+
+``model/check_invsqrt.py`` sweeps the inverse square root over every
+normalised mantissa the datapath can see (786,432 values, each at both ends of
+the interval of sums that truncate to it) and over each exponent on real sums.
+Its results are given in the following table. The three degraded settings
+show that the check fails.
+
+=================================== ================================================ ==========
+Setting                             Largest relative error                           Result
+=================================== ================================================ ==========
+16 entries an octave, two steps     1.755 x 10^-5 (2^-15.80)                         pass
+one Newton step                     3.70 x 10^-4 (2^-11.40)                          fail
+4 entries an octave                 4.71 x 10^-5, seed error 5.6%                    fail
+8 entries an octave                 1.75 x 10^-5, seed error 2.98% (limit 2.5%)      fail
+=================================== ================================================ ==========
+
+The unit bench ``tests/unit/arith`` applies 20,000 boundary and 20,000
+rotator vectors from the model at each FOLD, random and corner cases with
+random gaps, and checks every output word, the tag and the exact latency. It
+passes at FOLD 1, 2 and 3 in Verilator and in the four-state simulator, and
+fails as it should with one expected word corrupted. Synthesized alone at the
+slow corner with LVT cells, the boundary processor has 13,671 cells and the
+rotation processor 11,907, 7,733 and 6,075 cells at FOLD 1, 2 and 3. These are
+estimates without layout.
+
+4.5 Innovation limit
+--------------------
+
+GAIN1 gives e = (y_b - x_b) / p0, the innovation divided by its predicted
+standard deviation, in format F. Each part of e is therefore held at +-2. When
+the model matches the channel, each part has a standard deviation of 0.71, so
+about 0.5% of the parts are held, and an outlier moves the state by at most
+2 p_i. This limit is part of the design, and the reference filter of section
+15 applies it too.
+
+5 Update array
+==============
+
+5.1 Interface
+-------------
+
+The update array (``kfp_array``) is the gated part of the tile. It holds two
+working slots of track records in flops, runs one update at a time on the
+boundary and rotation processors, and returns the result through a
+combinational read port. It contains the working factor
+(``kfp_workfactor``), the sequencer (``kfp_sequencer`` with ``kfp_seq_gen``
+and ``kfp_seq_pair``) and the two processors. Its signals towards the
+scheduler are given in the following table.
+
+============= ===== ========================================================
+Signal        Dir   Use
+============= ===== ========================================================
+wr_en         in    load record word ``wr_word`` (0 to 11) into ``wr_slot``
+par_en        in    load ``par_data`` into the parameters of ``par_slot``
+rd_slot       in    slot of the combinational read
+rd_word       in    word of the combinational read (0 to 9 are used)
+rd_data       out   record word, in the SRAM layout
+run_start     in    one-cycle pulse that starts the update of ``run_slot``
+run_busy      out   high from the cycle after ``run_start`` to ``run_done``
+run_done      out   one-cycle pulse, every write of the update is visible
+============= ===== ========================================================
+
+A slot must not be loaded while it runs, and ``rd_data`` of the running slot
+is valid from the ``run_done`` cycle on.
+
+5.2 Working factor
+------------------
+
+The working factor holds the registers of the following table. Record data
+and the in-flight registers have no reset, because every read of them follows
+a write in the same update.
+
+======================== ========== ============================================
+Register                 Bits       Content
+======================== ========== ============================================
+slot diagonal            2 x 128    L_ii, real F
+slot entries             2 x 1408   28 off-diagonal entries, x and y, complex F
+slot parameters          2 x 28     a, q, sigma
+in-flight rows           4 x 256    noise column or pivot column, rows 1 to 8
+in-flight pivot          4 x 16     pivot p0 of an observation
+innovation               4 x 32     e of an observation, for its GAIN2 ops
+pivot inverse            4 x 20     inverse of the final pivot, for GAIN1
+coefficient registers    8 x 52     c, s, column and wave phase of one pair
+======================== ========== ============================================
+
+Every operand has a 7-bit address: the diagonal, off-diagonal entries, x and
+y of the running slot (0 to 51), the in-flight rows (52 to 83), pivots (84 to
+87), innovations (88 to 91), and the constants zero, q and sigma in F (92 to
+94). The processors have four operand ports, a and b of the boundary processor
+and p and q of the rotator. In the issue cycle each port decodes its address
+into a registered one-hot select, and in the next cycle the select drives an
+AND-OR tree whose result is registered at the processor input, two cycles
+after issue. Each port decodes only the 13 to 76 addresses that the schedule
+sends it, which keeps the trees shallow. A result is written in the cycle of
+the processor's ``out_valid``, at the address its tag names, over three write
+buses so that most registers have one result source.
+
+5.3 Waves
+---------
+
+The sequential order of section 3.1 is reordered into waves without changing
+any result. A pair (item, column) is one boundary operation and its element
+rotations. With indices from 1 as in section 3.1, the time-update pair (k, j)
+runs in wave j + k - 2 (waves 0 to 14) and the measurement pair (b, j) in
+wave 15 + 4g + (b - j), where g = 0 for beams 1 to 4 and 1 for beams 5 to 8
+(waves 15 to 26). A wave holds at most four pairs. Noise column k uses
+in-flight register (k - 1) mod 4, beam b register (b - 1) mod 4, and a pair's
+coefficient register is {wave mod 2, in-flight register}.
+
+The hand-over element of a pair is the one that the next wave's boundary
+operation reads: row j + 1 of a time-update pair (j < 8) and row b + 1 of a
+measurement pair (b < 8). The boundary processor starts a wave once every
+boundary result and every hand-over element of the previous wave is written,
+and issues one pair a cycle in ascending order of k or b. The rotator runs one
+strict stream: the 22 SCALE operations, then for each wave the hand-over
+rotations of its pairs, then their other rotations in ascending row order, and
+after the wave in which beam b reaches column 1, its GAIN1 and eight GAIN2
+operations.
+
+The schedule reorders only operations on disjoint data. Every element of the
+factor is touched by the pairs of its column in the sequential order, one wave
+apart, and each noise or pivot column by its own pairs in the order of j. The
+GAIN operations of beam b follow all its rotations and precede those of beam
+b + 1, and pairs in one wave use different columns and registers. The result
+therefore equals the sequential update bit for bit, which the array's unit
+bench confirms at every FOLD.
+
+An in-flight register is never cleared. The first pair of an item takes
+constants instead (q on the noise column's own row and zero below it, sigma and
+zeros for a pivot column). The pivot inverse is kept only from column 1 and
+the innovation has its own register, so the first pairs of beam b + 4 cannot
+overwrite what the GAIN operations of beam b still read.
+
+5.4 Hazards
+-----------
+
+The sequencer holds one pending bit for each operand the rotator can write.
+A rotator operation sets the bits of its destinations when it issues and
+clears them one cycle before its result is written, when a dependent operation
+may issue. An operation waits while any of its sources is pending. A rotation
+also waits until its coefficient register holds the boundary result of its
+own wave, which the register records with the wave number, because the
+generator can run up to four operations ahead of the rotator and could
+otherwise take the coefficients of the wave two before.
+
+5.5 Cycle budget
+----------------
+
+The array time is set by the larger of the rotation work and the dependency
+chain. The work is the 382 rotator operations (288 ROT, 22 SCALE, 8 GAIN1,
+64 GAIN2) times FOLD. The chain is 27 waves of one boundary step, a step
+being ``BP_LATENCY`` + ``RP_LATENCY`` + 4 (two read cycles for each
+processor). The figures of the following table come from the cycle model
+(``model/kfp_schedule.py``, printed by ``python3 model/kfp_model.py
+--schedule``), which simulates the sequencer cycle by cycle from
+``run_start`` to ``run_done``. The array's unit bench measured the same
+counts at every FOLD.
+
+====== ============= ========= ============= ========= ============
+FOLD   Rotator ops   Work      Step          Chain     Array cycles
+====== ============= ========= ============= ========= ============
+1      382           382       25            675       792
+2      382           764       26            702       1,082
+3      382           1,146     27            729       1,405
+====== ============= ========= ============= ========= ============
+
+The time update (waves 0 to 14) is bound by the chain, because its later
+waves hold few rotations, and it ends at cycle 390, 437 and 493 at FOLD 1, 2
+and 3. The measurement update is bound by the rotator. The first GAIN2 of a
+beam issues ``RP_LATENCY`` + 2 cycles after its GAIN1, when the innovation is
+written, which costs 56 cycles over the eight beams at FOLD 2.
+
+5.6 Size
+--------
+
+A first synthesis of the array alone at 943 ps (slow corner, estimated
+wiring, registers kept) met the clock by 3 ps and gave the figures of the
+following table. These are estimates without layout.
+
+================ ========== ===========
+Block            Cells      Registers
+================ ========== ===========
+working factor   24,523     5,293
+sequencer        3,004      694
+boundary         14,181     2,335
+rotator          9,527      1,455
+array            50,994     9,759
+================ ========== ===========
+
+The array alone reaches the tile's sign-off ceiling of 50,000 cells, twice the
+planned 25,000 for the whole tile. Each data flop costs an inverter and a
+hold multiplexer, because the kit's flops have only an inverted output. A trial
+with one clock gate for each entry of the working factor saved 6,236 cells
+with the clock still met, but it needs ``scan_en`` inside the array, which the
+array's port list does not carry. It is not part of the design.
+
+6 Update tile
+=============
+
+6.1 Units
+---------
+
+A tile (``kfp_tile``) serves 64 local tracks. It keeps each track's record and
+parameters in four single-port SRAMs, takes observation packets from the top,
+updates one track at a time in the gated array and sends every updated state
+to the predictor. The array holds two working slots, and one track can be
+loaded or written back while the other is updated. The units are given in the
+following table.
+
+============ =================== ====================================================
+Instance     Module              Function
+============ =================== ====================================================
+u_intake     kfp_tile_intake     packet assembly, observation write, queue push
+u_queue      kfp_tile_queue      FIFO of waiting tracks, one queued bit a track
+u_sched      kfp_tile_sched      slots, load, run, write-back, initialise commands
+u_srams      kfp_tile_sram       the four SRAMs and their arbitration
+u_return     kfp_tile_return     return register
+u_cfg        kfp_tile_cfg        configuration slave
+u_cg         kfp_clock_gate      clock gate of the array
+u_array      kfp_array           sequencer, working factor and both processors
+============ =================== ====================================================
+
+The macros are ``u_srams/u_sram_a/u_mem``, ``u_srams/u_sram_b/u_mem`` and
+``u_srams/u_sram_c/u_mem`` (``fakeram_256x128``) and
+``u_srams/u_sram_par/u_mem`` (``fakeram7_64x28``). The clock gate cell is
+``u_cg/u_icg``. Everything outside the array runs on the free clock.
+
+6.2 Record
+----------
+
+A track's record is 12 words of 128 bits, four in each of SRAM A, B and C at
+address 4 l + (word mod 4) for local track l. The parameter SRAM holds the
+PARAM word at address l. The words are given in the following table. Complex
+entry i of a word sits at ``[32i+31:32i]``, with the imaginary part in the
+upper half.
+
+=========== ======= ====================================================================
+Word        SRAM    Content
+=========== ======= ====================================================================
+0           A       diagonal of L, entry i (F, real) at [16i+15:16i]
+1 to 7      A, B    the 28 off-diagonal entries, row-major ((1,0), (2,0), (2,1), (3,0)
+                    ...), entry e in word 1 + e/4 at [32(e%4)+31:32(e%4)]
+8, 9        C       state x, entries 0 to 3 and 4 to 7
+10, 11      C       observation y, beams 0 to 3 and 4 to 7
+=========== ======= ====================================================================
+
+Write-back and the initialise command write words 0 to 9 only. Words 10 and
+11 are written by the intake alone, so an observation that arrives during an
+update survives it.
+
+6.3 Intake, queue and slots
+---------------------------
+
+The intake takes a packet in four consecutive cycles and holds it in a
+256-bit register while its track is queued, being loaded, or awaited by an
+initialise command. While it holds a packet, ``obs_ready`` stays low, so every
+later packet for the tile waits on the stream. Once the track is free the
+intake writes words 10 and 11 into SRAM C in cycles that SRAM C has free, and
+queues the track in the next cycle, the fifth after the last beat when nothing
+contends. A track that holds a slot but is neither queued nor being loaded
+does not hold a packet back. Its observation is written during the update, and
+the track is queued again.
+
+The queue is a 64-entry FIFO with a queued bit for every track, which keeps a
+track in it at most once. Each slot passes through the states of the following
+table.
+
+=========== ======================================================================
+State       Left when
+=========== ======================================================================
+FREE        a load into this slot starts
+LOADING     word 11 has been written into the slot
+READY       the array is idle and the slot is started
+RUNNING     the array reports the update done
+DONE        the write-back starts, which needs an empty return register
+WRITING     word 9 has been written, and the slot is FREE again
+=========== ======================================================================
+
+The SRAM side runs one job at a time, in this order of priority: write-back of
+a DONE slot, load of the queue head into a FREE slot, initialise command. A
+queue head whose track still holds a slot is moved to the tail when another
+track waits, so a track is never loaded again before its write-back ends. The
+array takes one 128-bit word a cycle. A load reads words 0 to 11 one a cycle
+(SRAM A, then B, then C) with the parameters beside word 0 and takes 14
+cycles. Starting the run takes one cycle. A write-back writes words 0 to 9 in
+11 cycles and fills the return register from words 8 and 9.
+
+6.4 SRAM arbitration
+--------------------
+
+Every SRAM takes one access a cycle. The requesters of each are given in the
+following table, in falling priority. Write-back, load and command never meet,
+because the scheduler runs one job at a time, and the intake and the
+configuration slave wait for a free cycle.
+
+=========== ==========================================
+SRAM        Requesters
+=========== ==========================================
+A, B        write-back, load, command
+C           write-back, load, command, intake
+parameters  load, configuration
+=========== ==========================================
+
+6.5 Return and configuration
+----------------------------
+
+The return register raises ``ret_valid`` with the write of word 9 and holds
+``ret_state``, ``ret_track`` and ``ret_coef`` until ``ret_ready``. ``ret_coef``
+is the transition that the update used. Two returns are at least one idle
+cycle apart. A write-back waits for an empty return register, so
+back-pressure on the return port holds a finished slot in DONE without
+stopping loads.
+
+The configuration slave serves PARAM and COMMAND of its tracks. Its accesses
+are given in the following table, with the cycles from the first cycle of
+``cfg_req`` to ``cfg_ack`` for an idle track and no load in the same cycle.
+
+=================== ======= ================================================= ========
+Address             Access  Action                                            Cycles
+=================== ======= ================================================= ========
+0x1000 + t          write   parameter word l = wdata[27:0]                    4
+0x1000 + t          read    rdata = {4'b0, parameters}                        5
+0x3000 + t          write   code 1: initialise (words 0 to 9, four cycles)    8
+0x3000 + t          write   any other code: ignored                           3
+0x3000 + t          read    [0] queued, [1] in a slot, [2] command pending    3
+any other           both    read 0, write ignored                             3
+=================== ======= ================================================= ========
+
+6.6 Clock gate and reset
+------------------------
+
+The array runs on the output of ``u_cg``, whose enable is ``!rst_n | wr_en |
+par_en | run_start | run_busy | run_done`` and whose test enable is
+``scan_en``. ``run_done`` is included so that a done flag raised after
+``run_busy`` falls is still cleared by the next edge. ``rst_n`` is registered
+once in the tile and drives every synchronous reset, the array's included, and
+because the reset opens the gate the array sees every edge in reset. A reset
+clears the intake, the queue, the slots, the return register and the
+configuration slave. An initialise command that has started completes its
+four writes, and its phase register, which has no reset, clears within four
+cycles, so the tile's reset must last at least four cycles. A reset during a
+write-back leaves that record partly updated.
+
+6.7 Latency
+-----------
+
+The update latency, from the first SRAM read of the load to the write of word
+9, was measured in the tile's unit testbench for one update in an idle tile.
+The results are given in the following table.
+
+====== ======== ======== ========
+FOLD   Array    Update   Bound
+====== ======== ======== ========
+1      792      819      1,300
+2      1,082    1,109    1,300
+3      1,405    1,432    1,950
+====== ======== ======== ========
+
+6.8 Partition ports
+-------------------
+
+The tile's ports are given in the following table. Every data port is
+registered inside the partition.
+
+=============================================== ========== ====== ==============================================
+Port                                            Dir        Width  Function
+=============================================== ========== ====== ==============================================
+``clk_core``                                    in         1      core clock
+``rst_n``                                       in         1      synchronous reset from the top, active low
+``scan_en``, ``test_mode``                      in         1      test controls
+``scan_in``, ``scan_out``                       in, out    16     scan chains
+``obs_valid``, ``obs_ready``, ``obs_last``      in, out,   1      observation beats, four a packet
+                                                in
+``obs_data``                                    in         64     two observations, as on ``srs_tdata``
+``obs_track``                                   in         6      local track
+``ret_valid``, ``ret_ready``                    out, in    1      updated state to the predictor
+``ret_state``                                   out        256    x, entry i at [32i+31:32i]
+``ret_track``                                   out        6      local track
+``ret_coef``                                    out        12     the track's a
+``cfg_req``, ``cfg_we``                         in         1      configuration bus (section 8.2)
+``cfg_addr``, ``cfg_wdata``                     in         16, 32
+``cfg_ack``, ``cfg_rdata``                      out        1, 32
+=============================================== ========== ====== ==============================================
+
+7 Predictor
+===========
+
+7.1 Units
+---------
+
+The predictor (``kfp_pred``) turns each updated state from the four tiles into
+64 antenna coefficients for one and two slots ahead. Its units are given in
+the following table. The SRAMs sit at the partition's top level as
+``u_sram_beam`` (256 x 64), ``u_sram_out0`` and ``u_sram_out1`` (64 x 256),
+each with its macro ``u_mem``. Return l of tile t is global track 4 l + t.
+
+===================== ================================================================
+Module                Function
+===================== ================================================================
+kfp_pred_return       four return holding registers and the round-robin arbiter
+kfp_pred_transition   a^N, a^(2N) and the two scaled states (two ``kfp_mul16``)
+kfp_pred_basis        beam SRAM port, beam indices, phase index, table and symmetry
+kfp_pred_rom          64-entry quarter-wave cosine table
+kfp_pred_mac          lane schedule and two complex lanes (eight ``kfp_mul16``)
+kfp_pred_outbuf       word assembly, output SRAM ports, read scheduling
+kfp_pred_output       registered stream port with a skid register
+kfp_pred_cfg          configuration slave for BEAMS
+===================== ================================================================
+
+7.2 Transition
+--------------
+
+N is ``symbols_per_slot``, and 0 acts as 1. The powers are formed by
+left-to-right square-and-multiply from b = a in Q2.14, with one rounding after
+each product, rnd(u v) = min(32767, (u v + 2^13) >> 14). For each bit of N
+below its leading one, p is squared, and where the bit is 1 it is multiplied
+by b. This gives a^N, and a^(2N) is rnd(a^N a^N). The steps for each N are
+given in the following table (S a square, M a multiplication by b).
+
+====== =========== ======== ====================
+N      Steps       Cycles   Products with a^2N
+====== =========== ======== ====================
+0, 1   none        0        1
+2      S           3        2
+3      S M         6        3
+4      S S         6        3
+5      S S M       9        4
+6      S M S       9        4
+7      S M S M     12       5
+====== =========== ======== ====================
+
+Each scaled part is (x p + 2^13) >> 14, saturated to F, with p = a^N for
+horizon 1 and a^(2N) for horizon 2. A transition above 1.0 saturates the
+powers near 2.0 after a few steps.
+
+7.3 Basis and lanes
+-------------------
+
+The phase index of antenna m and beam b is (m k_b) mod 256. The table holds
+T[i] = round(32768 cos(2 pi i / 256)) for i = 0 to 63, with T[0] held at
+32767, and reads 0 at index 64. With the quadrant q = phase[7:6] and the
+offset i = phase[5:0], the phasor is formed as given in the following table.
+The sign is passed to the multiplier's negate input.
+
+========== ============= =============
+Quadrant   cos           sin
+========== ============= =============
+0          T[i]          T[64 - i]
+1          -T[64 - i]    T[i]
+2          -T[i]         -T[64 - i]
+3          T[64 - i]     -T[i]
+========== ============= =============
+
+Lane 0 computes antenna 2j and lane 1 antenna 2j + 1, both on the same beam
+of the same horizon in every cycle and share one state value. Beams run
+fastest, then the 32 antenna pairs, then the horizon, which gives 256 cycles
+a horizon and 512 a track. Each lane sums its products exactly in 36 bits
+(Q6.29) and rounds once to O, (acc + 2^17) >> 18 saturated. The lane pipeline
+has eight stages: schedule, phase index, table and signs, two multiplier
+stages, product sum, accumulation and rounding. The next track's transition
+runs while the lanes work on the current track, and the lanes start the next
+track in the cycle after the last one when a return waits and the buffer has
+a free slot.
+
+7.4 Output buffer
+-----------------
+
+The buffer holds eight tracks, four in each output SRAM. Track n uses slot n
+mod 8, in SRAM (slot mod 2) at addresses 16 (slot / 2) to 16 (slot / 2) + 15.
+Word w of a slot holds beats 2w and 2w + 1. A word is written once every 32
+cycles, and reads follow the writes, so the beats of horizon 1 leave while the
+lanes work on horizon 2. A read waits while a write holds the same SRAM. The
+lanes start a track only when its slot is free, so back-pressure stops them at
+a track boundary and then holds the returns in their registers. Packets leave
+in the order in which the lanes started the tracks.
+
+7.5 Handshakes and reset
+------------------------
+
+``ret<t>_ready`` is a flop that is low while port t holds a return, so a port
+takes one return every second cycle at most. ``out_ready`` reaches only the
+load enables of the port register and the skid register. The configuration
+slave serves BEAMS and answers every other address with read data 0. A BEAMS
+write reads the 64-bit word, merges its half and writes it back. The
+pipeline's own beam read, once a track when the transition takes the return,
+has priority, and an access waits at most one cycle for it. ``rst_n`` is registered
+once and clears the control state. ``ret<t>_ready``, ``out_valid`` and
+``cfg_ack`` also follow the port ``rst_n`` directly, so no transfer completes
+on the edge at which the registered reset clears the ports.
+
+7.6 Latency
+-----------
+
+The predictor's unit testbench measured the latency from the edge that
+accepts a return to the edge at which its 32nd beat leaves, on an idle
+partition with ``out_ready`` high. The results are given in the following
+table. The drain is the lane pipeline (7), the buffer write, read and word
+register (3), the last two beats (2) and the port register (1).
+
+====== ========= ==========================================================
+N      Cycles    Arbiter + powers + scaling + lanes + drain
+====== ========= ==========================================================
+0      531       1 + 0 + 5 + 512 + 13
+3      537       1 + 6 + 5 + 512 + 13
+7      543       1 + 12 + 5 + 512 + 13
+====== ========= ==========================================================
+
+With all four ports busy, packets leave every 512 cycles, and a symbol of 256
+tracks takes 131,072 cycles. The model ``model/kfp_pred.py`` differs from a
+double-precision evaluation by at most 3.45 O LSB over 200 random trials, and
+the unit testbench compares every beat exactly with it at N = 3, 0 and 7.
+
+7.7 Partition ports
+-------------------
+
+The predictor's ports are given in the following table.
+
+=============================================== ========== ====== ==============================================
+Port                                            Dir        Width  Function
+=============================================== ========== ====== ==============================================
+``clk_core``, ``rst_n``, ``scan_en``,           in         1      as the tile
+``test_mode``
+``scan_in``, ``scan_out``                       in, out    16     scan chains
+``ret0_valid`` to ``ret3_valid``                in         1      one return port a tile
+``ret0_ready`` to ``ret3_ready``                out        1
+``ret0_state`` to ``ret3_state``                in         256    state x
+``ret0_track`` to ``ret3_track``                in         6      local track
+``ret0_coef`` to ``ret3_coef``                  in         12     the track's a
+``symbols_per_slot``                            in         3      N, static, from CONFIG
+``cfg_req``, ``cfg_we``                         in         1      configuration bus, BEAMS only
+``cfg_addr``, ``cfg_wdata``                     in         16, 32
+``cfg_ack``, ``cfg_rdata``                      out        1, 32
+``out_valid``, ``out_ready``, ``out_last``      out, in,   1      prediction stream to the top
+                                                out
+``out_data``                                    out        128    four coefficients
+``out_user``                                    out        9      {horizon, track}
+=============================================== ========== ====== ==============================================
+
+8 Top
+=====
+
+8.1 Units
+---------
+
+The top (``kfp_top``) holds the SRS input slice and packet framer, the
+distribution chain with one register slice beside each tile, the wiring of
+the four return buses, the prediction output slice, the register port with its
+crossing, the configuration bus to the five partitions, the reset
+synchronisers and the scan chain concatenation. Every stream port is
+registered in both directions. The framer drops malformed packets and counts
+them, and only whole good packets reach a tile. The stream rules and their
+latencies are given in ``doc/interface.rst`` section 3.
+
+8.2 Configuration bus
+---------------------
+
+The top drives one configuration port per partition, ports 0 to 3 for
+``u_tile0`` to ``u_tile3`` and port 4 for ``u_pred``, and holds at most one
+request outstanding on the whole bus. Each port is registered on both sides of
+the partition boundary. The rules of the bus are these.
+
+* ``cfg_addr`` carries the register address unchanged, for example 0x1085
+  for PARAM of track 0x85 on tile 1. ``cfg_we``, ``cfg_addr`` and
+  ``cfg_wdata`` are stable while ``cfg_req`` is high.
+* A partition answers with ``cfg_ack``, one cycle high, with ``cfg_rdata``
+  in that cycle. It may delay the acknowledge, as a tile does for an
+  initialise command that waits for a busy track.
+* ``cfg_req`` falls two ``clk_core`` cycles after the cycle in which
+  ``cfg_ack`` is high at the partition pin, and stays low for at least one
+  cycle. A partition therefore takes a new request only once it has seen
+  ``cfg_req`` low since its last acknowledge.
+* The top returns 0 for a write, whatever ``cfg_rdata`` holds.
+
+8.3 Register crossing and resets
+--------------------------------
+
+The crossing is a four-phase handshake with two-flop synchronisers
+(``kfp_sync2``, without reset) on request and acknowledge, and each side sees
+the true level of the other through a reset of either domain. Each reset is
+synchronised in its own domain by ``kfp_reset_sync`` and reaches the other
+domain through its own chain. A second copy of the core reset synchroniser,
+with few loads, masks the stream handshakes at the ports, away from the large
+reset tree. The core reset reaches each partition through one register. The
+rules of the handshake after a reset are given in ``doc/interface.rst``
+section 8.5.
+
+The crossing has its own bench (``scripts/check_crossing.sh``). It runs both
+halves with the reset synchronisers and five configuration slave models that
+delay their acknowledge by up to 400 cycles, injects about 110 core resets
+(85 of them shorter than one ``clk_reg`` period) and 80 register resets in
+mid-access, and raises an access in the first cycle after each reset. It
+checks that every access is acknowledged once, executed at most once and
+answered with its own data. Eight seeds pass with ``clk_core`` at 943 ps and
+two at 9.1 ns. It fails, as it should, on three altered copies of the
+crossing: a core half that takes a request without having seen it low after
+a reset, a register half that does not wait for the acknowledge to fall, and
+a register half that does not wait for the core to see its reset.
+
+9 Latency and throughput
+========================
+
+The latency budget is given in the following table, against the bounds of
+``doc/interface.rst`` section 9. The array row comes from section 5.5, the
+update row from the tile's measurement (section 6.7), and the predictor row
+from the predictor's measurement at N = 3 (section 7.6) and the top's output
+slice.
+
+============================================== ======== ======== ========
+Step, cycles                                   FOLD 1   FOLD 2   FOLD 3
+============================================== ======== ======== ========
+Last SRS beat into tile 3                      9        9        9
+Observation write and queue                    5        5        5
+Load                                           14       14       14
+Run start                                      1        1        1
+Array                                          792      1,082    1,405
+Write-back                                     11       11       11
+Update, load to write-back (measured)          819      1,109    1,432
+Update bound                                   1,300    1,300    1,950
+Predictor and output slice                     538      538      538
+End to end                                     1,371    1,661    1,984
+End-to-end bound                               1,900    1,900    2,550
+============================================== ======== ======== ========
+
+The testbench measured 1,663 cycles end to end at FOLD 2 (run ``latency``,
+worst of eight tracks on an idle block) and 132,223 cycles for one SRS symbol
+of 256 tracks at full rate (run ``workload``), both in the four-state
+simulator on the RTL. FOLD 1 and 3 were not measured at the top level.
+
+A tile finishes one track about every array time, because loads and
+write-backs overlap the other slot's run. Its 64 tracks then take 51,000
+cycles at FOLD 1, 69,000 at FOLD 2 and 90,000 at FOLD 3. The predictor takes
+one track every 512 cycles, 131,072 cycles for all 256, and it sets the
+throughput. One SRS symbol may take 176,666 cycles when three symbols arrive
+in a 0.5 ms slot.
+
+10 Floorplan
+============
+
+10.1 Outline and row
+--------------------
+
+The outline is about 700 x 140 um (5:1). Its long edges face the SRS
+processor (north) and the beam-weight block (south). The partitions sit in one
+row between a north and a south channel, each 12 um wide, with 12 um
+vertical channels between them and at the west edge. From west to east the
+row is ``u_tile0``, ``u_tile1``, ``u_pred``, ``u_tile2``, ``u_tile3``. The
+predictor sits in the middle, so the longest return bus crosses one tile, not
+four. Tiles 2 and 3 are mirrored about the vertical axis, and every tile's
+return pins face the predictor.
+
+10.2 Pins
+---------
+
+The top's pins are placed as in the following table.
+
+============================== ==========================================
+Interface                      Edge
+============================== ==========================================
+SRS input                      north, west third
+Prediction output              south, east third
+Register port, clocks, resets  west
+Test                           west
+============================== ==========================================
+
+Each tile has its return pins on the upper part of the edge that faces the
+predictor, and its SRS, configuration, clock and scan pins on its south edge.
+The buses of tiles 1 and 2 cross their vertical channel straight into the
+predictor's west and east edges. The buses of tiles 0 and 3 run in the north
+channel over tiles 1 and 2 and enter the predictor's north edge.
+
+10.3 Channels
+-------------
+
+The wires that cross each channel are given in the following table. A 12 um
+channel offers 333 M2, 250 M4 and 187 M6 tracks along it (36, 48 and 64 nm
+pitch), and M3, M5 and M7 cross it. No channel section carries more than one
+return bus.
+
+================================== ================================================ ==============
+Channel                            Carries                                          Widest section
+================================== ================================================ ==============
+North                              return bus of tile 0 or tile 3                   about 270
+South                              SRS distribution, configuration, scan, output    about 310
+Vertical, beside the predictor     return bus of tile 1 or tile 2                   about 270
+West                               register port, crossing, clocks, SRS from north  about 150
+================================== ================================================ ==============
+
+10.4 Macros
+-----------
+
+Inside a tile, SRAM A is placed flush west and mirrored, SRAM C flush east and
+SRAM B flush north in the middle, all with pins facing the logic. The array
+and the two processors sit between them. Inside the predictor the output
+SRAMs sit in the south-west and south-east corners with pins facing inward,
+and the beam SRAM sits clear of the return pins. Every SRAM keeps a halo on its
+pin side wide enough for five hold buffers an input.
+
+Partitions route on M1 to M6 with power pins on M6. The top routes signals on
+M1 to M7 (M7 over the partitions) and carries power on M8 and M9.
+
+11 Clocking
+===========
+
+11.1 Clocks and gating
+----------------------
+
+The clocks are given in the following table.
+
+=========== ========= =========================================================
+Clock       Period    Domain
+=========== ========= =========================================================
+clk_core    943 ps    streams, tiles, predictor, core half of the register port
+clk_reg     8 ns      register half of the register port, scan chain 16
+both, shift 10 ns     scan shift mode
+=========== ========= =========================================================
+
+The two clocks are asynchronous, and only the register crossing and the reset
+synchronisers join them. Each partition receives ``clk_core`` on one pin and
+holds its own tree. Each tile gates its array with one clock gate at its root
+(``u_cg``, an ICG with test enable driven by ``scan_en``). The gate's enable is
+high while a slot is being loaded or run, and while the tile is in reset, so
+the gated logic sees edges in reset.
+
+11.2 Budgets
+------------
+
+Partition data ports are registered on both sides. A partition's input and
+output delays are 70% of the period (660 ps), which leaves 30% (283 ps) inside
+the partition between its pin and its port register. Between two partitions
+the top's wiring then has 40% of the period (377 ps). That share covers a route
+of up to 250 um (about 100 ps buffered at SS), 10 ps of pin skew, about 35 ps
+of OCV on the unshared clock paths and the mismatch of the two partitions'
+insertion, and leaves about 200 ps of margin. The top's SRS and prediction
+ports also have 377 ps outside the block, and the register port 3.2 ns of the
+8 ns register clock.
+
+11.3 Insertion targets
+----------------------
+
+Every partition builds its tree so that its port registers see an insertion
+delay of 250 +/- 15 ps at SS, also checked at FF, with every register within
+300 ps. The top balances the partition clock pins within 10 ps, places its own
+registers at the partitions' leaf arrival and keeps its port registers within
+30 ps of its mean arrival.
+
+12 Power
+========
+
+The supply is one domain, VDD and VSS. The static IR-drop limit of 3% per
+rail is shared as 2% for the top grid, from the bumps to the partition pins,
+and 1% inside each partition, because the drops of the two levels add. The
+estimate is 35 mW a tile (12.5 mW of it SRAM), 30 mW for the predictor and
+10 mW for the top, 180 mW in all or 1.84 W/mm2 over the outline. The top is
+fed from the chip's bump array, each rail's bumps 50 um apart, modelled as
+source points on the M9 straps under each bump.
+
+13 Scan
+=======
+
+Scan is full. Each partition has 16 chains, and the top has 17, ordered as
+given in the following table. The top's own flops join the chains in layout.
+
+=========== =============================================================================
+Top chain   Order
+=========== =============================================================================
+0 to 15     ``scan_in[k]``, ``u_tile0``, ``u_tile1``, ``u_pred``, ``u_tile2``,
+            ``u_tile3``, the top's own ``clk_core`` flops, ``scan_out[k]``
+16          ``scan_in[16]``, the top's ``clk_reg`` flops, ``scan_out[16]``
+=========== =============================================================================
+
+A top chain holds at most 1,600 flops, and no chain mixes clocks or ends on a
+synchroniser's first stage. The scan flop has only an inverted output, so the
+chains invert, and the shift simulation allows for that. ``scan_en`` and
+``test_mode`` go to every partition, and in ``test_mode`` the reset
+synchronisers are bypassed from the pins. Every flop outside the synchronisers
+resets synchronously, because the kit has no scan flop with an asynchronous
+reset.
+
+14 Derived sizes and margins
+============================
+
+14.1 Partition areas
+--------------------
+
+The partition areas follow from the macros, the planned cells and the
+utilisation targets, which count cells and macros over the core. The planned
+cell area uses about 0.14 um2 a cell, an estimate until the first synthesis.
+The derivation is given in the following table.
+
+============== ================================== ============ ============ ============= ===============
+Partition      Macros                             Macro area   Cell area    Utilisation   Core
+============== ================================== ============ ============ ============= ===============
+Tile           3 x 16.72 x 84.0, 14.63 x 6.0      4,301 um2    3,600 um2    52%           131 x 116 um
+Predictor      16.72 x 42.0, 2 x 33.25 x 46.8     3,814 um2    2,680 um2    50%           112 x 116 um
+============== ================================== ============ ============ ============= ===============
+
+The row is 4 x 131 + 112 = 636 um of partitions and five 12 um channels
+(west edge and four gaps), about 700 um in all. The height is 116 um and two
+12 um channels, 140 um. The outline is therefore about 700 x 140 um, 5:1.
+
+14.2 Channels
+-------------
+
+A return bus is 276 wires (256 state, 12 coefficient, 6 track, valid and
+ready). The M4 and M6 tracks along a 12 um channel (section 10.3) number 437,
+so one bus fills 63% of a channel section. Two buses in one section would need
+552 tracks, which is why no section carries more than one.
+
+14.3 Latency and throughput
+---------------------------
+
+The margins of the latency budget (section 9) are given in the following
+table.
+
+============================ ========== ========== ==========
+Margin, cycles               FOLD 1     FOLD 2     FOLD 3
+============================ ========== ========== ==========
+Update (measured)            481        191        518
+End to end (budget)          529        239        566
+End to end (measured)                   237
+One symbol (measured)                   44,443
+============================ ========== ========== ==========
+
+15 Model and accuracy
+=====================
+
+15.1 Models
+-----------
+
+``model/kfp_model.py`` models the whole design at the ports: register
+accesses, SRS beats with the framer's rules for malformed packets, and the
+prediction packets of every track. It processes each good packet in full,
+update and prediction, at its place in the stimulus, and gives each track's
+packets in order. It uses the bit-exact arithmetic (``kfp_arith``), track
+update (``kfp_track``) and predictor (``kfp_pred``), which the RTL matches bit
+for bit.
+
+The model's order is the design's whenever each access or packet of the
+stimulus starts after the previous one has been taken, because a register
+access takes longer to cross into the core than a packet takes to be queued.
+Three cases depend on timing, and a stimulus avoids them or waits for the
+track's prediction first: a PARAM write while the track is queued, a BEAMS or
+CONFIG write while the track is predicted, and an initialise command issued
+while a packet for its track is held back (the design then applies that packet
+after the command). A core reset makes the record of every track with a packet
+in flight undefined in the model too, until the track is initialised again.
+
+``model/gen_vectors.py`` writes the testbench's runs into ``tests/cases/``
+from the model. Its ``--check`` option fails when a committed
+vector file differs from a fresh one, and ``--replay`` runs any stimulus file
+through the model and compares the expected packets. Both were seen to fail on
+an altered copy of a run.
+
+``model/kfp_reference.py`` is an independent double-precision square-root
+filter written from the textbook equations. Its time update takes the lower
+factor of [a L, q I] from a QR decomposition, and each observation takes the
+factor of the pivot array [sigma, L_b; 0, L]. A plain covariance filter in
+the same file checks it, and both apply the innovation limit of section 4.5.
+
+15.2 Stimulus
+-------------
+
+``model/check_model.py`` runs 64 tracks for 200 symbols each. a is drawn from
+0.9 to 0.999, q and sigma from 0.05 to 0.5, and all three are rounded to their
+formats before both filters use them. Each beam follows a first-order process
+with the track's a and 0.4 rms, driven by noise no larger than q, and is
+observed through noise sigma. The observations are rounded to format F, and
+both filters start from L = I and x = 0. The check also runs the directed
+case of P = I with a = q = sigma = 1, and the zero input (d = 0, a = q = 0,
+with sigma 0 and 0.5).
+
+15.3 Tolerances
+---------------
+
+Each update adds to a state entry the rounding of one SCALE and eight GAIN2
+results, and through GAIN2 the rounding of e times \|p_i\|, which is at most
+about 1. That is at most 8.5 LSB, or about 1.2 LSB RMS for independent
+roundings. The error then decays by the closed-loop factor a (1 - K) per
+update. The slowest track of the range (a = 0.999, q = 0.05, sigma = 0.5)
+settles at K = 0.094, a factor of 0.905. A bias that never changes sign would
+grow by at most 1 / (1 - 0.905) = 10.5, and independent roundings grow by
+1 / sqrt(1 - 0.905^2) = 2.3. The state tolerance is 4 LSB RMS (2.8 expected)
+and 32 LSB at most, between the five-sigma value of 14 LSB and the bound of
+89 LSB for roundings that all go one way.
+
+An entry of L passes at most 17 roundings an update (one SCALE and up to eight
+rotations in each half), and P errs by about 2 \|L\| times the error of L. With
+\|L\| at most 1 this bounds one update's error of P at 17 LSB, and the Riccati
+recursion contracts it like the state's. The covariance tolerance is 16 LSB at
+most and 2 LSB RMS.
+
+A predicted coefficient sums eight scaled state entries, and its error is at
+most eight times the state's (32 F LSB is 4 O LSB) plus the phasor's rounding
+and one rounding to O. Its tolerance is 16 O LSB at most and 2 O LSB RMS.
+
+In the directed case the only error is that of c = 1 - 2^-15 and of the
+boundary operations on a zero noise element, which beam 8 meets eight times.
+Its tolerance is 8 LSB.
+
+15.4 Results
+------------
+
+The results of ``python3 model/check_model.py`` are given in the following
+table.
+
+=============================== ================ ================ ================
+Quantity                        Maximum          RMS              Limit (max, RMS)
+=============================== ================ ================ ================
+State x                         9.58 LSB         0.84 LSB         32, 4 LSB
+Covariance P                    0.93 LSB         0.07 LSB         16, 2 LSB
+Prediction h                    3.68 O LSB       0.50 O LSB       16, 2 O LSB
+=============================== ================ ================ ================
+
+These figures are for seed 1. Seeds 2 and 3 gave at most 9.95 LSB for the
+state, 0.76 LSB for P and 3.23 O LSB for the prediction. With seed 1, 302 of
+the 102,400 observations had a part of e held at the innovation limit.
+Without the limit in the reference, the state differs by up to 2,339 LSB
+after such an observation, and the difference decays with the factor above.
+
+In the directed case the reference gives P = 2I after the time update (within
+4.4e-16) and 0.666666666667 for the observed beam after its observation. The
+model gives 2.000000 after the time update, taken from the gain of beam 0,
+0.666619 (0.78 LSB low) for beam 0 after its observation, and 2/3 I within
+0.78 LSB and x = 2/3 y within 3 LSB after the whole update. The zero input
+runs without exception and leaves L, x and the prediction at zero.
+
+The check fails on a bad input. With ``--inject-fault`` one state bit of
+track 0 is flipped halfway through, and the run reports the state at 211 LSB
+and the prediction at 23 O LSB, beyond tolerance, and exits with 1.
+
+16 Synthesis results
+====================
+
+The synthesized cell counts and the chosen FOLD are recorded in the following
+table. Its empty cells are filled from the first synthesis of each level at
+full size, and the planned counts stay beside them for comparison.
+
+=============== ============ ============ ============ ============
+Level           Planned      Synthesized  Of which     FOLD
+                cells        cells        flops
+=============== ============ ============ ============ ============
+``kfp_tile``    25,000
+``kfp_pred``    20,000
+``kfp_top``     9,000 own
+Total           129,000
+=============== ============ ============ ============ ============

@@ -1,0 +1,601 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# gen_vectors.py : testbench stimulus and expected packets
+# ---------------------------------------------------------------------------
+
+import argparse
+import os
+import re
+import sys
+
+import numpy as np
+
+import kfp_model
+from kfp_model import BASE_BEAMS, BASE_COMMAND, BASE_PARAM, COMMAND_INIT
+
+STIM_LINES_MAX   = 8192
+EXPECT_LINES_MAX = 12288
+
+OP_END           = 0x00
+OP_REG_WRITE     = 0x01
+OP_REG_READ      = 0x02
+OP_SRS_BEAT      = 0x03
+OP_WAIT          = 0x04
+OP_WAIT_OUT      = 0x05
+OP_REG_WAIT      = 0x06
+OP_RESET         = 0x07
+
+RESET_CORE       = 1
+RESET_REG        = 2
+
+TAG_PACKET       = 0xE1
+TAG_END          = 0xEF
+
+D_ONE            = 0x4000
+ALL              = 0xFFFFFFFF
+
+SEEDS = {
+    "workload":     11,
+    "latency":      12,
+    "regs":         13,
+    "backpressure": 14,
+    "malformed":    15,
+    "inflight":     16,
+    "covariance":   17,
+    "zero":         18,
+    "reset_core":   19,
+    "reset_reg":    20,
+}
+
+
+def line(op, arg=0, aux=0, data=0):
+    return f"{op << 120 | (arg & 0xFFFFFF) << 96 | (aux & ALL) << 64 | data & (2**64 - 1):032x}"
+
+
+def f_code(value):
+    return int(max(-32768, min(32767, np.floor(value * 2**14 + 0.5))))
+
+
+# ---------------------------------------------------------------------------
+# Track stimulus
+# ---------------------------------------------------------------------------
+
+class Track:
+    """Parameters, beam indices and a beam process of one track."""
+
+    def __init__(self, rng, number, a=None, q=None, sigma=None, d=D_ONE, rms=0.4):
+        self.rng = rng
+        self.number = number
+        self.a_code = a if a is not None else int(round(rng.uniform(0.9, 0.999) * 2**11))
+        self.q_code = q if q is not None else int(round(rng.uniform(0.05, 0.5) * 2**7))
+        self.sigma_code = sigma if sigma is not None else int(round(rng.uniform(0.05, 0.5) * 2**7))
+        self.d_code = d
+        self.beams = [int(k) for k in rng.integers(0, 256, 8)]
+
+        a_value = self.a_code / 2**11
+        q_value = self.q_code / 2**7
+        self.sigma = self.sigma_code / 2**7
+        self.a = a_value
+        self.drive = min(q_value, rms * np.sqrt(max(0.0, 1.0 - a_value * a_value)))
+        self.value = rms * self._noise()
+
+    def _noise(self):
+        return (self.rng.standard_normal(8) + 1j * self.rng.standard_normal(8)) / np.sqrt(2)
+
+    def params(self):
+        return kfp_model.params_word(self.a_code, self.q_code, self.sigma_code)
+
+    def beam_half(self, half):
+        return sum(k << (8 * i) for i, k in enumerate(self.beams[4 * half:4 * half + 4]))
+
+    def samples(self):
+        self.value = self.a * self.value + self.drive * self._noise()
+        y = self.value + self.sigma * self._noise()
+        return [(f_code(v.real), f_code(v.imag)) for v in y]
+
+
+def fixed_samples(values):
+    return [(f_code(complex(v).real), f_code(complex(v).imag)) for v in values]
+
+
+# ---------------------------------------------------------------------------
+# Run builder
+# ---------------------------------------------------------------------------
+
+class Run:
+    def __init__(self, name, seed, fold):
+        self.name = name
+        self.seed = seed
+        self.rng = np.random.default_rng(seed)
+        self.model = kfp_model.KfpModel(fold)
+        self.model.reset_all()
+        self.stim = []
+        self.expected = []
+        self.phase = 0
+        self.phase_packets = 0
+        self.taken = [0] * kfp_model.TRACKS
+        self.numbers = [0] * kfp_model.TRACKS
+        self.unsettled = set()
+
+    def _collect(self):
+        for track in range(kfp_model.TRACKS):
+            packets = self.model.predictions[track]
+            while self.taken[track] < len(packets):
+                packet = packets[self.taken[track]]
+                self.expected.append((self.phase, self.numbers[track], track, packet))
+                self.taken[track] += 1
+                self.numbers[track] += 1
+                self.phase_packets += 1
+
+    # register port
+    def write(self, addr, data, nonblocking=False):
+        self.model.reg_write(addr, data)
+        self.stim.append(line(OP_REG_WRITE, int(nonblocking), addr, data & ALL))
+
+    def read(self, addr, mask=ALL, expected=None, nonblocking=False):
+        value = self.model.reg_read(addr)
+        if expected is None:
+            expected = value
+        self.stim.append(line(OP_REG_READ, int(nonblocking), addr, (mask & ALL) << 32 | expected & mask))
+
+    def reg_wait(self):
+        self.stim.append(line(OP_REG_WAIT))
+
+    def setup(self, track):
+        t = track.number
+        self.write(BASE_PARAM + t, track.params())
+        self.write(BASE_BEAMS + 2 * t, track.beam_half(0))
+        self.write(BASE_BEAMS + 2 * t + 1, track.beam_half(1))
+        self.initialise(t, track.d_code)
+
+    def initialise(self, number, d_code, nonblocking=False):
+        self.write(BASE_COMMAND + number, COMMAND_INIT << 28 | d_code, nonblocking)
+
+    # SRS stream
+    def beat(self, tdata, tuser, tlast, gap=0):
+        self.model.srs_beat(tdata, tuser, tlast)
+        self.stim.append(line(OP_SRS_BEAT, (gap & 0xFFF) << 12 | (tlast & 1) << 8 | tuser & 0xFF, 0, tdata))
+        self._collect()
+
+    def packet(self, number, samples, gaps=None):
+        gaps = gaps or [0] * 4
+        for (tdata, tuser, tlast), gap in zip(kfp_model.packet_beats(number, samples), gaps):
+            self.beat(tdata, tuser, tlast, gap)
+        self.unsettled.add(number)
+
+    def send(self, track, gaps=None):
+        self.packet(track.number, track.samples(), gaps)
+
+    # waits
+    def wait(self, cycles):
+        self.stim.append(line(OP_WAIT, cycles))
+
+    def drain(self):
+        self.stim.append(line(OP_WAIT_OUT, self.phase_packets))
+        self.unsettled.clear()
+
+    # resets
+    def reset(self, kind, pulse_ps, interrupt=False):
+        self.stim.append(line(OP_RESET, int(interrupt) << 2 | kind, pulse_ps))
+        if kind == RESET_CORE:
+            self.model.core_reset_assert(lost_tracks=sorted(self.unsettled))
+            self.model.core_reset_release()
+            self.unsettled.clear()
+            self.phase += 1
+            self.phase_packets = 0
+        else:
+            self.model.reg_reset_assert()
+            self.model.reg_reset_release()
+
+    # output
+    def end(self):
+        self.stim.append(line(OP_END))
+
+    def files(self, command):
+        header = f"// generated by {command}"
+        stim = [header] + self.stim
+        expect = [header]
+        for phase, number, track, packet in self.expected:
+            expect.append(line(TAG_PACKET, 0, phase, number << 32 | track & 0xFF))
+            expect += [f"{tdata:032x}" for tdata, _, _ in packet]
+        expect.append(line(TAG_END))
+        if len(stim) - 1 > STIM_LINES_MAX or len(expect) - 1 > EXPECT_LINES_MAX:
+            raise ValueError(f"{self.name}: vector files beyond the testbench's sizes")
+        return {"stim.hex": "\n".join(stim) + "\n", "expect.hex": "\n".join(expect) + "\n"}
+
+
+# ---------------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------------
+
+def run_workload(run):
+    tracks = [Track(run.rng, t) for t in range(256)]
+    run.write(kfp_model.ADDR_CONFIG, 3)
+    for track in tracks:
+        run.setup(track)
+    for track in tracks:
+        run.send(track)
+    run.end()
+
+
+def run_latency(run):
+    tracks = [Track(run.rng, t) for t in range(8)]
+    for track in tracks:
+        run.setup(track)
+    for track in tracks:
+        run.send(track)
+        run.drain()
+    run.end()
+
+
+def run_regs(run):
+    # global registers
+    run.read(kfp_model.ADDR_ID, expected=kfp_model.ID_VALUE)
+    fold = run.model.fold << 16
+    run.read(kfp_model.ADDR_CONFIG, expected=fold | 3)
+    run.write(kfp_model.ADDR_CONFIG, 5)
+    run.read(kfp_model.ADDR_CONFIG, expected=fold | 5)
+    run.write(kfp_model.ADDR_CONFIG, ALL)
+    run.read(kfp_model.ADDR_CONFIG, expected=fold | 7)
+    run.write(kfp_model.ADDR_CONFIG, 0)
+    run.read(kfp_model.ADDR_CONFIG, expected=fold)
+
+    # one update with N = 0, which acts as 1
+    tracks = [Track(run.rng, t) for t in (0, 1, 2, 3, 128, 255)]
+    run.setup(tracks[0])
+    run.send(tracks[0])
+    run.drain()
+
+    run.read(kfp_model.ADDR_STATUS, mask=ALL & ~1)
+    run.read(kfp_model.ADDR_DROP_COUNT, expected=0)
+    for addr in (kfp_model.ADDR_ID, kfp_model.ADDR_STATUS, kfp_model.ADDR_DROP_COUNT):
+        run.write(addr, 0xA5A5A5A5)
+        run.read(addr)
+
+    # PARAM keeps 28 bits
+    for track in tracks:
+        run.write(BASE_PARAM + track.number, 0xF0000000 | track.params())
+        run.read(BASE_PARAM + track.number, expected=track.params())
+
+    # BEAMS halves are separate words
+    for track in tracks[1:3]:
+        base = BASE_BEAMS + 2 * track.number
+        run.write(base, track.beam_half(0))
+        run.write(base + 1, track.beam_half(1))
+        run.read(base)
+        run.read(base + 1)
+        run.write(base, track.beam_half(1))
+        run.read(base + 1)
+        run.read(base)
+        run.write(base, track.beam_half(0))
+        run.read(base)
+
+    # COMMAND
+    run.read(BASE_COMMAND + 0, expected=0)
+    run.write(BASE_COMMAND + 0, 2 << 28 | D_ONE)
+    run.send(tracks[0])
+    run.drain()
+
+    run.setup(tracks[1])
+    run.send(tracks[1])
+    run.read(BASE_COMMAND + 1, mask=0x6, expected=0x2)
+    run.drain()
+    run.read(BASE_COMMAND + 1, expected=0)
+
+    # unmapped addresses
+    for addr in (0x0004, 0x0FFF, 0x1100, 0x1FFF, 0x2200, 0x2FFF, 0x3100, 0x4000, 0x8000, 0xFFFF):
+        run.write(addr, 0x5A5A5A5A)
+        run.read(addr, expected=0)
+    run.end()
+
+
+def run_backpressure(run):
+    tracks = [Track(run.rng, t) for t in range(32)]
+    for track in tracks:
+        run.setup(track)
+    run.write(kfp_model.ADDR_CONFIG, 2)
+    for _ in range(2):
+        for track in tracks:
+            run.send(track, gaps=[int(g) for g in run.rng.integers(0, 8, 4)])
+        run.drain()
+    run.end()
+
+
+def run_malformed(run):
+    tracks = [Track(run.rng, t) for t in range(6)]
+    for track in tracks:
+        run.setup(track)
+
+    def raw(number, count, last_at):
+        samples = tracks[number].samples()
+        beats = kfp_model.packet_beats(number, samples)
+        for n in range(count):
+            tdata = beats[n % 4][0]
+            run.beat(tdata, number, int(n + 1 == last_at))
+
+    run.send(tracks[0])
+    raw(1, 2, 2)
+    run.send(tracks[1])
+    raw(2, 6, 6)
+    run.send(tracks[2])
+    raw(3, 1, 1)
+    run.send(tracks[3])
+    raw(4, 4, 0)
+    raw(4, 4, 4)
+    run.send(tracks[4])
+    run.wait(100)
+    run.read(kfp_model.ADDR_DROP_COUNT, expected=4)
+    run.read(kfp_model.ADDR_STATUS, mask=0x2, expected=0x2)
+    run.read(kfp_model.ADDR_STATUS, mask=0x2, expected=0x0)
+    run.send(tracks[5])
+    run.drain()
+    run.end()
+
+
+def run_inflight(run):
+    # tile 0 holds tracks 0, 4, 8 ...
+    tile = {name: Track(run.rng, number) for name, number in
+            zip("ABCDE", (0, 4, 8, 12, 16))}
+    others = [Track(run.rng, t) for t in (1, 2, 3, 5, 6, 7, 9, 10)]
+    for track in list(tile.values()) + others:
+        run.setup(track)
+
+    run.send(tile["A"])
+    run.wait(100)
+    run.send(tile["A"])
+    for name in "BCD":
+        run.send(tile[name])
+    run.send(tile["E"])
+    run.send(tile["E"])
+    for track in others:
+        run.send(track)
+    run.drain()
+    run.end()
+
+
+def run_covariance(run):
+    tracks = [Track(run.rng, t, a=0x800, q=0x80, sigma=0x80, d=D_ONE) for t in range(4)]
+    for track in tracks:
+        run.setup(track)
+    for _ in range(3):
+        for track in tracks:
+            values = run.rng.uniform(-1.0, 1.0, 8) + 1j * run.rng.uniform(-1.0, 1.0, 8)
+            run.packet(track.number, fixed_samples(values))
+        run.drain()
+    run.end()
+
+
+def run_zero(run):
+    cases = [
+        Track(run.rng, 0, a=0, q=0, sigma=0x80),
+        Track(run.rng, 1, a=0, q=0, sigma=0),
+        Track(run.rng, 2, a=0x800, q=0x80, sigma=0x80, d=0),
+        Track(run.rng, 3, a=0, q=0, sigma=0, d=0),
+    ]
+    for track in cases:
+        run.setup(track)
+    nonzero = fixed_samples([0.5 - 0.25j, -0.75, 0.125j, 1.0, -1.0 + 1.0j, 0.25, -0.5j, 0.0])
+    zero = fixed_samples([0] * 8)
+    for track in cases:
+        run.packet(track.number, zero)
+    for track in cases:
+        run.packet(track.number, zero if track.number == 2 else nonzero)
+    run.drain()
+    run.end()
+
+
+def run_reset_core(run):
+    tracks = {t: Track(run.rng, t) for t in range(12)}
+    for t in range(12):
+        run.setup(tracks[t])
+
+    # phase 0, mid-traffic
+    for t in range(8):
+        run.send(tracks[t])
+    run.reset(RESET_CORE, 30000)
+
+    # phase 1, first cycle after release, then mid-access
+    run.read(kfp_model.ADDR_ID, nonblocking=True)
+    run.send(tracks[8])
+    run.reg_wait()
+    run.initialise(0, D_ONE)
+    run.send(tracks[0])
+    run.initialise(0, D_ONE, nonblocking=True)
+    run.wait(60)
+    run.reset(RESET_CORE, 20000, interrupt=True)
+
+    # phase 2
+    run.read(kfp_model.ADDR_ID, nonblocking=True)
+    run.send(tracks[9])
+    run.reg_wait()
+    for t in range(8):
+        run.initialise(t, D_ONE)
+    run.read(kfp_model.ADDR_STATUS, mask=0x1, expected=0x1)
+    run.drain()
+    run.reset(RESET_CORE, 3000)
+
+    # phase 3, pulse shorter than one register clock
+    run.read(kfp_model.ADDR_STATUS, mask=0x1, expected=0x1, nonblocking=True)
+    run.send(tracks[0])
+    run.reg_wait()
+    for t in (1, 2, 10, 11):
+        run.send(tracks[t])
+    run.drain()
+    run.end()
+
+
+def run_reset_reg(run):
+    tracks = {t: Track(run.rng, t) for t in range(8)}
+    for t in range(8):
+        run.setup(tracks[t])
+
+    # mid-traffic
+    for t in range(4):
+        run.send(tracks[t])
+    run.reset(RESET_REG, 24000)
+    replacement = Track(run.rng, 4)
+    run.write(BASE_PARAM + 4, replacement.params(), nonblocking=True)
+    run.send(tracks[5])
+    run.reg_wait()
+
+    # mid-access: the initialise waits for the update, then runs once
+    target = tracks[6]
+    run.send(target)
+    run.wait(40)
+    run.initialise(target.number, D_ONE, nonblocking=True)
+    run.wait(60)
+    run.reset(RESET_REG, 24000, interrupt=True)
+    later = Track(run.rng, 7)
+    run.write(BASE_PARAM + 7, later.params(), nonblocking=True)
+    run.send(target)
+    run.reg_wait()
+    run.read(BASE_PARAM + 7, expected=later.params())
+
+    # reset while the acknowledge of a read is still crossing
+    run.read(kfp_model.ADDR_ID, nonblocking=True)
+    run.wait(20)
+    run.reset(RESET_REG, 6000, interrupt=True)
+    spare = Track(run.rng, 200)
+    run.write(BASE_PARAM + 200, spare.params())
+    run.read(BASE_PARAM + 200, expected=spare.params())
+    run.drain()
+    run.end()
+
+
+# ---------------------------------------------------------------------------
+# Replay of a stimulus file
+# ---------------------------------------------------------------------------
+
+def replay(folder, fold):
+    """Run a stim.hex through the model; returns (expect text, problems)."""
+    run = Run(os.path.basename(os.path.normpath(folder)), 0, fold)
+    problems = []
+    with open(os.path.join(folder, "stim.hex")) as handle:
+        lines = [text.strip() for text in handle if text.strip() and not text.startswith("//")]
+
+    for number, text in enumerate(lines, 1):
+        word = int(text, 16)
+        op = word >> 120
+        arg = (word >> 96) & 0xFFFFFF
+        aux = (word >> 64) & ALL
+        data = word & (2**64 - 1)
+
+        if op == OP_REG_WRITE:
+            run.write(aux & 0xFFFF, data & ALL, bool(arg & 1))
+        elif op == OP_REG_READ:
+            mask = data >> 32
+            value = run.model.reg_read(aux & 0xFFFF)
+            decoded = kfp_model.decode_address(aux)[0]
+            if decoded != "command" and (value ^ data) & mask:
+                problems.append(f"line {number}: read of {aux:#06x} gives {value:#010x}")
+            run.stim.append(text)
+        elif op == OP_SRS_BEAT:
+            run.beat(data, arg & 0xFF, (arg >> 8) & 1, arg >> 12)
+            if (arg >> 8) & 1:
+                run.unsettled.add(arg & 0xFF)
+        elif op == OP_WAIT:
+            run.wait(arg)
+        elif op == OP_WAIT_OUT:
+            if arg != run.phase_packets:
+                problems.append(f"line {number}: waits for {arg} packets, the model has {run.phase_packets}")
+            run.drain()
+        elif op == OP_REG_WAIT:
+            run.reg_wait()
+        elif op == OP_RESET:
+            run.reset(arg & 3, aux, bool(arg & 4))
+        elif op == OP_END:
+            run.end()
+        else:
+            problems.append(f"line {number}: unknown operation {op:#04x}")
+
+    return run.files(f"model/gen_vectors.py --replay {folder}")["expect.hex"], problems
+
+
+RUNS = {
+    "workload":     run_workload,
+    "latency":      run_latency,
+    "regs":         run_regs,
+    "backpressure": run_backpressure,
+    "malformed":    run_malformed,
+    "inflight":     run_inflight,
+    "covariance":   run_covariance,
+    "zero":         run_zero,
+    "reset_core":   run_reset_core,
+    "reset_reg":    run_reset_reg,
+}
+
+
+def package_fold(path):
+    # The regs run reads FOLD back from CONFIG, so the vectors follow the RTL's setting.
+    with open(path) as handle:
+        match = re.search(r"parameter\s+int\s+FOLD\s*=\s*(\d+)", handle.read())
+    if match is None:
+        raise ValueError(f"no FOLD parameter in {path}")
+    return int(match.group(1))
+
+
+def build(name, seed, fold):
+    run = Run(name, seed, fold)
+    RUNS[name](run)
+    return run.files(f"model/gen_vectors.py --run {name} --seed {seed} --fold {fold}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench vectors")
+    parser.add_argument("--run", choices=sorted(RUNS), action="append",
+                        help="run to write (default: every run)")
+    parser.add_argument("--seed", type=int, help="seed (default: the run's own)")
+    parser.add_argument("--fold", type=int, help="FOLD (default: the value in rtl/kfp_pkg.sv)")
+    parser.add_argument("--out", help="folder of the run folders (default: tests/cases)")
+    parser.add_argument("--check", action="store_true",
+                        help="compare with the files in --out instead of writing them")
+    parser.add_argument("--replay", metavar="FOLDER",
+                        help="run FOLDER/stim.hex through the model and compare with FOLDER/expect.hex")
+    args = parser.parse_args()
+
+    names = args.run or list(RUNS)
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    fold = args.fold if args.fold is not None else package_fold(os.path.join(root, "rtl", "kfp_pkg.sv"))
+    out = args.out or os.path.join(root, "tests", "cases")
+
+    if args.replay:
+        text, problems = replay(args.replay, fold)
+        with open(os.path.join(args.replay, "expect.hex")) as handle:
+            committed = handle.read()
+        body = [row for row in committed.splitlines() if not row.startswith("//")]
+        if body != [row for row in text.splitlines() if not row.startswith("//")]:
+            problems.append("expected packets differ from the model's")
+        for problem in problems:
+            print(problem)
+        print(f"{0 if problems else 1} passed, {1 if problems else 0} failed")
+        return 1 if problems else 0
+
+    stale = []
+    for name in names:
+        seed = args.seed if args.seed is not None else SEEDS[name]
+        folder = os.path.join(out, name)
+        for filename, text in build(name, seed, fold).items():
+            path = os.path.join(folder, filename)
+            if args.check:
+                try:
+                    with open(path) as handle:
+                        same = handle.read() == text
+                except OSError:
+                    same = False
+                if not same:
+                    stale.append(path)
+                continue
+            os.makedirs(folder, exist_ok=True)
+            with open(path, "w") as handle:
+                handle.write(text)
+
+    if args.check:
+        for path in stale:
+            print(f"differs from the model: {path}")
+        print(f"{len(names) * 2 - len(stale)} passed, {len(stale)} failed")
+        return 1 if stale else 0
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
