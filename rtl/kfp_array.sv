@@ -8,6 +8,7 @@ module kfp_array
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         wr_en,
   input  logic         wr_slot,
   input  logic [3:0]   wr_word,
@@ -84,6 +85,7 @@ module kfp_array
   kfp_workfactor u_workfactor (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .wr_en         (wr_en),
     .wr_slot       (wr_slot),
     .wr_word       (wr_word),

@@ -311,6 +311,7 @@ module kfp_tile (
   kfp_array u_array (
     .clk       (array_clk),
     .rst_n     (reset_n),
+    .scan_en   (scan_en),
     .wr_en     (wr_en),
     .wr_slot   (wr_slot),
     .wr_word   (wr_word),

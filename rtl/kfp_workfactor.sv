@@ -8,6 +8,7 @@ module kfp_workfactor
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // load and write-back
   input  logic             wr_en,
@@ -305,69 +306,252 @@ module kfp_workfactor
   end
 
   // ---------------------------------------------------------------------------
-  // Slot registers
+  // Write conditions
   // ---------------------------------------------------------------------------
 
-  // Record data needs no reset: nothing reads a slot before its load.
-  always_ff @(posedge clk) begin
+  // Each register below sits behind its own clock gate, whose enable must be
+  // exactly the write condition, so the flops need no hold path. Every gate
+  // drives 16 to 52 flops, because layout may leave a gate of ten or fewer
+  // without a clock tree.
+  logic [1:0]  load_slot;
+  logic [7:0]  diag_write;
+  logic [15:0] diag_result  [8];
+  logic        diag_enable  [2][8];
+  logic [15:0] diag_next    [2][8];
+  logic        entry_write  [ENTRIES];
+  logic [31:0] entry_result [ENTRIES];
+  logic        entry_enable [2][ENTRIES];
+  logic [31:0] entry_next   [2][ENTRIES];
+  logic        par_enable   [2];
+  logic        row_enable   [4][8];
+  logic        pivot_enable [4];
+  logic        ctx_enable   [8];
+
+  assign load_slot[0] = wr_en && (wr_slot == 1'b0);
+  assign load_slot[1] = wr_en && (wr_slot == 1'b1);
+
+  // results for the run slot
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      diag_write[i]  = 1'b0;
+      diag_result[i] = rot_out_q[15:0];
+      if (bp_out_valid && !bp_measure && (bp_column == 3'(i))) begin
+        diag_write[i]  = 1'b1;
+        diag_result[i] = bp_out_r;
+      end else if (factor_write == A_DIAG + addr_t'(i)) begin
+        diag_write[i]  = 1'b1;
+        diag_result[i] = factor_bus[15:0];
+      end else if (q_write == A_DIAG + addr_t'(i)) begin
+        diag_write[i]  = 1'b1;
+      end
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_write[e]  = 1'b0;
+      entry_result[e] = rot_out_q;
+      if (factor_write == A_OFF + addr_t'(e)) begin
+        entry_write[e]  = 1'b1;
+        entry_result[e] = factor_bus;
+      end else if (q_write == A_OFF + addr_t'(e)) begin
+        entry_write[e]  = 1'b1;
+      end
+    end
+  end
+
+  // a load of the slot wins over a result
+  always_comb begin
     for (int s = 0; s < 2; s++) begin
       for (int i = 0; i < 8; i++) begin
-        if (wr_en && (wr_slot == 1'(s)) && (wr_word == 4'd0)) begin
-          diag[s][i] <= wr_data[16 * i +: 16];
-        end else if (slot == 1'(s)) begin
-          if (bp_out_valid && !bp_measure && (bp_column == 3'(i))) begin
-            diag[s][i] <= bp_out_r;
-          end else if (factor_write == A_DIAG + addr_t'(i)) begin
-            diag[s][i] <= factor_bus[15:0];
-          end else if (q_write == A_DIAG + addr_t'(i)) begin
-            diag[s][i] <= rot_out_q[15:0];
-          end
+        diag_enable[s][i] = 1'b0;
+        diag_next[s][i]   = diag_result[i];
+        if (load_slot[s] && (wr_word == 4'd0)) begin
+          diag_enable[s][i] = 1'b1;
+          diag_next[s][i]   = wr_data[16 * i +: 16];
+        end else if ((slot == 1'(s)) && diag_write[i]) begin
+          diag_enable[s][i] = 1'b1;
         end
       end
       for (int e = 0; e < ENTRIES; e++) begin
-        if (wr_en && (wr_slot == 1'(s)) && (wr_word == 4'(1 + e / 4))) begin
-          entry[s][e] <= wr_data[32 * (e % 4) +: 32];
-        end else if (slot == 1'(s)) begin
-          if (factor_write == A_OFF + addr_t'(e)) begin
-            entry[s][e] <= factor_bus;
-          end else if (q_write == A_OFF + addr_t'(e)) begin
-            entry[s][e] <= rot_out_q;
-          end
+        entry_enable[s][e] = 1'b0;
+        entry_next[s][e]   = entry_result[e];
+        if (load_slot[s] && (wr_word == 4'(1 + e / 4))) begin
+          entry_enable[s][e] = 1'b1;
+          entry_next[s][e]   = wr_data[32 * (e % 4) +: 32];
+        end else if ((slot == 1'(s)) && entry_write[e]) begin
+          entry_enable[s][e] = 1'b1;
         end
       end
-      if (par_en && (par_slot == 1'(s))) begin
-        par[s] <= par_data;
-      end
+      par_enable[s] = par_en && (par_slot == 1'(s));
     end
+  end
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      for (int i = 0; i < 8; i++) begin
+        row_enable[m][i] = (row_write == row_entry(2'(m), 3'(i)));
+      end
+      pivot_enable[m] = bp_out_valid && bp_measure && (bp_ctx[1:0] == 2'(m));
+    end
+    for (int c = 0; c < 8; c++) begin
+      ctx_enable[c] = bp_out_valid && (bp_ctx == 3'(c));
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Slot registers
+  // ---------------------------------------------------------------------------
+
+  // Record data has no reset: nothing reads a slot before its load, and a
+  // write-back that started before a reset must still read the slot.
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    for (genvar i = 0; i < 8; i++) begin : g_diag
+      logic        diag_clk;
+      logic [15:0] value;
+
+      kfp_clock_gate u_cg (
+        .clk     (clk),
+        .en      (diag_enable[s][i]),
+        .scan_en (scan_en),
+        .gclk    (diag_clk)
+      );
+
+      always_ff @(posedge diag_clk) begin
+        value <= diag_next[s][i];
+      end
+
+      assign diag[s][i] = value;
+    end
+
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      logic        entry_clk;
+      logic [31:0] value;
+
+      kfp_clock_gate u_cg (
+        .clk     (clk),
+        .en      (entry_enable[s][e]),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= entry_next[s][e];
+      end
+
+      assign entry[s][e] = value;
+    end
+
+    logic        par_clk;
+    logic [27:0] par_value;
+
+    kfp_clock_gate u_cg_par (
+      .clk     (clk),
+      .en      (par_enable[s]),
+      .scan_en (scan_en),
+      .gclk    (par_clk)
+    );
+
+    always_ff @(posedge par_clk) begin
+      par_value <= par_data;
+    end
+
+    assign par[s] = par_value;
   end
 
   // ---------------------------------------------------------------------------
   // In-flight and coefficient registers
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < 4; m++) begin
-      for (int i = 0; i < 8; i++) begin
-        if (row_write == row_entry(2'(m), 3'(i))) begin
-          rows[m][i] <= row_bus;
-        end
+  for (genvar m = 0; m < 4; m++) begin : g_register
+    for (genvar i = 0; i < 8; i++) begin : g_row
+      logic        row_clk;
+      logic [31:0] value;
+
+      kfp_clock_gate u_cg (
+        .clk     (clk),
+        .en      (row_enable[m][i]),
+        .scan_en (scan_en),
+        .gclk    (row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        value <= row_bus;
       end
-      if (error_write[m]) begin
-        error[m] <= rot_out_p;
-      end
-      if (bp_out_valid && bp_measure && (bp_ctx[1:0] == 2'(m))) begin
-        pivot[m] <= bp_out_r;
-        if (bp_column == 3'd0) begin
-          inverse[m] <= bp_out_inv;
-        end
-      end
+
+      assign rows[m][i] = value;
     end
-    if (bp_out_valid) begin
-      ctx_c[bp_ctx]    <= bp_out_c;
-      ctx_s[bp_ctx]    <= bp_out_s;
-      ctx_col[bp_ctx]  <= bp_column;
-      ctx_meas[bp_ctx] <= bp_measure;
+
+    logic             error_clk;
+    logic             pivot_clk;
+    logic             inverse_clk;
+    logic [31:0]      error_value;
+    logic [15:0]      pivot_value;
+    logic [INV_W-1:0] inverse_value;
+
+    kfp_clock_gate u_cg_error (
+      .clk     (clk),
+      .en      (error_write[m]),
+      .scan_en (scan_en),
+      .gclk    (error_clk)
+    );
+
+    always_ff @(posedge error_clk) begin
+      error_value <= rot_out_p;
     end
+
+    assign error[m] = error_value;
+
+    kfp_clock_gate u_cg_pivot (
+      .clk     (clk),
+      .en      (pivot_enable[m]),
+      .scan_en (scan_en),
+      .gclk    (pivot_clk)
+    );
+
+    always_ff @(posedge pivot_clk) begin
+      pivot_value <= bp_out_r;
+    end
+
+    assign pivot[m] = pivot_value;
+
+    // the inverse is kept from column 0 only
+    kfp_clock_gate u_cg_inverse (
+      .clk     (clk),
+      .en      (pivot_enable[m] && (bp_column == 3'd0)),
+      .scan_en (scan_en),
+      .gclk    (inverse_clk)
+    );
+
+    always_ff @(posedge inverse_clk) begin
+      inverse_value <= bp_out_inv;
+    end
+
+    assign inverse[m] = inverse_value;
+  end
+
+  for (genvar c = 0; c < 8; c++) begin : g_ctx
+    logic        ctx_clk;
+    logic [15:0] c_value;
+    logic [31:0] s_value;
+    logic [2:0]  column_value;
+    logic        measure_value;
+
+    kfp_clock_gate u_cg (
+      .clk     (clk),
+      .en      (ctx_enable[c]),
+      .scan_en (scan_en),
+      .gclk    (ctx_clk)
+    );
+
+    always_ff @(posedge ctx_clk) begin
+      c_value       <= bp_out_c;
+      s_value       <= bp_out_s;
+      column_value  <= bp_column;
+      measure_value <= bp_measure;
+    end
+
+    assign ctx_c[c]    = c_value;
+    assign ctx_s[c]    = s_value;
+    assign ctx_col[c]  = column_value;
+    assign ctx_meas[c] = measure_value;
   end
 
   // ---------------------------------------------------------------------------

@@ -53,7 +53,7 @@ for fold in 1 2 3; do
       files+=("${root}/${source}")
     fi
   done
-  files+=("${root}/tests/unit/array/tb_kfp_array.sv")
+  files+=("${root}/sim/ICGx2_ASAP7_75t_L.sv" "${root}/tests/unit/array/tb_kfp_array.sv")
 
   cycles=$(cd "${root}/model" && python3 kfp_schedule.py --fold "${fold}")
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --threads 1 --build-jobs 4 \

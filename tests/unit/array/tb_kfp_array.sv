@@ -30,6 +30,7 @@ module tb_kfp_array;
   kfp_array u_dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .wr_en     (wr_en),
     .wr_slot   (wr_slot),
     .wr_word   (wr_word),
