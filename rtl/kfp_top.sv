@@ -38,7 +38,6 @@ module kfp_top (
   // -------------------------------------------------------------------------
 
   logic       core_rst_n;
-  logic       core_port_n;
   logic       reg_rst_n;
   logic       core_rst_reg_n;
   logic       reg_rst_core_n;
@@ -53,7 +52,6 @@ module kfp_top (
     .rst_reg_n      (rst_reg_n),
     .test_mode      (test_mode),
     .core_rst_n     (core_rst_n),
-    .core_port_n    (core_port_n),
     .reg_rst_n      (reg_rst_n),
     .core_rst_reg_n (core_rst_reg_n),
     .reg_rst_core_n (reg_rst_core_n),
@@ -80,21 +78,22 @@ module kfp_top (
   logic [3:0]       obs_last;
 
   kfp_top_srs u_srs (
-    .clk        (clk_core),
-    .rst_n      (core_rst_n),
-    .port_rst_n (core_port_n),
-    .srs_tvalid (srs_tvalid),
-    .srs_tready (srs_tready),
-    .srs_tdata  (srs_tdata),
-    .srs_tuser  (srs_tuser),
-    .srs_tlast  (srs_tlast),
-    .out_valid  (packet_valid),
-    .out_ready  (packet_ready),
-    .out_data   (packet_data),
-    .out_track  (packet_track),
-    .out_last   (packet_last),
-    .drop_pulse (drop_pulse),
-    .drop_count (drop_count)
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .port_rst_in_n (rst_core_n),
+    .test_mode     (test_mode),
+    .srs_tvalid    (srs_tvalid),
+    .srs_tready    (srs_tready),
+    .srs_tdata     (srs_tdata),
+    .srs_tuser     (srs_tuser),
+    .srs_tlast     (srs_tlast),
+    .out_valid     (packet_valid),
+    .out_ready     (packet_ready),
+    .out_data      (packet_data),
+    .out_track     (packet_track),
+    .out_last      (packet_last),
+    .drop_pulse    (drop_pulse),
+    .drop_count    (drop_count)
   );
 
   kfp_top_dist u_dist (
@@ -319,15 +318,16 @@ module kfp_top (
     .WIDTH (138),
     .CTRL  (10)
   ) u_pred_out (
-    .clk        (clk_core),
-    .rst_n      (core_rst_n),
-    .port_rst_n (core_port_n),
-    .in_valid   (out_valid),
-    .in_ready   (out_ready),
-    .in_data    ({out_data, out_user, out_last}),
-    .out_valid  (pred_tvalid),
-    .out_ready  (pred_tready),
-    .out_data   ({pred_tdata, pred_tuser, pred_tlast})
+    .clk           (clk_core),
+    .rst_n         (core_rst_n),
+    .port_rst_in_n (rst_core_n),
+    .test_mode     (test_mode),
+    .in_valid      (out_valid),
+    .in_ready      (out_ready),
+    .in_data       ({out_data, out_user, out_last}),
+    .out_valid     (pred_tvalid),
+    .out_ready     (pred_tready),
+    .out_data      ({pred_tdata, pred_tuser, pred_tlast})
   );
 
   // -------------------------------------------------------------------------

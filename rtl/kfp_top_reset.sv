@@ -9,7 +9,6 @@ module kfp_top_reset (
   input  logic       rst_reg_n,
   input  logic       test_mode,
   output logic       core_rst_n,
-  output logic       core_port_n,
   output logic       reg_rst_n,
   output logic       core_rst_reg_n,
   output logic       reg_rst_core_n,
@@ -19,7 +18,6 @@ module kfp_top_reset (
 );
 
   logic core_sync_n;
-  logic core_port_sync_n;
   logic core_reg_sync_n;
   logic reg_sync_n;
   logic reg_core_sync_n;
@@ -36,17 +34,6 @@ module kfp_top_reset (
     .test_mode  (test_mode),
     .rst_sync_n (core_sync_n),
     .rst_out_n  (core_rst_n)
-  );
-
-  // A second copy with few loads masks the stream handshakes at the ports,
-  // away from the large reset tree.
-  kfp_reset_sync u_sync_core_port (
-    .clk        (clk_core),
-    .rst_in_n   (rst_core_n),
-    .test_rst_n (rst_core_n),
-    .test_mode  (test_mode),
-    .rst_sync_n (core_port_sync_n),
-    .rst_out_n  (core_port_n)
   );
 
   kfp_reset_sync u_sync_reg_rst (

@@ -8,7 +8,8 @@ module kfp_top_slice #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             port_rst_n,
+  input  logic             port_rst_in_n,
+  input  logic             test_mode,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -25,6 +26,7 @@ module kfp_top_slice #(
   logic             take_in;
   logic             main_free;
   logic             skid_valid_next;
+  logic             port_rst_n;
 
   assign take_in   = in_valid & in_ready_q;
   assign main_free = ~main_valid | out_ready;
@@ -87,8 +89,23 @@ module kfp_top_slice #(
     end
   end
 
-  // Both handshakes drop as soon as the reset is asserted, so that no port
-  // transfer is taken at the edge on which the slice clears.
+  // -------------------------------------------------------------------------
+  // Port mask
+  // -------------------------------------------------------------------------
+
+  // Each slice synchronises the core reset pin itself, so the mask is driven
+  // from a flop beside its own port and not across the die. The assertion
+  // stays asynchronous, so both handshakes drop as soon as the reset is
+  // asserted and no transfer is taken at the edge on which the slice clears.
+  kfp_reset_sync u_sync_port (
+    .clk        (clk),
+    .rst_in_n   (port_rst_in_n),
+    .test_rst_n (port_rst_in_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (),
+    .rst_out_n  (port_rst_n)
+  );
+
   assign in_ready  = in_ready_q & port_rst_n;
   assign out_valid = main_valid & port_rst_n;
   assign out_data  = main_data;

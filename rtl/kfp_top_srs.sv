@@ -5,7 +5,8 @@
 module kfp_top_srs (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        port_rst_n,
+  input  logic        port_rst_in_n,
+  input  logic        test_mode,
 
   input  logic        srs_tvalid,
   output logic        srs_tready,
@@ -38,15 +39,16 @@ module kfp_top_srs (
     .WIDTH (73),
     .CTRL  (9)
   ) u_in (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .port_rst_n (port_rst_n),
-    .in_valid   (srs_tvalid),
-    .in_ready   (srs_tready),
-    .in_data    ({srs_tdata, srs_tuser, srs_tlast}),
-    .out_valid  (beat_valid),
-    .out_ready  (beat_ready),
-    .out_data   (beat_bus)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .port_rst_in_n (port_rst_in_n),
+    .test_mode     (test_mode),
+    .in_valid      (srs_tvalid),
+    .in_ready      (srs_tready),
+    .in_data       ({srs_tdata, srs_tuser, srs_tlast}),
+    .out_valid     (beat_valid),
+    .out_ready     (beat_ready),
+    .out_data      (beat_bus)
   );
 
   assign beat_data = beat_bus[72:9];

@@ -81,7 +81,6 @@ module tb_reg_crossing;
     .rst_reg_n      (rst_reg_n),
     .test_mode      (1'b0),
     .core_rst_n     (core_rst_sync_n),
-    .core_port_n    (),
     .reg_rst_n      (reg_rst_sync_n),
     .core_rst_reg_n (core_rst_reg_n),
     .reg_rst_core_n (reg_rst_core_n),
