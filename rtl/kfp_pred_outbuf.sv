@@ -53,15 +53,14 @@ module kfp_pred_outbuf (
   // -------------------------------------------------------------------------
   // Word w of a slot holds beats 2w and 2w + 1, that is antennas 8w to 8w + 7
   // of one horizon, lane 0 at the even and lane 1 at the odd coefficients.
-  logic [255:0] collect;
+  logic [3:0][1:0][31:0] collect;
   logic         write_pending;
   logic [7:0]   write_pointer;
   logic [7:0]   read_pointer;
 
   always_ff @(posedge clk) begin
     if (result_valid) begin
-      collect[64 * result_position +: 32] <= result[0];
-      collect[64 * result_position + 32 +: 32] <= result[1];
+      collect[result_position] <= result;
     end
   end
 

@@ -20,8 +20,8 @@ module kfp_pred_transition (
   input  logic         mac_take,
   output logic         job_valid,
   output logic [7:0]   job_track,
-  output logic [255:0] scaled_one,
-  output logic [255:0] scaled_two
+  output logic [7:0][31:0] scaled_one,
+  output logic [7:0][31:0] scaled_two
 );
 
   // -------------------------------------------------------------------------
@@ -68,7 +68,7 @@ module kfp_pred_transition (
   logic [15:0]     base;
   logic [15:0]     power_one;
   logic [15:0]     power_two;
-  logic [255:0]    state_x;
+  logic [7:0][1:0][15:0] state_x;
   logic            power_done;
 
   // multiplier issue
@@ -191,8 +191,8 @@ module kfp_pred_transition (
       operand_b0 <= power_one;
       issue_kind <= KIND_SQUARE;
     end else if (state == SCALE_ONE || state == SCALE_TWO) begin
-      operand_a0 <= state_x[32 * beam[2:0] +: 16];
-      operand_a1 <= state_x[32 * beam[2:0] + 16 +: 16];
+      operand_a0 <= state_x[beam[2:0]][0];
+      operand_a1 <= state_x[beam[2:0]][1];
       operand_b0 <= (state == SCALE_ONE) ? power_one : power_two;
       operand_b1 <= (state == SCALE_ONE) ? power_one : power_two;
       issue_kind <= (state == SCALE_ONE) ? KIND_ONE : KIND_TWO;
@@ -264,8 +264,8 @@ module kfp_pred_transition (
       case (tag_kind[1])
         KIND_POWER  : power_one <= rounded0;
         KIND_SQUARE : power_two <= rounded0;
-        KIND_ONE    : scaled_one[32 * tag_beam[1] +: 32] <= {rounded1, rounded0};
-        default     : scaled_two[32 * tag_beam[1] +: 32] <= {rounded1, rounded0};
+        KIND_ONE    : scaled_one[tag_beam[1]] <= {rounded1, rounded0};
+        default     : scaled_two[tag_beam[1]] <= {rounded1, rounded0};
       endcase
     end else if (state == IDLE && sel_take) begin
       power_one <= {1'b0, sel_coef, 3'b000};

@@ -45,7 +45,7 @@ module kfp_tile_intake (
   logic [63:0]  beat_data;
   logic [5:0]   beat_track;
   logic [1:0]   beat_count;
-  logic [255:0] packet;
+  logic [3:0][63:0] packet;
   logic [5:0]   packet_track;
 
   logic [2:0]   beats_expected;
@@ -126,7 +126,7 @@ module kfp_tile_intake (
 
   always_ff @(posedge clk) begin
     if (state == COLLECT && beat_valid) begin
-      packet[64*beat_count +: 64] <= beat_data;
+      packet[beat_count] <= beat_data;
       if (beat_count == 2'd0) begin
         packet_track <= beat_track;
       end
@@ -135,7 +135,7 @@ module kfp_tile_intake (
 
   assign write_req  = (state == WORD10) || (state == WORD11);
   assign write_addr = {packet_track, 1'b1, state == WORD11};
-  assign write_data = (state == WORD11) ? packet[255:128] : packet[127:0];
+  assign write_data = (state == WORD11) ? packet[3:2] : packet[1:0];
 
   assign push       = (state == QUEUE);
   assign push_track = packet_track;
