@@ -103,7 +103,9 @@
     "fakeram_256x128",
     "fakeram7_64x28",
     "fakeram_256x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "kfp_tile",
+    "kfp_pred"
   ],
   "platform": "asap7",
   "flow": {

@@ -4,7 +4,7 @@
 
 # Stage of the partitions' layout that the abstracts are written from
 ABSTRACT_STAGE ?= place
-ABSTRACT_CORNERS := SS FF
+ABSTRACT_CORNERS := SS TT FF
 
 # ---------------------------------------------------------------------------
 # Partition abstracts
@@ -24,10 +24,10 @@ $$(ABSTRACT_$(1))/$(1).lef $$(ABSTRACT_$(1))/$(1).SS.lib &: $$(ABSTRACT_$(1))/in
 	    $(ROUTER) -log $$(ABSTRACT_$(1))/SS.log flow/abstract.tcl > /dev/null \
 	    || { tail -n 20 $$(ABSTRACT_$(1))/SS.log; exit 1; }
 
-$$(ABSTRACT_$(1))/$(1).FF.lib: $$(ABSTRACT_$(1))/inputs.stamp
-	LEVEL=$(1) CORNER=FF IN=$$(ABSTRACT_IN_$(1)) SDC=constraints/$(1).func.sdc OUT=$$(ABSTRACT_$(1)) \
-	    $(ROUTER) -log $$(ABSTRACT_$(1))/FF.log flow/abstract.tcl > /dev/null \
-	    || { tail -n 20 $$(ABSTRACT_$(1))/FF.log; exit 1; }
+$$(ABSTRACT_$(1))/$(1).%.lib: $$(ABSTRACT_$(1))/inputs.stamp
+	LEVEL=$(1) CORNER=$$* IN=$$(ABSTRACT_IN_$(1)) SDC=constraints/$(1).func.sdc OUT=$$(ABSTRACT_$(1)) \
+	    $(ROUTER) -log $$(ABSTRACT_$(1))/$$*.log flow/abstract.tcl > /dev/null \
+	    || { tail -n 20 $$(ABSTRACT_$(1))/$$*.log; exit 1; }
 
 .PHONY: $(SHORT_$(1))-abstract
 $(SHORT_$(1))-abstract: $$(ABSTRACT_$(1))/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$$(ABSTRACT_$(1))/$(1).$(corner).lib)

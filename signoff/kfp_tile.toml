@@ -30,6 +30,15 @@ output_ns = [0.0, 0.660]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 10
 
+# shift mode at 10 ns, with the same share left inside
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 10
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------

@@ -1,0 +1,41 @@
+=======================
+Panaji-KFP run records
+=======================
+
+1 Run table
+===========
+
+Each run that decided something is listed in the following table, with a
+record of its own below. Slack is setup at SS with the functional-mode
+constraints and ideal clocks (no clock tree yet); hold is reported only where
+the run timed it. Area is the die of the level.
+
+======  =========================  ============  ==============  =========  ========  ========  =====  ================
+Run     Level                      Stage         WNS (ps)        TNS (ps)   Hold      Overflow  DRC    Area (um2)
+======  =========================  ============  ==============  =========  ========  ========  =====  ================
+R01     kfp_tile, FOLD 1, 2, 3     synthesis     -1 (estimate)   n/a        n/a       n/a       n/a    12,800 of cells
+R02     whole design (RTL)         testbench     n/a             n/a        n/a       n/a       n/a    n/a
+R03     kfp_tile                   synthesis     -6 (estimate)   n/a        n/a       n/a       n/a    11,658 of cells
+R04     kfp_tile                   placement     +41.4           0          n/a       n/a       n/a    24,739
+R04     kfp_pred                   placement     +28.4           0          n/a       n/a       n/a    15,285
+R04     kfp_top (8.1:1)            global route  -1,003.8        -15,969.3  +31.4     0         n/a    158,460
+R05     kfp_tile                   placement     +27.9           0          n/a       n/a       n/a    24,734
+R05     kfp_pred                   placement     +29.1           0          n/a       n/a       n/a    15,299
+R05     kfp_top (5.01:1)           placement     +61.2           0          +31.0     n/a       n/a    145,019
+R05     kfp_top (5.01:1)           global route  -61.7           -345.7     n/a       0         n/a    145,019
+R06     whole design (RTL)         mutation      n/a             n/a        n/a       n/a       n/a    n/a
+======  =========================  ============  ==============  =========  ========  ========  =====  ================
+
+2 Records
+=========
+
+============  =====================================================
+Record        Subject
+============  =====================================================
+r01.rst       first synthesis at full size and the choice of FOLD
+r02.rst       testbench figures at FOLD 3
+r03.rst       clock gates in the working factor
+r04.rst       first placement of every level
+r05.rst       partition height for a 5:1 top, scan and reset paths
+r06.rst       RTL as the mutation check reads it
+============  =====================================================
