@@ -9,18 +9,20 @@ The plan was reviewed against the requirements before design work began. The
 review worked concrete cases through the plan (area and pin counts, timing
 budgets across boundaries and corners, clock and power plans, and the design's
 own hazards) and kept only faults shown by a failing case. The plan was then
-fixed. Later changes to the architecture went through the same review.
+fixed, and every fix is part of the specification. The interface and the
+algorithm were reviewed again once the register map, the stream rules and the
+prediction were written down. Faults found later by verification and layout
+are kept in the same form.
 
-Test and run names in the tables are those of the top-level testbench runs
-(``+test=<run>``, vectors in ``tests/cases/<run>/``), the model check
-(``model/check_model.py``), the unit benches in ``tests/unit/`` and the flow's
-own reports.
+Test names in the tables are those of the top-level testbench runs
+(``+test=<run>``, vectors in ``tests/cases/<run>/``), the model checks in
+``model/``, the unit benches in ``tests/unit/`` and the runs R01 to R06 of
+the run records. A test marked as not written yet does not exist.
 
 2 Review of the plan
 ====================
 
-The findings on the plan are listed in the following table. Each fix is part of
-``doc/spec.rst``.
+The findings on the plan are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -36,10 +38,10 @@ The findings on the plan are listed in the following table. Each fix is part of
        step 48, so an update takes about 1,930 cycles against 1,300.
      - high
      - Array time is the larger of rotation work and the dependency chain. Up
-       to four items are in flight, the chain is about 28 boundary steps of
-       about 25 cycles.
-     - ``python3 model/kfp_model.py --schedule`` at FOLD 1, 2 and 3. Bench
-       run ``latency`` (``FIGURE track_latency_cycles``).
+       to four items are in flight, and the chain is 27 boundary steps of 25
+       to 27 cycles.
+     - ``python3 model/kfp_model.py --schedule`` at FOLD 1, 2 and 3. Array
+       unit bench. Bench run ``latency`` (1,987 cycles at FOLD 3, run R02).
    * - R2
      - Observation rows rotated into the covariance triangle give P = 3I
        where the filter gives 2/3 I (P = I, a = q = sigma = 1).
@@ -55,9 +57,9 @@ The findings on the plan are listed in the following table. Each fix is part of
      - high
      - Seed table of 16 entries an octave, Newton datapath of 21 bits, c = 1
        and s = 0 forced for a zero sum.
-     - ``model/check_invsqrt.py`` (sweep of 1/sqrt over the whole input
-       range, at most 2^-15.80). Unit bench ``tests/unit/arith``.
-       ``model/check_model.py`` zero case. Bench run ``zero``.
+     - ``model/check_invsqrt.py`` (at most 2^-15.80 over the whole input
+       range). Unit bench ``tests/unit/arith``. Zero case of
+       ``model/check_model.py``. Bench run ``zero``.
    * - R4
      - A reset of one side of the register crossing leaves a stale handshake.
        A later access takes an old acknowledge, or an initialise runs twice.
@@ -73,8 +75,10 @@ The findings on the plan are listed in the following table. Each fix is part of
        unknown state.
      - high
      - The tile's reset forces the clock gate's enable.
-     - Four-state simulation after reset (no unknown control output). Bench
-       run ``reset_core``.
+     - Bench run ``reset_core``. The top-level testbench fails on an unknown
+       ``srs_tready``, ``pred_tvalid`` or ``reg_ack`` in the four-state
+       simulator. The four-state simulation script of all control outputs is
+       not written yet.
    * - R6
      - A second packet queues a track that is still in the array, and the
        second load reads the old record. One update is lost.
@@ -88,14 +92,15 @@ The findings on the plan are listed in the following table. Each fix is part of
      - medium
      - Partition port delays of 70% of the period. One insertion target for
        all partition port registers (250 +/- 15 ps at SS).
-     - Flat timing script at SS and FF. Clock insertion report of each
-       partition.
+     - Flat timing script at SS and FF, not written yet. Clock insertion
+       report of each partition, not run yet because no clock tree is built.
    * - R8
      - About 530 wires of two return buses meet in one channel section.
      - medium
      - Return pins on the edge facing the predictor. Tiles 1 and 2 enter its
        side edges, tiles 0 and 3 run in the north channel.
-     - Top global route (no overflow) and the channel track report.
+     - Global route of the top with its channel use (no overflow, widest
+       section 413 nets, run R05).
    * - R9
      - The latency table summed wrongly and left out the 32 output beats.
      - low
@@ -106,14 +111,12 @@ The findings on the plan are listed in the following table. Each fix is part of
      - The power density was given as 2.2 W/mm2.
      - low
      - 180 mW over 700 x 140 um is 1.84 W/mm2, which sizes the bumps and grid.
-     - Sign-off power and IR-drop checks at each level.
+     - Sign-off power and IR-drop checks at each level, not run yet.
 
-3 Review of the changed architecture
-====================================
+3 Review of the interface
+=========================
 
-The interface and the algorithm were reviewed again once the register map,
-the stream rules and the prediction were written down. The findings are listed
-in the following table.
+The findings of the second review are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -147,10 +150,67 @@ in the following table.
        request of an access it had already executed and run it again.
      - high
      - The core half takes no request until it has seen the synchronised
-       request low, in two consecutive cycles after the reset, because the
+       request low in two consecutive cycles after the reset, because the
        request may still be rising through the synchroniser when the reset
        begins.
      - Bench run ``reset_core`` (pulse shorter than one register clock
-       period, and a reset during a held initialise). Crossing bench
-       ``scripts/check_crossing.sh`` (85 core resets shorter than one
-       register clock period).
+       period, and a reset during a held initialise). Crossing bench (85 core
+       resets shorter than one register clock period).
+
+4 Faults found later
+====================
+
+The faults found by verification and layout after the reviews are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - A request still inside the core's synchroniser when a core reset hit
+       could be taken after the reset, and its late acknowledge was given to
+       the next access.
+     - high
+     - After any reset the core half holds its acknowledge until it has seen
+       the request low twice, and the register half waits for that
+       acknowledge to fall. Each reset reaches the other domain through a
+       synchroniser of that domain.
+     - Crossing bench at 943 ps (eight seeds) and with a 9.1 ns core clock
+       (two seeds). Bench runs ``reset_core`` and ``reset_reg``.
+   * - L2
+     - One reset synchroniser masked both ``srs_tready`` and
+       ``pred_tvalid``, whose ports sit at opposite corners. The path to
+       ``pred_tvalid`` missed 943 ps by 94 ps after placement (run R04).
+     - medium
+     - Each stream slice has its own synchroniser (``u_sync_port``), placed
+       with the slice, and the shared one is removed.
+     - Placed top at +61.2 ps (run R05). Bench run ``reset_core`` (both ports
+       low in reset).
+   * - L3
+     - The RTL as the mutation check reads it wrote the wrong bits in the
+       predictor's output buffer and transition unit and in the tile's
+       intake. A word selected by a part-select whose base was a constant
+       times a narrow signal always landed in the low word, so every
+       testbench run failed there with no mutant on (run R06).
+     - high
+     - The words are elements of packed arrays, indexed directly.
+     - The mutation check of the sign-off command (run R06). The top-level
+       testbench on the RTL gives the same figures as before.
+   * - L4
+     - The tile synthesized to 54,634 cells at FOLD 3, about twice the
+       planned 25,000, and at the plan's partition height the top came out
+       8.10:1 (runs R01 and R04).
+     - medium
+     - FOLD 3, and one clock gate for each working-factor register, took the
+       tile to 47,050 cells (run R03). The partition height of 146.34 um,
+       derived from the areas, keeps the top at 5:1 (run R05). The rest of the
+       size stays, because the working slots and the boundary pipeline serve
+       the latency bound and the clock.
+     - Sign-off cell ceiling of each level. Floorplan check of the placed
+       partitions. Runs R03 and R05.

@@ -1,5 +1,5 @@
 =====================================
-Panaji-KFP interface specification
+Panaji-KFP interface description
 =====================================
 
 1 Design at the ports
@@ -219,8 +219,8 @@ b (BEAMS). The exact integer results are those of the design model
 The stream leaves ``u_pred`` through one register slice, which adds one cycle
 of latency and no gaps. Packets of one track leave in the order of their SRS
 packets. The order of packets of different tracks is free, because it depends
-on the load of the tiles.
-The beats of one packet are never interleaved with another packet's beats.
+on the load of the tiles. The beats of one packet are never interleaved with
+another packet's beats.
 
 4 Number formats
 ================
@@ -298,7 +298,9 @@ Address                      Name       Access Content
 ``0x3000 + t``               COMMAND    RW     initialise command and track status
 ============================ ========== ====== ===================================================
 
-The fields are defined in the following table. Bits not listed read 0.
+Here t is the track (0 to 255) and h the half of its beam list (0 or 1).
+Every address outside the table is unmapped. The fields are defined in the
+following table, and bits not listed read 0.
 
 .. list-table::
    :header-rows: 1
@@ -312,8 +314,8 @@ The fields are defined in the following table. Bits not listed read 0.
      - [2:0]
      - 3
      - N, SRS symbols per slot. 0 reads back as 0 and acts as 1. Returns to
-       3 on ``rst_core_n``. N is static: it may be changed only while no
-       track has a packet in the block (section 7).
+       3 on ``rst_core_n``. N may be changed only while no track has a
+       packet in the block (section 7).
    * - CONFIG
      - [17:16]
      - FOLD
@@ -351,14 +353,19 @@ The fields are defined in the following table. Bits not listed read 0.
    * - COMMAND write
      - [31:28]
      -
-     - Code 1 initialises the track: L = d I and x = 0, with d = wdata[15:0]
+     - Code 1 initialises the track to L = d I and x = 0, with d = wdata[15:0]
        in format F. Every other code is ignored and acknowledged.
    * - COMMAND read
-     - [2:0]
+     - [1:0]
      - 0
-     - [0] the track is queued, [1] the track holds a working slot (loaded,
-       running or being written back), [2] an initialise command is waiting
-       for the track.
+     - [0] the track is queued. [1] the track holds a working slot, from the
+       start of its load to the end of its write-back.
+   * - COMMAND read
+     - [2]
+     - 0
+     - An initialise command is waiting for the track. The bit always reads
+       0 through the register port, because the port stays busy until the
+       pending command is acknowledged.
 
 PARAM, BEAMS and the track records are held in SRAM. They have no reset
 value, and every track must have its PARAM and both BEAMS words written and
@@ -463,12 +470,19 @@ in the following table.
 
 ``rst_core_n`` and ``rst_reg_n`` are asynchronous and active low, and either
 can assert alone at any time. Each is synchronised in its own domain
-(asynchronous assertion, release after two edges of its clock) and, through a
-separate synchroniser chain, in the other domain, which sees it from its
-assertion until after its own domain has left reset. The core reset reaches
-every partition through one register, one ``clk_core`` cycle after the top's
-own logic. In ``test_mode`` every synchroniser is bypassed and the reset pins
-drive the resets directly. No reset touches the SRAM contents.
+(asynchronous assertion, release after two edges of its clock). Each also
+reaches the other domain through a synchroniser of that domain, which sees it
+from its assertion until after its own domain has left reset. ``srs_tready``
+and ``pred_tvalid`` are masked by synchronisers of their own, which assert
+with the pin. The core reset reaches every partition through one register,
+one ``clk_core`` cycle after the top's own logic. In ``test_mode`` every
+synchroniser is bypassed and the reset pins drive the resets directly. No
+reset touches the SRAM contents.
+
+At power-up ``rst_core_n`` must be held for at least 12 ``clk_core`` cycles,
+because the tiles' write-back and initialise sequencers have no reset and
+clear only while the reset holds their start low. They have none so that a
+job that has started survives a later reset.
 
 8.2 Core reset alone
 --------------------
@@ -483,7 +497,7 @@ Port            While the core is in reset                  After the release
 ``pred_tvalid`` 0 from the assertion                        0 until the predictor sends a new packet
 ``reg_req``     an access that arrives is held without      the held access is taken, at the earliest at
                 acknowledge                                 the fourth ``clk_reg`` edge
-``reg_ack``     0                                           the interrupted access, see section 8.4
+``reg_ack``     no new acknowledge                          the interrupted access, see section 8.4
 =============== =========================================== ================================================
 
 The framer, the distribution slices, the output slice, the queues and working
@@ -494,12 +508,12 @@ it after the release, the rest is dropped and counted as a malformed packet. A
 prediction packet that was partly sent is not completed, so the sink sees it
 without ``pred_tlast``. Packets not yet sent are lost.
 
-PARAM, BEAMS and the records keep their contents. The record of a track that
-had a packet queued, loaded, running or in write-back is undefined after the
-reset, and the track must be initialised again before its next packet. The
-record of every other track stays valid. An initialise command that had
-started its four write cycles completes them, and a record is initialised
-completely or not at all.
+PARAM, BEAMS and the records keep their contents. An initialise command or a
+write-back that had started completes, so no record is left partly written.
+The record of a track that had a packet in the block holds either the record
+before that packet's update or the one after it, and which of the two is not
+specified. Such a track must be initialised again before its next packet. The
+record of every other track stays valid.
 
 8.3 Register reset alone
 ------------------------

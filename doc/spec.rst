@@ -14,16 +14,18 @@ The predictor then predicts the state one and two slots ahead and rebuilds the
 64 antenna coefficients of each horizon against a DFT beam basis.
 
 The kit is ASAP7 and the core clock is 1.06 GHz (943 ps). The ports, packets,
-register map and reset behaviour are specified in ``doc/interface.rst``. The
-size parameter is ``FOLD``, the rotation processor's cycles per rotated
-element, set in ``kfp_pkg`` (1 to 3, planned 2).
+register map and resets are specified in the interface description. The size
+parameter is ``FOLD``, the rotation processor's cycles per rotated element,
+set in ``kfp_pkg``. It may be 1 to 3, and 2 was planned. ``FOLD`` is 3,
+because of the accepted values it comes nearest the planned cell count (run
+R01, section 16).
 
 2 Levels
 ========
 
-The design has three levels, which are listed in the following table. The
-cell counts are planning estimates. Synthesized counts are recorded in
-section 16.
+The design has three levels, which are listed in the following table with
+the cell counts of the plan. The synthesized counts, which are larger, are
+given in section 16.
 
 ============== ======================== ==================== ============= ======================================
 Level          Module                   Instances            Planned cells Macros
@@ -35,9 +37,9 @@ Predictor      ``kfp_pred``             ``u_pred``           20,000        1 x `
                                                                            2 x ``fakeram7_64x256``
 ============== ======================== ==================== ============= ======================================
 
-The block holds 129,000 placed cells and 19 SRAMs in all. The top's ports are
-those of ``doc/interface.rst``. The partition ports are given in sections 6
-and 7.
+The plan counts 129,000 placed cells and 19 SRAMs in all. The top's ports are
+those of the interface description, and the partition ports are given in
+sections 6.8 and 7.7.
 
 3 Algorithm
 ===========
@@ -117,8 +119,8 @@ GAIN2                   64         eight a beam
 4.1 Formats and rounding
 ------------------------
 
-The formats at the ports are those of ``doc/interface.rst`` section 4. Inside
-the tile two more are used, as given in the following table.
+The formats at the ports are those of the interface description, section 4.
+Inside the tile two more are used, as given in the following table.
 
 =========== ======== ==================================== ================================================
 Name        Width    Format                               Use
@@ -157,8 +159,8 @@ Stage    Operation                                                    Result
 15       shift by k, round, saturate                                  c, s, r, inverse
 ======== ============================================================ ===========================================
 
-The second Newton step uses u1 = u0 v0^2, which equals x y1^2 and does not
-wait for y1 and the chain saves one multiplication time.
+The second Newton step uses u1 = u0 v0^2, which equals x y1^2. It does not
+wait for y1, which saves one multiplication time in the chain.
 
 The seed table and the Newton step y (1.5 - x y^2 / 2) follow the
 look-up-table boundary cell of FPGA based Architectures for High Performance
@@ -193,9 +195,9 @@ exactly and reduce larger entries by at most one LSB, and GAIN1 gives e = 0.
 
 The rotation processor (``kfp_rotator``) takes one operation every FOLD
 cycles and answers exactly ``RP_LATENCY`` = 5 + FOLD cycles later. Its
-operations are given in the following table. Each output part is the sum of at
-most three real products, and an output that passes unchanged is formed as the
-product with 2^14 and shifted by 14, and every operation uses the same adder
+operations are given in the following table. Each output part is the sum of
+at most three real products. An output that passes unchanged is formed as its
+product with 2^14 and shifted by 14, so every operation uses the same adder
 and shifter.
 
 ==== ======== ==================================== ================= ====================
@@ -233,8 +235,8 @@ rounding into its own adders.
 ``model/check_invsqrt.py`` sweeps the inverse square root over every
 normalised mantissa the datapath can see (786,432 values, each at both ends of
 the interval of sums that truncate to it) and over each exponent on real sums.
-Its results are given in the following table. The three degraded settings
-show that the check fails.
+Its results are given in the following table, the first row from run R02.
+The three degraded settings were run to show that the check can fail.
 
 =================================== ================================================ ==========
 Setting                             Largest relative error                           Result
@@ -258,11 +260,15 @@ estimates without layout.
 --------------------
 
 GAIN1 gives e = (y_b - x_b) / p0, the innovation divided by its predicted
-standard deviation, in format F. Each part of e is therefore held at +-2. When
-the model matches the channel, each part has a standard deviation of 0.71, so
-about 0.5% of the parts are held, and an outlier moves the state by at most
-2 p_i. This limit is part of the design, and the reference filter of section
-15 applies it too.
+standard deviation, in format F. Each part of e is therefore held at +-2, and
+an outlier moves the state by at most 2 p_i. The clip is designed behaviour,
+a form of innovation gating. When the model matches the channel, each part of
+e has a standard deviation of 0.71 and about 0.5% of the parts are held. In
+the model check of section 15, 302 of the 102,400 observations had a part
+held (run R02). The double-precision reference of that check applies the same
+clip. Without it, the reference and the design differ by up to 2,339 LSB in
+the state after a held observation, and the difference decays at the
+closed-loop factor of section 15.3.
 
 5 Update array
 ==============
@@ -275,21 +281,30 @@ working slots of track records in flops, runs one update at a time on the
 boundary and rotation processors, and returns the result through a
 combinational read port. It contains the working factor
 (``kfp_workfactor``), the sequencer (``kfp_sequencer`` with ``kfp_seq_gen``
-and ``kfp_seq_pair``) and the two processors. Its signals towards the
-scheduler are given in the following table.
+and ``kfp_seq_pair``) and the two processors. Its ports are given in the
+following table.
 
-============= ===== ========================================================
-Signal        Dir   Use
-============= ===== ========================================================
-wr_en         in    load record word ``wr_word`` (0 to 11) into ``wr_slot``
-par_en        in    load ``par_data`` into the parameters of ``par_slot``
-rd_slot       in    slot of the combinational read
-rd_word       in    word of the combinational read (0 to 9 are used)
-rd_data       out   record word, in the SRAM layout
-run_start     in    one-cycle pulse that starts the update of ``run_slot``
-run_busy      out   high from the cycle after ``run_start`` to ``run_done``
-run_done      out   one-cycle pulse, every write of the update is visible
-============= ===== ========================================================
+============= ===== ====== ========================================================
+Port          Dir   Width  Use
+============= ===== ====== ========================================================
+clk           in    1      gated clock from the tile's ``u_cg``
+rst_n         in    1      synchronous reset, active low
+scan_en       in    1      test enable of the working factor's clock gates
+wr_en         in    1      load record word ``wr_word`` into ``wr_slot``
+wr_slot       in    1
+wr_word       in    4      0 to 11
+wr_data       in    128    record word, in the SRAM layout
+par_en        in    1      load ``par_data`` into the parameters of ``par_slot``
+par_slot      in    1
+par_data      in    28     PARAM word (a, q, sigma)
+rd_slot       in    1      slot of the combinational read
+rd_word       in    4      word of the combinational read (0 to 9 are used)
+rd_data       out   128    record word, in the SRAM layout
+run_start     in    1      one-cycle pulse that starts the update of ``run_slot``
+run_slot      in    1
+run_busy      out   1      high from the cycle after ``run_start`` to ``run_done``
+run_done      out   1      one-cycle pulse, every write of the update is visible
+============= ===== ====== ========================================================
 
 A slot must not be loaded while it runs, and ``rd_data`` of the running slot
 is valid from the ``run_done`` cycle on.
@@ -313,6 +328,32 @@ innovation               4 x 32     e of an observation, for its GAIN2 ops
 pivot inverse            4 x 20     inverse of the final pivot, for GAIN1
 coefficient registers    8 x 52     c, s, column and wave phase of one pair
 ======================== ========== ============================================
+
+Every one of these registers is written through a clock gate of its own
+(``kfp_clock_gate``) whose enable is exactly its write condition, so the
+flops need no hold multiplexer. The kit's flops have only an inverted output
+and no enable, and without the gates every bit cost a flop, an inverter and a
+hold multiplexer. The test enable of every gate is ``scan_en``. The gates are
+listed in the following table. No gate drives fewer than 16 flops, because
+the clock tree may leave a gate of ten registers or fewer unbuffered, which
+fails sign-off.
+
+====================== ====== ============= ==========================================
+Register               Gates  Flops a gate  Enable
+====================== ====== ============= ==========================================
+slot diagonal          16     16            load of word 0, or a result for L_ii
+slot entries           88     32            load of the entry's word, or a result
+slot parameters        2      28            ``par_en`` for the slot
+in-flight rows         32     32            row bus write of register m, row i
+innovation             4      32            GAIN1 result of register m
+pivot                  4      16            measurement boundary result of register m
+pivot inverse          4      20            as the pivot, column 1 only
+coefficient registers  8      52            boundary result for the register
+Total                  158
+====================== ====== ============= ==========================================
+
+A load of a slot wins over a result for that slot. The read and operand
+pipelines take every cycle and are not gated.
 
 Every operand has a 7-bit address: the diagonal, off-diagonal entries, x and
 y of the running slot (0 to 51), the in-flight rows (52 to 83), pivots (84 to
@@ -385,7 +426,8 @@ processor). The figures of the following table come from the cycle model
 (``model/kfp_schedule.py``, printed by ``python3 model/kfp_model.py
 --schedule``), which simulates the sequencer cycle by cycle from
 ``run_start`` to ``run_done``. The array's unit bench measured the same
-counts at every FOLD.
+counts at every FOLD, and the top-level testbench 1,082 and 1,405 cycles at
+FOLD 2 and 3 (run R02).
 
 ====== ============= ========= ============= ========= ============
 FOLD   Rotator ops   Work      Step          Chain     Array cycles
@@ -404,26 +446,34 @@ written, which costs 56 cycles over the eight beams at FOLD 2.
 5.6 Size
 --------
 
-A first synthesis of the array alone at 943 ps (slow corner, estimated
-wiring, registers kept) met the clock by 3 ps and gave the figures of the
-following table. These are estimates without layout.
+The tile was synthesized at full size at 943 ps (slow corner, estimated
+wiring, registers kept) once for each accepted FOLD in run R01, and again
+after the working factor's clock gates were added in run R03. The results are
+given in the following table. They are estimates without layout, and the RTL
+changed between the two runs.
 
-================ ========== ===========
-Block            Cells      Registers
-================ ========== ===========
-working factor   24,523     5,293
-sequencer        3,004      694
-boundary         14,181     2,335
-rotator          9,527      1,455
-array            50,994     9,759
-================ ========== ===========
+============================== ========== ========== =====
+Tile netlist                   Cells      Flops      Run
+============================== ========== ========== =====
+FOLD 1                         61,931     12,135     R01
+FOLD 2                         57,858     11,376     R01
+FOLD 3                         54,634     11,141     R01
+FOLD 3, one clock gate         54,420     11,137     R03
+FOLD 3, 158 more clock gates   47,050     11,137     R03
+============================== ========== ========== =====
 
-The array alone reaches the tile's sign-off ceiling of 50,000 cells, twice the
-planned 25,000 for the whole tile. Each data flop costs an inverter and a
-hold multiplexer, because the kit's flops have only an inverted output. A trial
-with one clock gate for each entry of the working factor saved 6,236 cells
-with the clock still met, but it needs ``scan_en`` inside the array, which the
-array's port list does not carry. It is not part of the design.
+The gates of section 5.2 took the working factor, synthesized alone, from
+24,123 to 17,203 cells. FOLD changes only the rotator's multipliers, so one
+step of FOLD moves the tile by less than 8%.
+
+The tile is still 1.9 times the planned 25,000 cells. The plan did not count
+the registers that an update needs at 943 ps. Of the tile's 11,376 registers at
+FOLD 2, the array holds 10,049 (run R01). The two working slots with the
+in-flight and coefficient registers take 5,297 of them, the boundary
+processor's 15-stage pipeline 2,603 and the rotator 1,455. The slots are
+needed to overlap a load and a write-back with the other slot's run (section
+6.3), and the boundary pipeline to meet 943 ps. The size is therefore carried
+as a known limitation (section 17).
 
 6 Update tile
 =============
@@ -557,27 +607,43 @@ Address             Access  Action                                            Cy
 any other           both    read 0, write ignored                             3
 =================== ======= ================================================= ========
 
+After an acknowledge the slave takes no request until it has seen ``cfg_req``
+low. Bit [2] of a COMMAND read is set only while this slave itself holds an
+initialise command, and the slave serves one access at a time, so the bit
+always reads 0 through the register port.
+
 6.6 Clock gate and reset
 ------------------------
 
 The array runs on the output of ``u_cg``, whose enable is ``!rst_n | wr_en |
 par_en | run_start | run_busy | run_done`` and whose test enable is
 ``scan_en``. ``run_done`` is included so that a done flag raised after
-``run_busy`` falls is still cleared by the next edge. ``rst_n`` is registered
-once in the tile and drives every synchronous reset, the array's included, and
-because the reset opens the gate the array sees every edge in reset. A reset
+``run_busy`` falls is still cleared by the next edge. Below ``u_cg`` the
+working factor has its own gates (section 5.2).
+
+``rst_n`` is registered once in the tile and drives every synchronous reset,
+the array's included. The reset opens ``u_cg``, so the array sees every edge
+in reset. In ``test_mode`` the reset is taken from the port directly. A reset
 clears the intake, the queue, the slots, the return register and the
-configuration slave. An initialise command that has started completes its
-four writes, and its phase register, which has no reset, clears within four
-cycles, so the tile's reset must last at least four cycles. A reset during a
-write-back leaves that record partly updated.
+configuration slave, and leaves the SRAMs as they are.
+
+An initialise command or a write-back that has started runs to its end, so no
+record is left partly written. The slot data in the array has no reset and
+stays valid meanwhile, and a write-back that meets the reset fills no return.
+The phase registers of both jobs have no reset. The reset holds their start
+low, so they clear within twelve cycles of its first edge, and a power-up
+reset must last at least twelve cycles for them to start known in a
+four-state simulation. An observation whose word 10 was written before the
+reset may leave words 10 and 11 from two packets, but its track is not
+queued, and the next packet for it writes both words again.
 
 6.7 Latency
 -----------
 
 The update latency, from the first SRAM read of the load to the write of word
 9, was measured in the tile's unit testbench for one update in an idle tile.
-The results are given in the following table.
+The results are given in the following table. The top-level testbench gave
+the same figures at FOLD 2 and 3 (run R02).
 
 ====== ======== ======== ========
 FOLD   Array    Update   Bound
@@ -714,10 +780,12 @@ load enables of the port register and the skid register. The configuration
 slave serves BEAMS and answers every other address with read data 0. A BEAMS
 write reads the 64-bit word, merges its half and writes it back. The
 pipeline's own beam read, once a track when the transition takes the return,
-has priority, and an access waits at most one cycle for it. ``rst_n`` is registered
-once and clears the control state. ``ret<t>_ready``, ``out_valid`` and
-``cfg_ack`` also follow the port ``rst_n`` directly, so no transfer completes
-on the edge at which the registered reset clears the ports.
+has priority, and an access waits at most one cycle for it.
+
+``rst_n`` is registered once and clears the control state. ``ret<t>_ready``,
+``out_valid`` and ``cfg_ack`` also follow the port ``rst_n`` directly, so no
+transfer completes on the edge at which the registered reset clears the
+ports. The SRAM contents, the beam indices among them, survive a reset.
 
 7.6 Latency
 -----------
@@ -780,7 +848,7 @@ crossing, the configuration bus to the five partitions, the reset
 synchronisers and the scan chain concatenation. Every stream port is
 registered in both directions. The framer drops malformed packets and counts
 them, and only whole good packets reach a tile. The stream rules and their
-latencies are given in ``doc/interface.rst`` section 3.
+latencies are given in the interface description, section 3.
 
 8.2 Configuration bus
 ---------------------
@@ -802,39 +870,73 @@ the partition boundary. The rules of the bus are these.
   ``cfg_req`` low since its last acknowledge.
 * The top returns 0 for a write, whatever ``cfg_rdata`` holds.
 
-8.3 Register crossing and resets
---------------------------------
+8.3 Register crossing
+---------------------
 
 The crossing is a four-phase handshake with two-flop synchronisers
-(``kfp_sync2``, without reset) on request and acknowledge, and each side sees
-the true level of the other through a reset of either domain. Each reset is
-synchronised in its own domain by ``kfp_reset_sync`` and reaches the other
-domain through its own chain. A second copy of the core reset synchroniser,
-with few loads, masks the stream handshakes at the ports, away from the large
-reset tree. The core reset reaches each partition through one register. The
-rules of the handshake after a reset are given in ``doc/interface.rst``
-section 8.5.
+(``kfp_sync2``, without reset) on request and acknowledge, so each side sees
+the true level of the other through a reset of either domain. After a reset
+of either domain the core half holds its acknowledge high until it has seen
+the request low in two consecutive cycles, and the register half raises no
+request until that acknowledge has fallen. The rules at the port are given in
+the interface description, section 8.5.
 
 The crossing has its own bench (``scripts/check_crossing.sh``). It runs both
 halves with the reset synchronisers and five configuration slave models that
-delay their acknowledge by up to 400 cycles, injects about 110 core resets
+delay their acknowledge by up to 400 cycles. It injects about 110 core resets
 (85 of them shorter than one ``clk_reg`` period) and 80 register resets in
 mid-access, and raises an access in the first cycle after each reset. It
 checks that every access is acknowledged once, executed at most once and
 answered with its own data. Eight seeds pass with ``clk_core`` at 943 ps and
-two at 9.1 ns. It fails, as it should, on three altered copies of the
-crossing: a core half that takes a request without having seen it low after
-a reset, a register half that does not wait for the acknowledge to fall, and
-a register half that does not wait for the core to see its reset.
+two at 9.1 ns. It was seen to fail on four altered copies of the crossing. A
+core half that takes a request without having seen it low after a reset, or
+that acknowledges an access taken before a register reset, fails at both
+clocks. A register half that does not wait for the acknowledge to fall, or
+for the core to see its reset, fails at 9.1 ns only, because at 943 ps the
+core half answers within the register half's own synchroniser delay.
+
+8.4 Resets
+----------
+
+Each reset is synchronised in its own domain by ``kfp_reset_sync``
+(asynchronous assertion, release after two edges) and reaches the other
+domain through a synchroniser of that domain. The resets derived in the top
+are given in the following table.
+
+================================== ========== ================================ ===================================
+Reset                              Clock      Source                           Instance
+================================== ========== ================================ ===================================
+core reset                         clk_core   ``rst_core_n``                   ``u_reset/u_sync_core_rst``
+register reset                     clk_reg    ``rst_reg_n``                    ``u_reset/u_sync_reg_rst``
+core reset, register domain        clk_reg    core reset                       ``u_reset/u_sync_core_rst_reg``
+register reset, core domain        clk_core   register reset                   ``u_reset/u_sync_reg_rst_core``
+register reset, returned           clk_reg    register reset, core domain      ``u_reset/u_sync_reg_rst_loop``
+SRS port mask                      clk_core   ``rst_core_n``                   ``u_srs/u_in/u_sync_port``
+prediction port mask               clk_core   ``rst_core_n``                   ``u_pred_out/u_sync_port``
+partition resets                   clk_core   core reset, one register each    ``u_reset``
+================================== ========== ================================ ===================================
+
+Each stream slice masks its handshake with its own synchroniser, placed with
+the slice, so that ``srs_tready`` and ``pred_tvalid`` drop at the assertion
+without a path across the die. One synchroniser shared by both ports missed
+943 ps by 94 ps after placement (run R04). A plain flop after a shared
+synchroniser would drop the mask one edge late. The register half
+leaves its reset only once the core has seen that reset, through the returned
+register reset. Every partition leaves reset one ``clk_core`` cycle after the
+top's own logic. In ``test_mode`` every synchroniser is bypassed from its pin.
 
 9 Latency and throughput
 ========================
 
 The latency budget is given in the following table, against the bounds of
-``doc/interface.rst`` section 9. The array row comes from section 5.5, the
-update row from the tile's measurement (section 6.7), and the predictor row
-from the predictor's measurement at N = 3 (section 7.6) and the top's output
-slice.
+the interface description, section 9. The array row comes from section 5.5,
+and the update row is the tile's measurement of section 6.7, which covers the
+load, the run start, the array and the write-back. The predictor row is the
+predictor's measurement at N = 3 (section 7.6) and the top's output slice.
+The end-to-end row is the sum of the first two rows, the update and the
+predictor. The two measured rows come from the top-level testbench on the RTL
+(runs ``latency`` and ``workload``), at FOLD 3 in run R02 and at FOLD 2 in an
+earlier run.
 
 ============================================== ======== ======== ========
 Step, cycles                                   FOLD 1   FOLD 2   FOLD 3
@@ -849,20 +951,18 @@ Update, load to write-back (measured)          819      1,109    1,432
 Update bound                                   1,300    1,300    1,950
 Predictor and output slice                     538      538      538
 End to end                                     1,371    1,661    1,984
+End to end, testbench (worst of 8 tracks)      not run  1,663    1,987
 End-to-end bound                               1,900    1,900    2,550
+One symbol of 256 tracks, testbench            not run  132,223  132,547
+One symbol, bound                              176,666  176,666  176,666
 ============================================== ======== ======== ========
-
-The testbench measured 1,663 cycles end to end at FOLD 2 (run ``latency``,
-worst of eight tracks on an idle block) and 132,223 cycles for one SRS symbol
-of 256 tracks at full rate (run ``workload``), both in the four-state
-simulator on the RTL. FOLD 1 and 3 were not measured at the top level.
 
 A tile finishes one track about every array time, because loads and
 write-backs overlap the other slot's run. Its 64 tracks then take 51,000
 cycles at FOLD 1, 69,000 at FOLD 2 and 90,000 at FOLD 3. The predictor takes
 one track every 512 cycles, 131,072 cycles for all 256, and it sets the
-throughput. One SRS symbol may take 176,666 cycles when three symbols arrive
-in a 0.5 ms slot.
+throughput at every FOLD. The bound of 176,666 cycles lets three SRS symbols
+arrive in a 0.5 ms slot.
 
 10 Floorplan
 ============
@@ -870,14 +970,16 @@ in a 0.5 ms slot.
 10.1 Outline and row
 --------------------
 
-The outline is about 700 x 140 um (5:1). Its long edges face the SRS
-processor (north) and the beam-weight block (south). The partitions sit in one
-row between a north and a south channel, each 12 um wide, with 12 um
-vertical channels between them and at the west edge. From west to east the
-row is ``u_tile0``, ``u_tile1``, ``u_pred``, ``u_tile2``, ``u_tile3``. The
-predictor sits in the middle, so the longest return bus crosses one tile, not
-four. Tiles 2 and 3 are mirrored about the vertical axis, and every tile's
-return pins face the predictor.
+The outline is 852.552 x 170.100 um (5.01:1, run R05). Its long edges face
+the SRS processor (north) and the beam-weight block (south). The partitions
+sit in one row between a north and a south channel, with vertical channels
+between them and at both ends, each channel 12 um wide or less. From west to
+east the row is ``u_tile0``, ``u_tile1``, ``u_pred``, ``u_tile2``,
+``u_tile3``. The predictor sits in the middle, so the longest return bus
+crosses one tile, not four. Tiles 2 and 3 are mirrored about the vertical
+axis, and every tile's return pins face the predictor. Every partition is
+146.34 um high, which section 14.1 derives from their areas. The top's own
+logic is placed in the channels.
 
 10.2 Pins
 ---------
@@ -902,29 +1004,35 @@ channel over tiles 1 and 2 and enter the predictor's north edge.
 10.3 Channels
 -------------
 
-The wires that cross each channel are given in the following table. A 12 um
-channel offers 333 M2, 250 M4 and 187 M6 tracks along it (36, 48 and 64 nm
-pitch), and M3, M5 and M7 cross it. No channel section carries more than one
-return bus.
+A 12 um channel offers 333 M2, 250 M4 and 187 M6 tracks along it (36, 48 and
+64 nm pitch), and M3, M5 and M7 cross it. No channel section carries more
+than one return bus. The use of each channel after the global route of run
+R05 is given in the following table, as the widest cross-section along the
+channel and the nets that cross its middle line. No channel overflowed.
 
-================================== ================================================ ==============
-Channel                            Carries                                          Widest section
-================================== ================================================ ==============
-North                              return bus of tile 0 or tile 3                   about 270
-South                              SRS distribution, configuration, scan, output    about 310
-Vertical, beside the predictor     return bus of tile 1 or tile 2                   about 270
-West                               register port, crossing, clocks, SRS from north  about 150
-================================== ================================================ ==============
+================================== ================================================ ======= =======
+Channel                            Carries                                          Along   Across
+================================== ================================================ ======= =======
+North                              return buses of tiles 0 and 3                    286     521
+South                              SRS distribution, configuration, scan, output    413     1,479
+West edge                          register port, crossing, clocks, SRS from north  123     89
+Tile 0 to tile 1                   return bus of tile 0                             366     440
+Tile 1 to predictor                return bus of tile 1                             241     354
+Predictor to tile 2                return bus of tile 2                             241     365
+Tile 2 to tile 3                   return bus of tile 3                             277     232
+================================== ================================================ ======= =======
 
 10.4 Macros
 -----------
 
-Inside a tile, SRAM A is placed flush west and mirrored, SRAM C flush east and
-SRAM B flush north in the middle, all with pins facing the logic. The array
+Inside a tile, SRAM A is placed flush west and mirrored, SRAM C flush east,
+SRAM B flush north in the middle and the parameter SRAM in the south-west
+corner beside the configuration pins, all with pins facing the logic. The array
 and the two processors sit between them. Inside the predictor the output
 SRAMs sit in the south-west and south-east corners with pins facing inward,
-and the beam SRAM sits clear of the return pins. Every SRAM keeps a halo on its
-pin side wide enough for five hold buffers an input.
+and the beam SRAM sits clear of the return pins. Every SRAM keeps a halo of
+1.08 um, and on its pin side a soft blockage wide enough for five hold
+buffers an input.
 
 Partitions route on M1 to M6 with power pins on M6. The top routes signals on
 M1 to M7 (M7 over the partitions) and carries power on M8 and M9.
@@ -948,9 +1056,10 @@ both, shift 10 ns     scan shift mode
 The two clocks are asynchronous, and only the register crossing and the reset
 synchronisers join them. Each partition receives ``clk_core`` on one pin and
 holds its own tree. Each tile gates its array with one clock gate at its root
-(``u_cg``, an ICG with test enable driven by ``scan_en``). The gate's enable is
-high while a slot is being loaded or run, and while the tile is in reset, so
-the gated logic sees edges in reset.
+(``u_cg``), whose enable is high while a slot is being loaded or run and while
+the tile is in reset, so the gated logic sees edges in reset. Below it the
+working factor has 158 gates, one a register (section 5.2). The test enable
+of all 159 gates is ``scan_en``.
 
 11.2 Budgets
 ------------
@@ -980,16 +1089,18 @@ registers at the partitions' leaf arrival and keeps its port registers within
 The supply is one domain, VDD and VSS. The static IR-drop limit of 3% per
 rail is shared as 2% for the top grid, from the bumps to the partition pins,
 and 1% inside each partition, because the drops of the two levels add. The
-estimate is 35 mW a tile (12.5 mW of it SRAM), 30 mW for the predictor and
-10 mW for the top, 180 mW in all or 1.84 W/mm2 over the outline. The top is
-fed from the chip's bump array, each rail's bumps 50 um apart, modelled as
-source points on the M9 straps under each bump.
+plan estimates 35 mW a tile (12.5 mW of it SRAM), 30 mW for the predictor and
+10 mW for the top, 180 mW in all. That is 1.84 W/mm2 over the planned outline
+of 700 x 140 um and 1.24 W/mm2 over the built one. The estimate predates
+synthesis, and no power analysis has been run. The top is fed from the chip's
+bump array, each rail's bumps 50 um apart, modelled as source points on the
+M9 straps under each bump.
 
 13 Scan
 =======
 
 Scan is full. Each partition has 16 chains, and the top has 17, ordered as
-given in the following table. The top's own flops join the chains in layout.
+given in the following table.
 
 =========== =============================================================================
 Top chain   Order
@@ -999,35 +1110,53 @@ Top chain   Order
 16          ``scan_in[16]``, the top's ``clk_reg`` flops, ``scan_out[16]``
 =========== =============================================================================
 
-A top chain holds at most 1,600 flops, and no chain mixes clocks or ends on a
-synchroniser's first stage. The scan flop has only an inverted output, so the
-chains invert, and the shift simulation allows for that. ``scan_en`` and
-``test_mode`` go to every partition, and in ``test_mode`` the reset
-synchronisers are bypassed from the pins. Every flop outside the synchronisers
-resets synchronously, because the kit has no scan flop with an asynchronous
-reset.
+The flops of each partition are swapped for scan flops and stitched in
+layout, in 16 columns of equal count, so a tile chain holds 696 or 697 flops
+and a predictor chain 291 or 292. The top's own flops are not yet swapped or
+stitched. No chain mixes clocks or ends on a synchroniser's first stage. The
+scan flop has only an inverted output, so the chains invert, and the shift
+simulation must allow for that. ``scan_en`` and ``test_mode`` go to every
+partition, and in ``test_mode`` the reset synchronisers are bypassed from the
+pins. Every flop outside the synchronisers resets synchronously, because the
+kit has no scan flop with an asynchronous reset.
+
+The plan limits a top chain to 1,600 flops, which 16 chains meet for about
+25,600 flops. The design holds 51,427, so the partitions alone put about
+3,080 flops on each chain, and about 33 chains are needed to meet the limit
+(section 17).
 
 14 Derived sizes and margins
 ============================
 
-14.1 Partition areas
---------------------
+14.1 Partition height
+---------------------
 
-The partition areas follow from the macros, the planned cells and the
-utilisation targets, which count cells and macros over the core. The planned
-cell area uses about 0.14 um2 a cell, an estimate until the first synthesis.
-The derivation is given in the following table.
+The partitions share one height H, because they sit in one row between the
+north and south channels. The die area A of each partition follows from its
+cells and SRAMs at its utilisation target (52% for the tile, 50% for the
+predictor, cells and macros counted over the core), and its width is about
+A / H. With 12 um channels at both ends of the row, between the partitions and
+north and south of the row, the outline is (4 A_tile + A_pred) / H + 72 um
+wide and H + 24 um high, so a 5:1 outline needs
 
-============== ================================== ============ ============ ============= ===============
-Partition      Macros                             Macro area   Cell area    Utilisation   Core
-============== ================================== ============ ============ ============= ===============
-Tile           3 x 16.72 x 84.0, 14.63 x 6.0      4,301 um2    3,600 um2    52%           131 x 116 um
-Predictor      16.72 x 42.0, 2 x 33.25 x 46.8     3,814 um2    2,680 um2    50%           112 x 116 um
-============== ================================== ============ ============ ============= ===============
+    5 (H + 24) = (4 A_tile + A_pred) / H + 72
 
-The row is 4 x 131 + 112 = 636 um of partitions and five 12 um channels
-(west edge and four gaps), about 700 um in all. The height is 116 um and two
-12 um channels, 140 um. The outline is therefore about 700 x 140 um, 5:1.
+The plan's areas, at about 0.14 um2 a cell, gave partitions of about
+131 x 116 um and 112 x 116 um and an outline of about 700 x 140 um. The
+synthesized partitions need about 24,740 um2 (tile) and 15,290 um2
+(predictor) of die, and at the plan's height the outline came out 8.10:1
+(run R04). With these areas the equation gives H = 146.4 um, which is
+146.34 um (542 rows of 0.27 um) on the row grid. The outlines are compared in
+the following table, and the partition dies of run R05 are given in section
+16.
+
+======================== ================== ===================== =====================
+Quantity                 Plan               Run R04               Run R05
+======================== ================== ===================== =====================
+Partition height (um)    116                116.100               146.340
+Top outline (um)         700 x 140          1132.974 x 139.860    852.552 x 170.100
+Aspect ratio             5:1                8.10:1                5.01:1
+======================== ================== ===================== =====================
 
 14.2 Channels
 -------------
@@ -1040,16 +1169,16 @@ so one bus fills 63% of a channel section. Two buses in one section would need
 14.3 Latency and throughput
 ---------------------------
 
-The margins of the latency budget (section 9) are given in the following
+The margins of the latency budget of section 9 are given in the following
 table.
 
 ============================ ========== ========== ==========
 Margin, cycles               FOLD 1     FOLD 2     FOLD 3
 ============================ ========== ========== ==========
-Update (measured)            481        191        518
-End to end (budget)          529        239        566
-End to end (measured)                   237
-One symbol (measured)                   44,443
+Update, measured             481        191        518
+End to end, budget           529        239        566
+End to end, testbench        not run    237        563
+One symbol, testbench        not run    44,443     44,119
 ============================ ========== ========== ==========
 
 15 Model and accuracy
@@ -1142,11 +1271,8 @@ Covariance P                    0.93 LSB         0.07 LSB         16, 2 LSB
 Prediction h                    3.68 O LSB       0.50 O LSB       16, 2 O LSB
 =============================== ================ ================ ================
 
-These figures are for seed 1. Seeds 2 and 3 gave at most 9.95 LSB for the
-state, 0.76 LSB for P and 3.23 O LSB for the prediction. With seed 1, 302 of
-the 102,400 observations had a part of e held at the innovation limit.
-Without the limit in the reference, the state differs by up to 2,339 LSB
-after such an observation, and the difference decays with the factor above.
+These figures are for seed 1 (run R02). Seeds 2 and 3 gave at most 9.95 LSB
+for the state, 0.76 LSB for P and 3.23 O LSB for the prediction.
 
 In the directed case the reference gives P = 2I after the time update (within
 4.4e-16) and 0.666666666667 for the observed beam after its observation. The
@@ -1159,19 +1285,75 @@ The check fails on a bad input. With ``--inject-fault`` one state bit of
 track 0 is flipped halfway through, and the run reports the state at 211 LSB
 and the prediction at 23 O LSB, beyond tolerance, and exits with 1.
 
-16 Synthesis results
+16 Synthesis and placement results
+==================================
+
+Every level was synthesized at full size at 943 ps (slow corner, LVT and SLVT
+cells, estimated wiring, registers kept). The tile was synthesized at each
+accepted FOLD in run R01, with the results given in the following table. FOLD
+changes neither the predictor nor the top.
+
+====== ============ ========= ==================================================
+FOLD   Tile cells   Flops     Whole design, 4 tiles, predictor and top
+====== ============ ========= ==================================================
+1      61,931       12,135    about 275,000
+2      57,858       11,376    about 259,000
+3      54,634       11,141    about 246,000
+====== ============ ========= ==================================================
+
+FOLD 3 comes nearest the planned 129,000 cells and meets its own latency
+bounds (section 9), so ``FOLD`` is 3. The netlists of the design as built,
+with the clock gates of run R03 in the tile, are given in the following
+table. The top is counted without its partitions.
+
+=============== ============ ============ ============ ============ =====
+Level           Planned      Synthesized  Flops        Ceiling      Run
+                cells        cells
+=============== ============ ============ ============ ============ =====
+``kfp_tile``    25,000       47,050       11,137       50,000       R03
+``kfp_pred``    20,000       21,331       4,671        40,000       R04
+``kfp_top``     9,000 own    7,587        2,208        18,000       R05
+Total           129,000      217,118      51,427
+=============== ============ ============ ============ ============ =====
+
+The design is about 1.7 times its planned size, for the reasons given in
+section 5.6. Each level was then placed at the slow corner with ideal clocks.
+The results of run R05 are given in the following table.
+
+=============== ===================== ============= ============== ==============
+Level           Die (um)              Utilisation   Placed WNS     After global
+                                                                   route
+=============== ===================== ============= ============== ==============
+``kfp_tile``    169.020 x 146.340     53.3%         +27.9 ps
+``kfp_pred``    104.544 x 146.340     50.7%         +29.1 ps
+``kfp_top``     852.552 x 170.100     n/a           +61.2 ps       -61.7 ps
+=============== ===================== ============= ============== ==============
+
+The top is 5.01:1, and its global route ended without overflow. Its two
+failing path groups after global route, the idle ``scan_out`` paths and the
+configuration bus to tiles 2 and 3 (-21.3 ps), are listed in section 17. No
+clock tree, detailed route or fast corner has been run at any level.
+
+17 Known limitations
 ====================
 
-The synthesized cell counts and the chosen FOLD are recorded in the following
-table. Its empty cells are filled from the first synthesis of each level at
-full size, and the planned counts stay beside them for comparison.
+The design has the known weaknesses given in the following table. No target
+has been relaxed for any of them.
 
-=============== ============ ============ ============ ============
-Level           Planned      Synthesized  Of which     FOLD
-                cells        cells        flops
-=============== ============ ============ ============ ============
-``kfp_tile``    25,000
-``kfp_pred``    20,000
-``kfp_top``     9,000 own
-Total           129,000
-=============== ============ ============ ============ ============
+=============================== ========================================== ==========================================
+Limitation                      Figure                                     Remedy or reason
+=============================== ========================================== ==========================================
+Size                            217,118 cells against the planned          none yet, because the working slots and
+                                129,000 (runs R03 to R05)                  the boundary pipeline serve the latency
+                                                                           bound and the clock (section 5.6)
+Innovation clip                 each part of e held at +-2, so an outlier  designed behaviour, and the reference
+                                moves the state by at most 2 p_i           filter applies it too (section 4.5)
+Top scan chain length           about 3,080 flops a chain against 1,600    about 33 chains, and the top's own
+                                                                           flops still to be stitched (section 13)
+Configuration bus to tiles 2    -21.3 ps after global route (run R05)      a register stage along the row
+and 3
+Top scan ports in the           no outside delay yet, ``scan_out`` paths   a budget once the top's own scan flops
+functional mode                 at -61.7 ps after global route (run R05)   end each chain beside the pins
+Not yet run                     clock trees, routing, GDS, hold at FF,     the next stages of the flow
+                                static IR drop, power
+=============================== ========================================== ==========================================

@@ -4,6 +4,8 @@ R04 First placement of every level
 
 The partitions were placed with a die height of 116.10 um, kept from the
 plan, and the top was floorplanned from their abstracts and globally routed.
+Synthesis of this run gave the predictor 21,331 cells (4,671 flops) and the
+tile 47,050 (R03).
 
 =============  ===================  ===========  ==========  ============
 Level          Die (um)             WNS (ps)     TNS (ps)    Utilisation

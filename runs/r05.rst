@@ -9,6 +9,9 @@ the predictor's A_p, 5 (H + 24) = (4 A_t + A_p) / H + 72 gives H = 146.4 um,
 The scan ports of chains 0 to 15 got no outside delay in the functional mode
 (they are timed at 10 ns in the shift mode), where R04 gave them 660 ps.
 
+The top's own logic, synthesized again with the slices' synchronisers, has
+7,587 cells (2,208 flops).
+
 =============  ===================  ===========  ==========  ============
 Level          Die (um)             WNS (ps)     TNS (ps)    Utilisation
 =============  ===================  ===========  ==========  ============
