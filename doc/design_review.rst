@@ -77,8 +77,10 @@ The findings on the plan are listed in the following table.
      - The tile's reset forces the clock gate's enable.
      - Bench run ``reset_core``. The top-level testbench fails on an unknown
        ``srs_tready``, ``pred_tvalid`` or ``reg_ack`` in the four-state
-       simulator. The four-state simulation script of all control outputs is
-       not written yet.
+       simulator. The four-state simulation (``tests/fourstate``) starts
+       every flop and memory unknown and fails on an unknown control output
+       at the ports or at any partition edge after reset; it fails when the
+       reset of a tile's return valid is removed.
    * - R6
      - A second packet queues a track that is still in the array, and the
        second load reads the old record. One update is lost.

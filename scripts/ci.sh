@@ -41,6 +41,7 @@ lane_model() {
     step tile_latency bash scripts/tile_latency.sh
     step pred_unit    bash scripts/check_pred.sh
     step crossing     bash scripts/check_crossing.sh
+    step fourstate    bash tools/run_fourstate.sh
 }
 
 # ---------------------------------------------------------------------------
