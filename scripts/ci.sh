@@ -3,9 +3,10 @@
 # ci.sh : checks run on every landing
 # ---------------------------------------------------------------------------
 # Three lanes run side by side: the model and unit testbenches, the sign-off
-# command's function checks at each level, and the tile's flow through
-# placement with its equivalence proof and the early checks. Each step's log
-# is kept in build/ci/.
+# command's function checks at each level, and the partitions' flow through
+# placement with the scan shift, the tile's equivalence proof, the early
+# checks and the area and outline targets. Each step's log is kept in
+# build/ci/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -56,20 +57,22 @@ lane_function() {
 }
 
 # ---------------------------------------------------------------------------
-# Lane 3: tile flow through placement, equivalence, early checks
+# Lane 3: partitions through placement, scan shift, equivalence, early checks
 # ---------------------------------------------------------------------------
 lane_flow() {
     step tile_place     make tile-place
+    step pred_place     make pred-place
+    step scan_shift     bash tools/run_scan_shift.sh kfp_tile kfp_pred
     step tile_floorplan make tile-check
     step tile_equiv     make tile-equiv
     step early_kfp_tile signoff run signoff/kfp_tile.toml --early build/kfp_tile/place/place.def \
         --out build/signoff-ci/kfp_tile.early
-    step pred_synth     make pred-synth
-    step early_kfp_pred signoff run signoff/kfp_pred.toml --early build/kfp_pred/synth/kfp_pred.v \
+    step early_kfp_pred signoff run signoff/kfp_pred.toml --early build/kfp_pred/place/place.def \
         --out build/signoff-ci/kfp_pred.early
     step top_synth      make top-synth
     step early_kfp_top  signoff run signoff/kfp_top.toml --early build/kfp_top/synth/kfp_top.v \
         --out build/signoff-ci/kfp_top.early
+    step targets        python3 scripts/check_targets.py
 }
 
 lane_model &
