@@ -163,22 +163,4 @@ module kfp_array
     .out_tag   (rot_out_tag)
   );
 
-  // ---------------------------------------------------------------------------
-  // Processor latencies
-  // ---------------------------------------------------------------------------
-
-  // The sequencer times its hazards and barriers by the package latencies, so
-  // a processor that answers at any other time would corrupt the update.
-  assert property (@(posedge clk) disable iff (!rst_n)
-    $past(bp_in_valid, BP_LATENCY) |-> bp_out_valid && (bp_out_tag == $past(bp_in_tag, BP_LATENCY)));
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    bp_out_valid |-> $past(bp_in_valid, BP_LATENCY));
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    $past(rot_in_valid, RP_LATENCY) |-> rot_out_valid && (rot_out_tag == $past(rot_in_tag, RP_LATENCY)));
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-    rot_out_valid |-> $past(rot_in_valid, RP_LATENCY));
-
 endmodule

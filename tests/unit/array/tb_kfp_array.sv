@@ -224,4 +224,24 @@ module tb_kfp_array;
     $finish;
   end
 
+  // ---------------------------------------------------------------------------
+  // Processor latencies
+  // ---------------------------------------------------------------------------
+  // The sequencer times its hazards and barriers by the package latencies, so
+  // a processor that answers at any other time would corrupt the update. The
+  // bench applies reset once, at the start, so no window spans a reset.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(u_dut.bp_in_valid, kfp_pkg::BP_LATENCY) |-> u_dut.bp_out_valid
+      && (u_dut.bp_out_tag == $past(u_dut.bp_in_tag, kfp_pkg::BP_LATENCY)));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    u_dut.bp_out_valid |-> $past(u_dut.bp_in_valid, kfp_pkg::BP_LATENCY));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    $past(u_dut.rot_in_valid, kfp_pkg::RP_LATENCY) |-> u_dut.rot_out_valid
+      && (u_dut.rot_out_tag == $past(u_dut.rot_in_tag, kfp_pkg::RP_LATENCY)));
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    u_dut.rot_out_valid |-> $past(u_dut.rot_in_valid, kfp_pkg::RP_LATENCY));
+
 endmodule
