@@ -47,19 +47,24 @@ module kfp_pred (
   output logic [8:0]   out_user
 );
 
-  // Chains are stitched in layout; scan_en, test_mode and scan_in are used there
+  // Chains are stitched in layout; scan_en and scan_in are used there
   assign scan_out = 16'd0;
 
   // -------------------------------------------------------------------------
   // Reset and static configuration
   // -------------------------------------------------------------------------
+  // In test mode the reset comes straight from the port, as in the tiles, so
+  // that capture does not depend on the reset register's scan state.
+  logic       rst_n_q;
   logic       reset_n;
   logic [2:0] symbols;
 
   always_ff @(posedge clk_core) begin
-    reset_n <= rst_n;
+    rst_n_q <= rst_n;
     symbols <= symbols_per_slot;
   end
+
+  assign reset_n = test_mode ? rst_n : rst_n_q;
 
   // -------------------------------------------------------------------------
   // Return ports
