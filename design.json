@@ -94,7 +94,8 @@
       "+test=covariance +seed=7",
       "+test=zero +seed=8",
       "+test=reset_core +seed=9",
-      "+test=reset_reg +seed=10"
+      "+test=reset_reg +seed=10",
+      "+test=capture +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -45,6 +45,7 @@ SEEDS = {
     "zero":         18,
     "reset_core":   19,
     "reset_reg":    20,
+    "capture":      21,
 }
 
 
@@ -54,6 +55,11 @@ def line(op, arg=0, aux=0, data=0):
 
 def f_code(value):
     return int(max(-32768, min(32767, np.floor(value * 2**14 + 0.5))))
+
+
+def diagonal_code(rng):
+    magnitude = rng.uniform(0.25, 1.75)
+    return f_code(magnitude if rng.integers(0, 2) else -magnitude) & 0xFFFF
 
 
 # ---------------------------------------------------------------------------
@@ -209,12 +215,24 @@ class Run:
 # ---------------------------------------------------------------------------
 
 def run_workload(run):
-    tracks = [Track(run.rng, t) for t in range(256)]
+    tracks = [Track(run.rng, t, d=diagonal_code(run.rng)) for t in range(256)]
     run.write(kfp_model.ADDR_CONFIG, 3)
     for track in tracks:
         run.setup(track)
     for track in tracks:
         run.send(track)
+
+    # Tracks late in each tile's queue are still waiting while these reads run. The wait lets the last
+    # packets reach their queues first.
+    run.wait(200)
+    for track in reversed(tracks[96:]):
+        run.read(BASE_COMMAND + track.number, mask=0x3, expected=0x1)
+
+    # Beam words are read back while the predictor reads its own, to meet it on the beam SRAM.
+    for _ in range(3):
+        for track in tracks:
+            for half in range(2):
+                run.read(BASE_BEAMS + 2 * track.number + half, expected=track.beam_half(half))
     run.end()
 
 
@@ -276,11 +294,16 @@ def run_regs(run):
     run.send(tracks[0])
     run.drain()
 
-    run.setup(tracks[1])
-    run.send(tracks[1])
-    run.read(BASE_COMMAND + 1, mask=0x6, expected=0x2)
+    busy = tracks[1:4] + tracks[:1]
+    for track in busy[:3]:
+        run.setup(track)
+    for track in busy:
+        run.send(track)
+    for track in busy:
+        run.read(BASE_COMMAND + track.number, mask=0x6, expected=0x2)
     run.drain()
-    run.read(BASE_COMMAND + 1, expected=0)
+    for track in busy:
+        run.read(BASE_COMMAND + track.number, expected=0)
 
     # unmapped addresses
     for addr in (0x0004, 0x0FFF, 0x1100, 0x1FFF, 0x2200, 0x2FFF, 0x3100, 0x4000, 0x8000, 0xFFFF):
@@ -297,7 +320,7 @@ def run_backpressure(run):
     for _ in range(2):
         for track in tracks:
             run.send(track, gaps=[int(g) for g in run.rng.integers(0, 8, 4)])
-        run.drain()
+    run.drain()
     run.end()
 
 
@@ -381,6 +404,27 @@ def run_zero(run):
     for track in cases:
         run.packet(track.number, zero if track.number == 2 else nonzero)
     run.drain()
+
+    # In the first measurement step of these tracks, the second Newton product of the inverse
+    # square root lies within 2^9 below its rounding point, so an error there changes the packet.
+    edges = [
+        (0x52CB, 1764, 18, 107),
+        (0x312F, 1738, 10, 31),
+        (0x6947, 1751, 16, 54),
+        (0x5973, 1932, 39, 46),
+        (0x57C6, 1849, 13, 62),
+        (0x2A67, 1753, 14, 20),
+        (0x5BAE, 1812, 39, 176),
+        (0x62F7, 1764, 60, 54),
+    ]
+    rounding = [Track(run.rng, 4 + n, a=a, q=q, sigma=sigma, d=d)
+                for n, (d, a, q, sigma) in enumerate(edges)]
+    for track in rounding:
+        run.setup(track)
+    for _ in range(2):
+        for track in rounding:
+            run.send(track)
+    run.drain()
     run.end()
 
 
@@ -462,6 +506,41 @@ def run_reset_reg(run):
     run.end()
 
 
+def run_capture(run):
+    tracks = [Track(run.rng, t, d=diagonal_code(run.rng)) for t in range(8)]
+    run.read(kfp_model.ADDR_ID, expected=kfp_model.ID_VALUE)
+    for track in tracks:
+        run.setup(track)
+    for track in tracks[:4]:
+        run.send(track)
+    run.drain()
+
+    # core reset from the pin
+    for track in tracks[4:]:
+        run.send(track)
+    run.reset(RESET_CORE, 5000)
+    run.read(kfp_model.ADDR_STATUS, mask=0x1, expected=0x1, nonblocking=True)
+    run.send(tracks[0])
+    run.reg_wait()
+    for track in tracks[4:]:
+        run.initialise(track.number, track.d_code)
+    for track in tracks[1:]:
+        run.send(track)
+    run.drain()
+
+    # register reset from the pin
+    run.reset(RESET_REG, 16000)
+    run.read(kfp_model.ADDR_ID, expected=kfp_model.ID_VALUE)
+    run.read(kfp_model.ADDR_STATUS, mask=0x1, expected=0x0)
+    spare = Track(run.rng, 200)
+    run.write(BASE_PARAM + 200, spare.params())
+    run.read(BASE_PARAM + 200, expected=spare.params())
+    for track in tracks[:4]:
+        run.send(track)
+    run.drain()
+    run.end()
+
+
 # ---------------------------------------------------------------------------
 # Replay of a stimulus file
 # ---------------------------------------------------------------------------
@@ -522,6 +601,7 @@ RUNS = {
     "zero":         run_zero,
     "reset_core":   run_reset_core,
     "reset_reg":    run_reset_reg,
+    "capture":      run_capture,
 }
 
 

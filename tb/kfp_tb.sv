@@ -102,6 +102,7 @@ module kfp_tb;
   bit          srs_gaps;
   int          stall_level;
   bit          reg_gaps;
+  bit          capture_mode;
 
   initial begin
     test_name = "workload";
@@ -114,6 +115,7 @@ module kfp_tb;
 
     srs_gaps        = (test_name == "backpressure");
     reg_gaps        = (test_name != "workload");
+    capture_mode    = (test_name == "capture");
     stall_level     = 0;
     watchdog_cycles = 400000;
     if (test_name == "backpressure") stall_level = 1;
@@ -277,6 +279,8 @@ module kfp_tb;
   longint      worst_latency;
   logic [31:0] stall_state;
   int          stall_left;
+  bit          odd_beat;
+  bit          pair_started;
   bit          held_valid;
   logic [138:0] held_beat;
 
@@ -361,9 +365,14 @@ module kfp_tb;
     end
   end
 
-  // Output stalls: short random gaps, and in the heavier level long stalls that fill the output buffer.
+  // Output stalls: short random gaps, and in the heavier level long stalls that fill the output buffer. The
+  // lighter level also stalls for long right after the first beat of a pair, so that the predictor's output
+  // buffer, which holds two beats a word, waits halfway through one.
   always @(posedge clk_core) begin
-    stall_state = xorshift(stall_state);
+    stall_state  = xorshift(stall_state);
+    pair_started = pred_tvalid === 1'b1 && pred_tready === 1'b1 && !odd_beat;
+    if (core_in_reset) odd_beat <= 1'b0;
+    else if (pred_tvalid === 1'b1 && pred_tready === 1'b1) odd_beat <= !odd_beat;
     if (stall_left > 0) begin
       stall_left  <= stall_left - 1;
       pred_tready <= 1'b0;
@@ -371,6 +380,9 @@ module kfp_tb;
       pred_tready <= 1'b1;
     end else if (stall_level >= 2 && stall_state[15:6] == 0) begin
       stall_left  <= 200 + int'(stall_state[27:18]) * 2;
+      pred_tready <= 1'b0;
+    end else if (stall_level == 1 && pair_started && stall_state[12:9] == 0) begin
+      stall_left  <= 100 + int'(stall_state[6:0]);
       pred_tready <= 1'b0;
     end else begin
       pred_tready <= stall_state[31:29] != 0;
@@ -413,6 +425,7 @@ module kfp_tb;
   bit          reg_after_reset;
   realtime     core_release_time;
   logic [31:0] reg_gap_state;
+  logic [31:0] read_fill_state;
   int          reg_accesses;
   int          fold_read;
 
@@ -454,6 +467,13 @@ module kfp_tb;
       reg_we    = host_we;
       reg_addr  = host_address;
       reg_wdata = host_wdata;
+
+      // A read must ignore reg_wdata, so it carries random data, half the time with code 1 in [31:28].
+      if (!host_we) begin
+        read_fill_state = xorshift(read_fill_state);
+        reg_wdata       = read_fill_state;
+        if (read_fill_state[0]) reg_wdata[31:28] = 4'd1;
+      end
 
       done    = 1'b0;
       aborted = 1'b0;
@@ -631,9 +651,14 @@ module kfp_tb;
     $timeformat(-9, 3, " ns", 0);
     core_edge_time = -1.0;
     #2ps;
-    stall_state   = 32'h9E3779B9 ^ seed;
-    srs_gap_state = 32'h85EBCA6B ^ (seed * 7 + 1);
-    reg_gap_state = 32'hC2B2AE35 ^ (seed * 13 + 5);
+
+    // Capture mode: test_mode high with scan_en low, so both resets act straight from their pins.
+    test_mode = capture_mode;
+
+    stall_state     = 32'h9E3779B9 ^ seed;
+    srs_gap_state   = 32'h85EBCA6B ^ (seed * 7 + 1);
+    reg_gap_state   = 32'hC2B2AE35 ^ (seed * 13 + 5);
+    read_fill_state = 32'h27D4EB2F ^ (seed * 11 + 3);
     load_vectors();
     point_heads();
 
