@@ -4,10 +4,12 @@
 
 BUILD := build
 STAMP := scripts/content_stamp.sh
+STREAM := klayout -zz
 
 include tools/tools.mk
+include tools/layout.mk
 
-.PHONY: all synth floorplan place FORCE
+.PHONY: all synth floorplan place final FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -52,16 +54,16 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # ---------------------------------------------------------------------------
-# Partition layout through placement
+# Partition layout
 # ---------------------------------------------------------------------------
-# stage_rules LEVEL STAGE INPUT-FILE OUTPUT-FILE
+# stage_rules LEVEL STAGE INPUT-FILE OUTPUT-FILE [MORE-INPUTS]
 define stage_rules
 $(BUILD)/$(1)/$(2)/inputs.stamp: $(3) FORCE
-	@$(STAMP) $$@ $(3) flow/$(2).tcl flow/$(1).tcl constraints/$(1).func.sdc $(FLOW_COMMON)
+	@$(STAMP) $$@ $(3) flow/$(2).tcl flow/$(1).tcl constraints/$(1).func.sdc $(FLOW_COMMON) $(5)
 
 $(BUILD)/$(1)/$(2)/$(4): $(BUILD)/$(1)/$(2)/inputs.stamp
 	LEVEL=$(1) IN=$(3) NETLIST=$(BUILD)/$(1)/synth/$(1).v SDC=constraints/$(1).func.sdc OUT=$(BUILD)/$(1)/$(2) \
-	    $(ROUTER) -log $(BUILD)/$(1)/$(2)/$(2).log flow/$(2).tcl > /dev/null \
+	    TREE_OPTIONS="$(TREE_OPTIONS)" $(ROUTER) -log $(BUILD)/$(1)/$(2)/$(2).log flow/$(2).tcl > /dev/null \
 	    || { tail -n 20 $(BUILD)/$(1)/$(2)/$(2).log; exit 1; }
 
 .PHONY: $(SHORT_$(1))-$(2)
@@ -73,6 +75,33 @@ $(call stage_rules,$(1),floorplan,$(BUILD)/$(1)/synth/$(1).v,floorplan.odb)
 $(call stage_rules,$(1),pdn,$(BUILD)/$(1)/floorplan/floorplan.odb,pdn.odb)
 $(call stage_rules,$(1),scan,$(BUILD)/$(1)/pdn/pdn.odb,scan.odb)
 $(call stage_rules,$(1),place,$(BUILD)/$(1)/scan/scan.odb,place.odb)
+$(call stage_rules,$(1),cts,$(BUILD)/$(1)/place/place.odb,cts.odb,flow/corners.tcl tools/layout.mk)
+$(call stage_rules,$(1),route,$(BUILD)/$(1)/cts/cts.odb,route.odb,flow/corners.tcl)
+$(call stage_rules,$(1),final,$(BUILD)/$(1)/route/route.odb,final.odb)
+
+# GDS of the routed partition, cells as instances
+$(BUILD)/$(1)/final/gds.stamp: $(BUILD)/$(1)/final/final.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/final/final.def flow/stream.py
+
+$(BUILD)/$(1)/final/$(1).gds: $(BUILD)/$(1)/final/gds.stamp
+	$(STREAM) -rd design=$(1) -rd def=$(BUILD)/$(1)/final/final.def -rd out=$$@ -r flow/stream.py \
+	    > $(BUILD)/$(1)/final/stream.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/final/stream.log; exit 1; }
+
+# picture of the routed partition
+$(BUILD)/$(1)/final/routed.stamp: $(BUILD)/$(1)/final/final.odb FORCE
+	@$(STAMP) $$@ $(BUILD)/$(1)/final/final.def flow/picture.tcl
+
+$(BUILD)/$(1)/final/$(1)_routed.png: $(BUILD)/$(1)/final/routed.stamp
+	LEVEL=$(1) IN=$(BUILD)/$(1)/final/final.def OUT=$$@ $(VIEWER) flow/picture.tcl \
+	    > $(BUILD)/$(1)/final/picture.log 2>&1 || { tail -n 20 $(BUILD)/$(1)/final/picture.log; exit 1; }
+
+doc/img/$(1)_routed.png: $(BUILD)/$(1)/final/$(1)_routed.png
+	mkdir -p doc/img
+	cp $$< $$@
+
+.PHONY: $(SHORT_$(1))-gds
+$(SHORT_$(1))-gds: $(BUILD)/$(1)/final/$(1).gds
+$(SHORT_$(1))-final: $(BUILD)/$(1)/final/$(1).gds doc/img/$(1)_routed.png
 
 # picture of the placed partition
 $(BUILD)/$(1)/place/picture.stamp: $(BUILD)/$(1)/place/place.odb FORCE
@@ -94,6 +123,7 @@ $(SHORT_$(1))-check: $(BUILD)/$(1)/place/place.odb scripts/check_floorplan.tcl
 
 floorplan: $(SHORT_$(1))-floorplan
 place: $(SHORT_$(1))-place doc/img/$(1)_placed.png
+final: $(SHORT_$(1))-final
 endef
 $(foreach level,$(PARTITIONS),$(eval $(call partition_rules,$(level))))
 

@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------------------
 
 # Stage of the partitions' layout that the abstracts are written from
-ABSTRACT_STAGE ?= place
+ABSTRACT_STAGE ?= final
 ABSTRACT_CORNERS := SS TT FF
 
 # ---------------------------------------------------------------------------

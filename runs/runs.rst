@@ -7,8 +7,10 @@ Panaji-KFP run records
 
 Each run that decided something is listed in the following table, with a
 record of its own below. Slack is setup at SS with the functional-mode
-constraints and ideal clocks (no clock tree yet); hold is reported only where
-the run timed it. Area is the die of the level.
+constraints, with ideal clocks up to placement and from the sign-off
+command's extraction once routed. Hold is reported only where the run timed
+it, at FF once routed. Overflow counts global-routing edges short of real
+tracks, and DRC the router's markers. Area is the die of the level.
 
 ======  =========================  ============  ==============  =========  ========  ========  =====  ================
 Run     Level                      Stage         WNS (ps)        TNS (ps)   Hold      Overflow  DRC    Area (um2)
@@ -24,6 +26,9 @@ R05     kfp_pred                   placement     +29.1           0          n/a 
 R05     kfp_top (5.01:1)           placement     +61.2           0          +31.0     n/a       n/a    145,019
 R05     kfp_top (5.01:1)           global route  -61.7           -345.7     n/a       0         n/a    145,019
 R06     whole design (RTL)         mutation      n/a             n/a        n/a       n/a       n/a    n/a
+R07     kfp_tile, first route      routed, GDS   +42.0           0          +3.7      0         0      24,734
+R07     kfp_tile                   routed, GDS   +53.0           0          +3.6      0         0      24,734
+R08     kfp_pred                   routed, GDS   +5.4            0          +8.4      0         0      15,299
 ======  =========================  ============  ==============  =========  ========  ========  =====  ================
 
 2 Records
@@ -38,4 +43,6 @@ r03.rst       clock gates in the working factor
 r04.rst       first placement of every level
 r05.rst       partition height for a 5:1 top, scan and reset paths
 r06.rst       RTL as the mutation check reads it
+r07.rst       tile clock tree, routing, GDS and sign-off
+r08.rst       predictor clock tree, routing, GDS and sign-off
 ============  =====================================================

@@ -6,6 +6,8 @@ design  = "designs/kfp_pred.json"
 
 [files]
 synth = "build/kfp_pred/synth/kfp_pred.v"
+def   = "build/kfp_pred/final/final.def"
+gds   = "build/kfp_pred/final/kfp_pred.gds"
 
 # ---------------------------------------------------------------------------
 # Modes

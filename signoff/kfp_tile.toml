@@ -6,6 +6,8 @@ design  = "designs/kfp_tile.json"
 
 [files]
 synth = "build/kfp_tile/synth/kfp_tile.v"
+def   = "build/kfp_tile/final/final.def"
+gds   = "build/kfp_tile/final/kfp_tile.gds"
 
 # ---------------------------------------------------------------------------
 # Modes
@@ -47,6 +49,14 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flops are swapped for scan flops and stitched after the first placement"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "the top picks the tile by the track's two low bits, which arrive as cfg_addr[1:0]; the tile reads only the local track in cfg_addr[7:2]"
 
 # ---------------------------------------------------------------------------
 # Macros
