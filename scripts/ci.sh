@@ -52,8 +52,9 @@ lane_function() {
     local level
     for level in kfp_top kfp_tile kfp_pred; do
         step "signoff_$level" signoff run "signoff/$level.toml" -j 4 \
-            --only lock,design,bench,coverage,mutants --out "build/signoff-ci/$level"
+            --only lock,design,bench,coverage,mutants --out "build/signoff-ci/$level" &
     done
+    wait
 }
 
 # ---------------------------------------------------------------------------
