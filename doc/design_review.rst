@@ -216,3 +216,15 @@ the following table.
        the latency bound and the clock.
      - Sign-off cell ceiling of each level. Floorplan check of the placed
        partitions. Runs R03 and R05.
+   * - L5
+     - Under the plan's model (a, q and sigma scalar, one observation per
+       beam) a factor initialised as d I stays diagonal, so at the top level
+       the 28 off-diagonal entries and the paths that rotate them only ever
+       carry zero. Five mutants there survive every legal stimulus.
+     - low
+     - None in the design, because the plan asks for the full square-root
+       factor. The array and tile unit testbenches load random full factors
+       and compare them with the model bit for bit, so those paths are
+       exercised below the top.
+     - ``scripts/check_array.sh``, ``scripts/check_tile.sh``. The tile's
+       mutation score stands open in the pending list with this reason.

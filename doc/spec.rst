@@ -1354,6 +1354,11 @@ Configuration bus to tiles 2    -21.3 ps after global route (run R05)      a reg
 and 3
 Top scan ports in the           no outside delay yet, ``scan_out`` paths   a budget once the top's own scan flops
 functional mode                 at -61.7 ps after global route (run R05)   end each chain beside the pins
-Not yet run                     clock trees, routing, GDS, hold at FF,     the next stages of the flow
-                                static IR drop, power
+Diagonal factor at the top      off-diagonal entries of L stay zero under  the plan asks for the full factor; the
+                                scalar a, q, sigma and one observation     unit testbenches load full factors
+                                per beam, so five tile mutants survive
+Not yet run                     the top's clock tree, routing and GDS,     the next stages of the flow
+                                flat timing across the hierarchy, and a
+                                second full sign-off of both partitions
+                                after the last RTL change (runs R07, R08)
 =============================== ========================================== ==========================================
