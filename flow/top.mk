@@ -42,16 +42,18 @@ $(foreach level,$(PARTITIONS),$(eval $(call abstract_rules,$(level))))
 # ---------------------------------------------------------------------------
 TOP_LEFS  := $(foreach box,$(BOXES_kfp_top),$(BUILD)/$(box)/abstract/$(box).lef)
 TOP_VIEWS := $(foreach box,$(BOXES_kfp_top),$(BUILD)/$(box)/abstract/$(box).SS.lib)
+TOP_CORNER_VIEWS := $(foreach box,$(BOXES_kfp_top),$(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(box)/abstract/$(box).$(corner).lib))
+TOP_CHAINS := $(foreach box,$(BOXES_kfp_top),$(BUILD)/$(box)/scan/chains.txt)
 TOP_ENV    = LEVEL=kfp_top NETLIST=$(BUILD)/kfp_top/synth/kfp_top.v SDC=constraints/kfp_top.func.sdc \
              ABSTRACT_LEFS="$(TOP_LEFS)" ABSTRACT_VIEWS="$(TOP_VIEWS)"
 
-# top_stage_rules STAGE INPUT-FILE OUTPUT-FILE
+# top_stage_rules STAGE INPUT-FILE OUTPUT-FILE [MORE-INPUTS]
 define top_stage_rules
-$(BUILD)/kfp_top/$(1)/inputs.stamp: $(2) $(TOP_LEFS) $(TOP_VIEWS) FORCE
-	@$(STAMP) $$@ $(2) $(TOP_LEFS) $(TOP_VIEWS) flow/top_$(1).tcl flow/kfp_top.tcl constraints/kfp_top.func.sdc $(FLOW_COMMON)
+$(BUILD)/kfp_top/$(1)/inputs.stamp: $(2) $(TOP_LEFS) $(TOP_VIEWS) $(4) FORCE
+	@$(STAMP) $$@ $(2) $(TOP_LEFS) $(TOP_VIEWS) flow/top_$(1).tcl flow/kfp_top.tcl constraints/kfp_top.func.sdc $(FLOW_COMMON) $(4)
 
 $(BUILD)/kfp_top/$(1)/$(3): $(BUILD)/kfp_top/$(1)/inputs.stamp
-	$(TOP_ENV) IN=$(2) OUT=$(BUILD)/kfp_top/$(1) \
+	$(TOP_ENV) IN=$(2) OUT=$(BUILD)/kfp_top/$(1) TREE_OPTIONS="$(TREE_OPTIONS)" \
 	    $(ROUTER) -log $(BUILD)/kfp_top/$(1)/$(1).log flow/top_$(1).tcl > /dev/null \
 	    || { tail -n 20 $(BUILD)/kfp_top/$(1)/$(1).log; exit 1; }
 
@@ -60,8 +62,10 @@ top-$(1): $(BUILD)/kfp_top/$(1)/$(3)
 endef
 $(eval $(call top_stage_rules,floorplan,$(BUILD)/kfp_top/synth/kfp_top.v,floorplan.odb))
 $(eval $(call top_stage_rules,pdn,$(BUILD)/kfp_top/floorplan/floorplan.odb,pdn.odb))
-$(eval $(call top_stage_rules,place,$(BUILD)/kfp_top/pdn/pdn.odb,place.odb))
+$(eval $(call top_stage_rules,scan,$(BUILD)/kfp_top/pdn/pdn.odb,scan.odb,$(TOP_CHAINS)))
+$(eval $(call top_stage_rules,place,$(BUILD)/kfp_top/scan/scan.odb,place.odb))
 $(eval $(call top_stage_rules,global_route,$(BUILD)/kfp_top/place/place.odb,channels.txt))
+$(eval $(call top_stage_rules,cts,$(BUILD)/kfp_top/place/place.odb,cts.odb,$(TOP_CORNER_VIEWS) flow/top_corners.tcl flow/corners.tcl tools/layout.mk))
 
 # Picture of the placed top, with the abstracts for the partitions
 $(BUILD)/kfp_top/place/kfp_top_placed.png: $(BUILD)/kfp_top/place/place.odb flow/top_picture.tcl

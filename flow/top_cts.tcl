@@ -1,0 +1,279 @@
+# ---------------------------------------------------------------------------
+# top_cts.tcl : partition clock trunk, own trees, repair after the tree
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] top_corners.tcl]
+
+read_top_corners
+read_db $::env(IN)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Partition clock pins off the tree
+# ---------------------------------------------------------------------------
+# The tree builder would put the partitions on a macro tree of its own. They
+# are fed instead by the trunk below, built to the same delay at every pin.
+set clock_port [$block findBTerm clk_core]
+set port_net   [$clock_port getNet]
+set partition_iterms {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm clk_core]
+    $iterm disconnect
+    dict set partition_iterms [$inst getName] $iterm
+}
+
+# ---------------------------------------------------------------------------
+# Trunk to the hub
+# ---------------------------------------------------------------------------
+# From the clock port down to the south channel and east along it to a hub
+# at the middle of the die. The partitions' branches and the own tree start
+# at the hub, so that their clock paths share the trunk, and repeaters stand
+# at most 100 um apart.
+set trunk_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set leaf_master  [$db findMaster BUFx4_ASAP7_75t_SL]
+set pad_master   [$db findMaster BUFx2_ASAP7_75t_SL]
+set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+set repeater_pitch [dbu 100.0]
+set trunk_cells {}
+set trunk_nets {}
+
+proc clock_net {name} {
+    global trunk_nets
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    lappend trunk_nets $name
+    return $net
+}
+
+proc place_buffer {name master x y input output} {
+    global trunk_cells
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    lappend trunk_cells $name
+    return $inst
+}
+
+set die   [$block getDieArea]
+set row_y [[[$block findInst [lindex $partition_row 0]] getBBox] yMin]
+set trunk_y [expr {$row_y / 2}]
+set hub_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set port_box [[lindex [$clock_port getBPins] 0] getBBox]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set start_x [expr {[$die xMin] + [dbu 2.0]}]
+
+# Port to hub, with repeaters along the way
+set path_length [expr {($port_y - $trunk_y) + ($hub_x - $start_x)}]
+set stages [expr {int(ceil(double($path_length) / $repeater_pitch))}]
+set net $port_net
+for {set stage 0} {$stage < $stages} {incr stage} {
+    set along [expr {$stage * $path_length / $stages}]
+    if {$along <= $port_y - $trunk_y} {
+        set x $start_x
+        set y [expr {$port_y - $along}]
+    } else {
+        set x [expr {$start_x + $along - ($port_y - $trunk_y)}]
+        set y $trunk_y
+    }
+    set next [clock_net clk_trunk_$stage]
+    place_buffer clk_trunk_buffer_$stage $trunk_master $x $y $net $next
+    set net $next
+}
+set hub_net $net
+
+# ---------------------------------------------------------------------------
+# Own trees
+# ---------------------------------------------------------------------------
+# The own clk_core registers hang on a root buffer at the hub.
+set own_net [clock_net clk_own]
+foreach iterm [$port_net getITerms] {
+    if {[[$iterm getInst] getName] ne "clk_trunk_buffer_0"} {
+        $iterm disconnect
+        $iterm connect $own_net
+    }
+}
+set own_root [place_buffer clk_own_root $trunk_master $hub_x [expr {$trunk_y + [dbu 2.0]}] $hub_net $own_net]
+
+# Clock wires run on M5 at 19 ohm/um, against the platform's 51. The nets
+# are named, or the tree builder buffers the trunk again.
+set_wire_rc -clock -layer M5
+
+set tree_options [expr {[info exists ::env(TREE_OPTIONS)] ? $::env(TREE_OPTIONS) : ""}]
+clock_tree_synthesis \
+    -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -clk_nets [list [$own_net getName] [[[$block findBTerm clk_reg] getNet] getName]] \
+    {*}$tree_options
+
+# ---------------------------------------------------------------------------
+# Partition branches
+# ---------------------------------------------------------------------------
+# Every branch has the length of the longest, with its repeaters equally
+# spaced along it, so that wire and cells match at every corner. A branch to
+# a nearer pin first runs away from it for half its excess and then turns.
+set branch_length 0
+dict for {name iterm} $partition_iterms {
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set branch_length [expr {max($branch_length, abs($pin_x - $hub_x))}]
+}
+set stages [expr {max(1, int(ceil(double($branch_length) / $repeater_pitch)))}]
+
+set leaf_buffers {}
+dict for {name iterm} $partition_iterms {
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set toward [expr {$pin_x >= $hub_x ? 1 : -1}]
+    set turn [expr {($branch_length - abs($pin_x - $hub_x)) / 2.0}]
+    set net $hub_net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set along [expr {double($branch_length) * $stage / $stages}]
+        if {$along <= $turn} {
+            set x [expr {$hub_x - $toward * $along}]
+        } else {
+            set x [expr {$hub_x - $toward * $turn + $toward * ($along - $turn)}]
+        }
+        set next [clock_net clk_${name}_$stage]
+        place_buffer clk_${name}_buffer_$stage $trunk_master $x $trunk_y $net $next
+        set net $next
+    }
+    set pin_net [clock_net clk_${name}_pin]
+    set leaf [place_buffer clk_${name}_leaf $leaf_master $pin_x [expr {$pin_y - [dbu 2.0]}] $net $pin_net]
+    $iterm connect $pin_net
+    dict set leaf_buffers $name $leaf
+}
+
+# Legal places before the pins are measured
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Balance of the partition pins
+# ---------------------------------------------------------------------------
+# What legalizing and the pins' loads leave is trimmed at SS: the branch
+# whose pin the clock reaches first gets one small SLVT buffer ahead of its
+# leaf, while that brings the pins closer together.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc partition_arrivals {corner} {
+    global partition_iterms
+    set arrivals {}
+    foreach name [dict keys $partition_iterms] {
+        dict set arrivals $name [top_arrival [get_pins $name/clk_core] $corner clk_core]
+    }
+    return $arrivals
+}
+
+set pads {}
+set pad_step 14.0
+for {set round 0} {$round < 20} {incr round} {
+    set arrivals [partition_arrivals SS]
+    set early [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]
+    set spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+    puts [format "top_cts: round %d, partition pins %s, spread %.1f ps" $round \
+        [join [lmap {name time} $arrivals {format "%s %.1f" $name $time}] ", "] $spread]
+    set times [lsort -real [dict values $arrivals]]
+    set padded [expr {max([lindex $times end], [lindex $times 0] + $pad_step) - [lindex $times 1]}]
+    if {$spread <= 5.0 || $padded >= $spread} break
+
+    set leaf [dict get $leaf_buffers $early]
+    set input [[$leaf findITerm A] getNet]
+    set pad_net [clock_net clk_${early}_pad_$round]
+    lassign [$leaf getLocation] x y
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $pad_net
+    place_buffer clk_${early}_pad_$round $pad_master [expr {$x - [$pad_master getWidth]}] $y $input $pad_net
+    dict incr pads $early
+    estimate_parasitics -placement
+    set pad_step [expr {[top_arrival [get_pins $early/clk_core] SS clk_core] - [dict get $arrivals $early]}]
+}
+set partition_pins [partition_arrivals SS]
+set partition_mean [expr {[tcl::mathop::+ {*}[dict values $partition_pins]] / [dict size $partition_pins]}]
+
+# ---------------------------------------------------------------------------
+# Own registers at the partitions' leaf arrival
+# ---------------------------------------------------------------------------
+# Every partition holds its port registers 250 ps behind its clock pin, so
+# the top's own clk_core registers are brought to that arrival by delay
+# buffers between the hub and the root of their tree.
+set leaf_insertion 250.0
+set own_target [expr {$partition_mean + $leaf_insertion}]
+set own_registers [own_register_pins clk_core]
+lassign [top_spread $own_registers SS clk_core] - - own_mean -
+puts [format "top_cts: own registers at %.1f ps, target %.1f ps" $own_mean $own_target]
+for {set stage 1} {$stage <= 24 && $own_mean < $own_target - 6.0} {incr stage} {
+    set net [clock_net clk_own_delay_$stage]
+    set input [$own_root findITerm A]
+    set driver_net [$input getNet]
+    $input disconnect
+    $input connect $net
+    place_buffer clk_own_delay_buffer_$stage $delay_master $hub_x [expr {$trunk_y + [dbu 2.0]}] $driver_net $net
+    estimate_parasitics -placement
+    lassign [top_spread $own_registers SS clk_core] - - own_mean -
+    puts [format "top_cts: own delay stage %d, own registers at %.1f ps" $stage $own_mean]
+}
+set_dont_touch [get_cells $trunk_cells]
+set_dont_touch [get_nets [lsearch -all -inline -not $trunk_nets clk_own]]
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# Hold is padded 10 ps past the check to allow for the routed wires.
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+
+# ---------------------------------------------------------------------------
+# Legal placement
+# ---------------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ---------------------------------------------------------------------------
+# Checkpoint
+# ---------------------------------------------------------------------------
+write_db  $::env(OUT)/cts.odb
+write_def $::env(OUT)/cts.def
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+estimate_parasitics -placement
+report_top_insertion $::env(OUT)/insertion.txt
+set channel [open $::env(OUT)/trunk.txt w]
+puts $channel [format "%-10s %8s %6s" partition ss_ps pads]
+dict for {name time} [partition_arrivals SS] {
+    puts $channel [format "%-10s %8.1f %6d" $name $time [expr {[dict exists $pads $name] ? [dict get $pads $name] : 0}]]
+}
+close $channel
+
+set report $::env(OUT)/timing.rpt
+report_worst_slack -max -digits 1 >  $report
+report_worst_slack -min -digits 1 >> $report
+report_tns -digits 1              >> $report
+foreach corner $corner_names {
+    report_checks -path_delay max -scene $corner -group_path_count 10 -format end >> $report
+    report_checks -path_delay min -scene $corner -group_path_count 10 -format end >> $report
+}
+report_checks -path_delay max -fields {fanout cap slew input} -digits 1 >> $report
+report_checks -path_delay min -fields {fanout cap slew input} -digits 1 >> $report
+
+set channel [open $::env(OUT)/summary.txt w]
+puts $channel [format "%-14s %s"   level $level]
+puts $channel [format "%-14s %.1f" wns_ps  [sta::worst_slack -max]]
+puts $channel [format "%-14s %.1f" tns_ps  [sta::total_negative_slack -max]]
+puts $channel [format "%-14s %.1f" hold_ps [sta::worst_slack -min]]
+close $channel
