@@ -187,7 +187,7 @@ for {set round 0} {$round < 20} {incr round} {
 
     set leaf [dict get $leaf_buffers $early]
     set input [[$leaf findITerm A] getNet]
-    set pad_net [clock_net clk_${early}_pad_$round]
+    set pad_net [clock_net clk_${early}_padded_$round]
     lassign [$leaf getLocation] x y
     [$leaf findITerm A] disconnect
     [$leaf findITerm A] connect $pad_net

@@ -274,14 +274,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     [$head findITerm SI] connect [$port_in getNet]
     $entry connect [output_net $head]
 
-    # Last partition, own strip, port
+    # Last partition, own strip, port. The partition's output net keeps no
+    # port name, which would give the port two drivers in the netlist.
     set exit_net [[[$block findInst $east] findITerm scan_out\[$chain\]] getNet]
     set port_out [$block findBTerm scan_out\[$chain\]]
+    $port_out disconnect
+    $exit_net rename chain_exit_$chain
     foreach inst $tail {
         [$inst findITerm SI] connect $exit_net
         set exit_net [output_net $inst]
     }
-    $port_out disconnect
     $port_out connect $exit_net
 
     set inside 0
