@@ -63,7 +63,7 @@ lane_function() {
 lane_flow() {
     step tile_place     make tile-place
     step pred_place     make pred-place
-    step scan_shift     bash tools/run_scan_shift.sh kfp_tile kfp_pred
+    step scan_shift     bash tools/run_scan_shift.sh --stage place kfp_tile kfp_pred
     step tile_floorplan make tile-check
     step tile_equiv     make tile-equiv
     step early_kfp_tile signoff run signoff/kfp_tile.toml --early build/kfp_tile/place/place.def \

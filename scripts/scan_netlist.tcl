@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# scan_netlist.tcl : stitched partition netlist from a placed DEF
+# scan_netlist.tcl : stitched netlist from a placed or clocked DEF
 # ---------------------------------------------------------------------------
 
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
@@ -13,6 +13,13 @@ read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x28 fakeram7_64x256} {
     read_lef $lef_dir/$macro.lef
     read_liberty $lib_dir/$macro.lib
+}
+
+# Partition abstracts, for the top
+if {[info exists ::env(ABSTRACTS)]} {
+    foreach lef $::env(ABSTRACTS) {
+        read_lef $lef
+    }
 }
 
 read_def $::env(IN)

@@ -73,9 +73,9 @@ module scan_shift_tb;
       if (errors[chain] != 0 || checked[chain] <= LENGTH[chain]) failed++;
     end
     if (failed == 0) begin
-      $display("SCAN PASS %s: %0d chains, %0d cycles", PARTITION, CHAINS, CYCLES);
+      $display("SCAN PASS %s: %0d chains, %0d shift cycles", PARTITION, CHAINS, CYCLES);
     end else begin
-      $error("SCAN FAIL %s: %0d of %0d chains", PARTITION, failed, CHAINS);
+      $error("SCAN FAIL %s: %0d of %0d chains, %0d shift cycles", PARTITION, failed, CHAINS, CYCLES);
     end
     $finish;
   end
