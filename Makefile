@@ -8,6 +8,7 @@ STREAM := klayout -zz
 
 include tools/tools.mk
 include tools/layout.mk
+include tools/top_layout.mk
 
 .PHONY: all synth floorplan place final FORCE
 .DELETE_ON_ERROR:
@@ -164,3 +165,10 @@ include flow/top.mk
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# ---------------------------------------------------------------------------
+# Every level to GDS, sign-off and the project's checks (outside CI)
+# ---------------------------------------------------------------------------
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

@@ -9,6 +9,7 @@ set channel         12.0
 set core_margin     0.54
 set tap_distance    20
 set partition_halo  1.08
+set pin_escape      3.0
 
 # Partitions west to east, with the orientation that turns each tile's
 # return pins towards the predictor
@@ -35,12 +36,15 @@ set pin_plan {
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical   {M5}
 
-# Stream slices held in their channels: cell name prefix, channel, x anchor
+# Stream slices held in their channels: cell name prefix, channel, x anchor,
+# and the share of the region that the slice's own cells fill. The output
+# slice is spread further, because the predictor's 262 south pins and the
+# hold buffers on its output bus come down into the same stretch of the
+# channel.
 set slice_plan {
-    u_srs.u_in      north   srs_pins
-    u_pred_out      south   u_pred
+    u_srs.u_in      north   srs_pins    0.50
+    u_pred_out      south   u_pred      0.20
 }
-set slice_density   0.5
 set slice_levels    2
 
 # ---------------------------------------------------------------------------
@@ -49,6 +53,8 @@ set slice_levels    2
 set rail_width      0.018
 set m5_width        0.12
 set m5_pitch        10.8
+set m6_width        0.288
+set m6_pitch        10.8
 set m7_width        0.544
 set m7_pitch        10.8
 set m8_width        1.6
@@ -66,4 +72,4 @@ set scan_chains     16
 # ---------------------------------------------------------------------------
 set signal_layers   M2-M7
 set clock_layers    M4-M7
-set place_density   0.55
+set place_density   0.35

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] top_corners.tcl]
+source [file join [file dirname [info script]] top_clock.tcl]
 
 read_top_corners
 read_db $::env(IN)
@@ -36,32 +37,9 @@ foreach inst [$block getInsts] {
 # at the middle of the die. The partitions' branches and the own tree start
 # at the hub, so that their clock paths share the trunk, and repeaters stand
 # at most 100 um apart.
-set trunk_master [$db findMaster BUFx12f_ASAP7_75t_SL]
-set leaf_master  [$db findMaster BUFx4_ASAP7_75t_SL]
-set pad_master   [$db findMaster BUFx2_ASAP7_75t_SL]
-set delay_master [$db findMaster BUFx2_ASAP7_75t_L]
+set trunk_master BUFx12f_ASAP7_75t_SL
+set leaf_master  BUFx4_ASAP7_75t_SL
 set repeater_pitch [dbu 100.0]
-set trunk_cells {}
-set trunk_nets {}
-
-proc clock_net {name} {
-    global trunk_nets
-    set net [odb::dbNet_create [ord::get_db_block] $name]
-    $net setSigType CLOCK
-    lappend trunk_nets $name
-    return $net
-}
-
-proc place_buffer {name master x y input output} {
-    global trunk_cells
-    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-    [$inst findITerm A] connect $input
-    [$inst findITerm Y] connect $output
-    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y)}]
-    $inst setPlacementStatus PLACED
-    lappend trunk_cells $name
-    return $inst
-}
 
 set die   [$block getDieArea]
 set row_y [[[$block findInst [lindex $partition_row 0]] getBBox] yMin]
@@ -85,7 +63,7 @@ for {set stage 0} {$stage < $stages} {incr stage} {
         set y $trunk_y
     }
     set next [clock_net clk_trunk_$stage]
-    place_buffer clk_trunk_buffer_$stage $trunk_master $x $y $net $next
+    trunk_buffer clk_trunk_buffer_$stage $trunk_master $x $y $net $next
     set net $next
 }
 set hub_net $net
@@ -101,7 +79,7 @@ foreach iterm [$port_net getITerms] {
         $iterm connect $own_net
     }
 }
-set own_root [place_buffer clk_own_root $trunk_master $hub_x [expr {$trunk_y + [dbu 2.0]}] $hub_net $own_net]
+set own_root [trunk_buffer clk_own_root $trunk_master $hub_x [expr {$trunk_y + [dbu 2.0]}] $hub_net $own_net]
 
 # Clock wires run on M5 at 19 ohm/um, against the platform's 51. The nets
 # are named, or the tree builder buffers the trunk again.
@@ -127,7 +105,6 @@ dict for {name iterm} $partition_iterms {
 }
 set stages [expr {max(1, int(ceil(double($branch_length) / $repeater_pitch)))}]
 
-set leaf_buffers {}
 dict for {name iterm} $partition_iterms {
     lassign [$iterm getAvgXY] - pin_x pin_y
     set toward [expr {$pin_x >= $hub_x ? 1 : -1}]
@@ -141,13 +118,12 @@ dict for {name iterm} $partition_iterms {
             set x [expr {$hub_x - $toward * $turn + $toward * ($along - $turn)}]
         }
         set next [clock_net clk_${name}_$stage]
-        place_buffer clk_${name}_buffer_$stage $trunk_master $x $trunk_y $net $next
+        trunk_buffer clk_${name}_buffer_$stage $trunk_master $x $trunk_y $net $next
         set net $next
     }
     set pin_net [clock_net clk_${name}_pin]
-    set leaf [place_buffer clk_${name}_leaf $leaf_master $pin_x [expr {$pin_y - [dbu 2.0]}] $net $pin_net]
+    trunk_buffer clk_${name}_leaf $leaf_master $pin_x [expr {$pin_y - [dbu 2.0]}] $net $pin_net
     $iterm connect $pin_net
-    dict set leaf_buffers $name $leaf
 }
 
 # Legal places before the pins are measured
@@ -156,73 +132,17 @@ detailed_placement
 # ---------------------------------------------------------------------------
 # Balance of the partition pins
 # ---------------------------------------------------------------------------
-# What legalizing and the pins' loads leave is trimmed at SS: the branch
-# whose pin the clock reaches first gets one small SLVT buffer ahead of its
-# leaf, while that brings the pins closer together.
+# What legalizing and the pins' loads leave is trimmed at SS.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc partition_arrivals {corner} {
-    global partition_iterms
-    set arrivals {}
-    foreach name [dict keys $partition_iterms] {
-        dict set arrivals $name [top_arrival [get_pins $name/clk_core] $corner clk_core]
-    }
-    return $arrivals
-}
-
-set pads {}
-set pad_step 14.0
-for {set round 0} {$round < 20} {incr round} {
-    set arrivals [partition_arrivals SS]
-    set early [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]
-    set spread [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
-    puts [format "top_cts: round %d, partition pins %s, spread %.1f ps" $round \
-        [join [lmap {name time} $arrivals {format "%s %.1f" $name $time}] ", "] $spread]
-    set times [lsort -real [dict values $arrivals]]
-    set padded [expr {max([lindex $times end], [lindex $times 0] + $pad_step) - [lindex $times 1]}]
-    if {$spread <= 5.0 || $padded >= $spread} break
-
-    set leaf [dict get $leaf_buffers $early]
-    set input [[$leaf findITerm A] getNet]
-    set pad_net [clock_net clk_${early}_padded_$round]
-    lassign [$leaf getLocation] x y
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $pad_net
-    place_buffer clk_${early}_pad_$round $pad_master [expr {$x - [$pad_master getWidth]}] $y $input $pad_net
-    dict incr pads $early
-    estimate_parasitics -placement
-    set pad_step [expr {[top_arrival [get_pins $early/clk_core] SS clk_core] - [dict get $arrivals $early]}]
-}
-set partition_pins [partition_arrivals SS]
-set partition_mean [expr {[tcl::mathop::+ {*}[dict values $partition_pins]] / [dict size $partition_pins]}]
+balance_partition_pins {estimate_parasitics -placement} tree
 
 # ---------------------------------------------------------------------------
 # Own registers at the partitions' leaf arrival
 # ---------------------------------------------------------------------------
-# Every partition holds its port registers 250 ps behind its clock pin, so
-# the top's own clk_core registers are brought to that arrival by delay
-# buffers between the hub and the root of their tree.
-set leaf_insertion 250.0
-set own_target [expr {$partition_mean + $leaf_insertion}]
-set own_registers [own_register_pins clk_core]
-lassign [top_spread $own_registers SS clk_core] - - own_mean -
-puts [format "top_cts: own registers at %.1f ps, target %.1f ps" $own_mean $own_target]
-for {set stage 1} {$stage <= 24 && $own_mean < $own_target - 6.0} {incr stage} {
-    set net [clock_net clk_own_delay_$stage]
-    set input [$own_root findITerm A]
-    set driver_net [$input getNet]
-    $input disconnect
-    $input connect $net
-    place_buffer clk_own_delay_buffer_$stage $delay_master $hub_x [expr {$trunk_y + [dbu 2.0]}] $driver_net $net
-    estimate_parasitics -placement
-    lassign [top_spread $own_registers SS clk_core] - - own_mean -
-    puts [format "top_cts: own delay stage %d, own registers at %.1f ps" $stage $own_mean]
-}
-set_dont_touch [get_cells $trunk_cells]
-set_dont_touch [get_nets [lsearch -all -inline -not $trunk_nets clk_own]]
+place_own_registers {estimate_parasitics -placement} tree
 
 # ---------------------------------------------------------------------------
 # Repair
@@ -231,6 +151,7 @@ set_dont_touch [get_nets [lsearch -all -inline -not $trunk_nets clk_own]]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_checks -path_delay min -group_path_count 1000 -format end > $::env(OUT)/hold_before_repair.rpt
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin 10
@@ -256,7 +177,7 @@ report_top_insertion $::env(OUT)/insertion.txt
 set channel [open $::env(OUT)/trunk.txt w]
 puts $channel [format "%-10s %8s %6s" partition ss_ps pads]
 dict for {name time} [partition_arrivals SS] {
-    puts $channel [format "%-10s %8.1f %6d" $name $time [expr {[dict exists $pads $name] ? [dict get $pads $name] : 0}]]
+    puts $channel [format "%-10s %8.1f %6d" $name $time [llength [get_cells -quiet clk_${name}_pad_*]]]
 }
 close $channel
 

@@ -102,6 +102,27 @@ dict for {name place} $places {
     set previous_end [expr {$x + $width}]
 }
 puts $report [format "%-8s %-4s %9s %9s %9.3f %9.3f %9.3f" die - - - $die_width $die_height [expr {$die_width - $previous_end}]]
+
+# Pin escape: a strip of the south channel under each partition's south
+# pins is kept free of logic, so that the pins' wires can fan out along the
+# channel before they meet the cells' own pins. The strip is soft, because
+# the taps stand in it.
+dict for {name place} $places {
+    lassign $place x y
+    set pins {}
+    foreach iterm [[$block findInst $name] getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {$found && [um $pin_y] < $y + 0.5} {
+            lappend pins [um $pin_x]
+        }
+    }
+    if {[llength $pins] == 0} continue
+    set pins [lsort -real $pins]
+    create_blockage -soft -region [list [expr {[lindex $pins 0] - 1.0}] [expr {$y - $partition_halo - $pin_escape}] \
+        [expr {[lindex $pins end] + 1.0}] [expr {$y - $partition_halo}]]
+    puts $report [format "%-8s pin escape %.3f to %.3f um, %d pins" $name [lindex $pins 0] [lindex $pins end] [llength $pins]]
+}
 puts $report [format "channels: south %.3f, north %.3f um; aspect ratio %.2f" \
     $row_y0 [expr {$die_height - $row_y0 - $row_height_max}] [expr {$die_width / $die_height}]]
 close $report
@@ -186,7 +207,7 @@ proc slice_cone {registers levels} {
 # Each slice is held in a region of its channel, centred on its anchor. The
 # prediction slice sits under the predictor's middle, so that the base pins
 # and the pins of the later pin plan are equally far from it.
-foreach {prefix side anchor} $slice_plan {
+foreach {prefix side anchor density} $slice_plan {
     set registers {}
     foreach inst [$block getInsts] {
         if {[string match $prefix.* [$inst getName]]} {
@@ -219,7 +240,7 @@ foreach {prefix side anchor} $slice_plan {
     }
     set y0 [expr {$core_y0 + ceil(($y0 - $core_y0) / $row_height - 1e-6) * $row_height}]
     set y1 [expr {$core_y0 + floor(($y1 - $core_y0) / $row_height + 1e-6) * $row_height}]
-    set width [expr {$area / ($slice_density * ($y1 - $y0))}]
+    set width [expr {$area / ($density * ($y1 - $y0))}]
     set x0 [expr {max($core_x0, $centre - $width / 2)}]
     set x1 [expr {min($core_x1, $centre + $width / 2)}]
 

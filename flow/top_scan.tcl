@@ -38,6 +38,12 @@ foreach inst [$block getInsts] {
         }
     }
     [$scan findITerm SE] connect $scan_enable
+
+    # A flop of a stream slice stays in its slice's region.
+    set group [$inst getGroup]
+    if {$group ne "NULL"} {
+        $group addInst $scan
+    }
     odb::dbInst_destroy $inst
     incr swapped
 }

@@ -1,0 +1,117 @@
+# ---------------------------------------------------------------------------
+# top_clock.tcl : trims of the top's clock trunk
+# ---------------------------------------------------------------------------
+
+set pad_master   BUFx2_ASAP7_75t_SL
+set delay_master BUFx2_ASAP7_75t_L
+
+# Every partition holds its port registers this far behind its clock pin.
+set leaf_insertion 250.0
+
+# The placement estimate reads the own tree this much later than the routed
+# and extracted wires do (run R10, 36 ps), and the own registers are placed
+# by that estimate.
+set own_estimate_excess 35.0
+
+proc clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# A placed buffer of the trunk, which repair leaves alone; its nets are
+# clock nets, which repair does not buffer
+proc trunk_buffer {name master x y input output} {
+    set master [[ord::get_db] findMaster $master]
+    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    $inst setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+    set_dont_touch [get_cells $name]
+    return $inst
+}
+
+# A buffer put in front of a cell's input, beside the cell
+proc buffer_ahead {inst master name} {
+    set input [$inst findITerm A]
+    set driver_net [$input getNet]
+    set net [clock_net ${name}_net]
+    unset_dont_touch [get_cells [$inst getName]]
+    $input disconnect
+    $input connect $net
+    set_dont_touch [get_cells [$inst getName]]
+    lassign [$inst getLocation] x y
+    return [trunk_buffer $name $master $x $y $driver_net $net]
+}
+
+proc partition_arrivals {corner} {
+    set arrivals {}
+    dict for {name pin} [partition_clock_pins] {
+        dict set arrivals $name [top_arrival $pin $corner clk_core]
+    }
+    return $arrivals
+}
+
+proc spread_of {arrivals} {
+    return [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
+}
+
+# The branch whose pin the clock reaches first at SS gets one small buffer
+# ahead of its leaf, while that brings the pins closer together.
+proc balance_partition_pins {estimate tag} {
+    global pad_master
+    set block [ord::get_db_block]
+    set step 14.0
+    for {set round 0} {$round < 20} {incr round} {
+        set arrivals [partition_arrivals SS]
+        set spread [spread_of $arrivals]
+        puts [format "top_clock: %s round %d, partition pins %s, spread %.1f ps" $tag $round \
+            [join [lmap {name time} $arrivals {format "%s %.1f" $name $time}] ", "] $spread]
+        set times [lsort -real [dict values $arrivals]]
+        set padded [expr {max([lindex $times end], [lindex $times 0] + $step) - [lindex $times 1]}]
+        if {$spread <= 5.0 || $padded >= $spread} {
+            return $spread
+        }
+        set early [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]
+        buffer_ahead [$block findInst clk_${early}_leaf] $pad_master clk_${early}_pad_$tag$round
+        {*}$estimate
+        set step [expr {[top_arrival [get_pins $early/clk_core] SS clk_core] - [dict get $arrivals $early]}]
+    }
+    return [spread_of [partition_arrivals SS]]
+}
+
+# Delay buffers between the hub and the own tree's root are added or taken
+# out until the own clk_core registers lie within half a stage of the
+# partitions' leaf arrival at SS, as the routed wires will give it.
+proc place_own_registers {estimate tag} {
+    global delay_master leaf_insertion own_estimate_excess
+    set block [ord::get_db_block]
+    set root [$block findInst clk_own_root]
+    set registers [own_register_pins clk_core]
+    set pins [partition_arrivals SS]
+    set target [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins] + $leaf_insertion + $own_estimate_excess}]
+    set step 17.0
+    for {set round 0} {$round < 24} {incr round} {
+        lassign [top_spread $registers SS clk_core] - - mean -
+        puts [format "top_clock: %s round %d, own registers at %.1f ps, target %.1f ps" $tag $round $mean $target]
+        set driver [[[[$root findITerm A] getNet] getFirstOutput] getInst]
+        if {$mean < $target - $step / 2} {
+            buffer_ahead $root $delay_master clk_own_delay_$tag$round
+        } elseif {$mean > $target + $step / 2 && [string match clk_own_delay_* [$driver getName]]} {
+            set input [[$driver findITerm A] getNet]
+            set output [[$driver findITerm Y] getNet]
+            unset_dont_touch [get_cells [list [$root getName] [$driver getName]]]
+            [$root findITerm A] disconnect
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $output
+            [$root findITerm A] connect $input
+            set_dont_touch [get_cells [$root getName]]
+        } else {
+            return [expr {$mean - $target}]
+        }
+        {*}$estimate
+    }
+    lassign [top_spread $registers SS clk_core] - - mean -
+    return [expr {$mean - $target}]
+}
