@@ -54,19 +54,18 @@ set_input_delay  {*}$core -min 0   [get_ports pred_tready]
 set_output_delay {*}$core -max 377 $pred_out
 set_output_delay {*}$core -min 0   $pred_out
 
-# Scan chains 0 to 15, idle in this mode. The chains run the length of the
-# die and are timed at 10 ns in the shift mode, so here the ports get no
-# outside delay, which keeps them constrained without a budget of their own.
+# Scan chains 0 to 15, idle in this mode. Each chain starts and ends on a
+# top flop beside its pins, so the ports take the stream ports' budget.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 16} {incr chain} {
     lappend core_scan_in  scan_in\[$chain\]
     lappend core_scan_out scan_out\[$chain\]
 }
-set_input_delay  {*}$core -max 0 [get_ports $core_scan_in]
-set_input_delay  {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 0 [get_ports $core_scan_out]
-set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay  {*}$core -max 377 [get_ports $core_scan_in]
+set_input_delay  {*}$core -min 0   [get_ports $core_scan_in]
+set_output_delay {*}$core -max 377 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0   [get_ports $core_scan_out]
 
 # ---------------------------------------------------------------------------
 # clk_reg interfaces
