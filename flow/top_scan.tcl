@@ -153,10 +153,10 @@ proc safe_end {order} {
 # ---------------------------------------------------------------------------
 # Chains 0 to 15
 # ---------------------------------------------------------------------------
-# Top chain k runs from scan_in[k] through one top flop beside the pin, then
-# chain k of every partition west to east, then a strip of the top's own
-# flops from east to west, and ends on a top flop beside scan_out[k]. The
-# flops at both ends keep the scan ports register to pin.
+# Top chain k runs from scan_in[k] into chain k of every partition west to
+# east, then through a strip of the top's own flops from east to west, and
+# ends on a top flop beside scan_out[k], which keeps that port register to
+# pin. The partitions' scan inputs stay as the RTL has them.
 set core_flops [lsort -integer -index 0 [dict get $domains clk_core]]
 
 # Flop nearest a port that may end a chain, taken out of the pool
@@ -179,11 +179,9 @@ proc take_nearest {port} {
     return $inst
 }
 
-set heads {}
 set feet {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    lappend heads [take_nearest [$block findBTerm scan_in\[$chain\]]]
-    lappend feet  [take_nearest [$block findBTerm scan_out\[$chain\]]]
+    lappend feet [take_nearest [$block findBTerm scan_out\[$chain\]]]
 }
 
 set count [llength $core_flops]
@@ -267,18 +265,9 @@ foreach {name orientation} $partition_row {
 
 set report [open $::env(OUT)/chains.txt w]
 puts $report [join {chain clock top_flops partition_flops total first last} "\t"]
-set west  [lindex $partition_row 0]
 set east  [lindex $partition_row end-1]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set head [lindex $heads $chain]
     set tail [lindex $tails $chain]
-
-    # Port, head flop, first partition
-    set port_in [$block findBTerm scan_in\[$chain\]]
-    set entry [[$block findInst $west] findITerm scan_in\[$chain\]]
-    $entry disconnect
-    [$head findITerm SI] connect [$port_in getNet]
-    $entry connect [output_net $head]
 
     # Last partition, own strip, port. The partition's output net keeps no
     # port name, which would give the port two drivers in the netlist.
@@ -296,9 +285,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     foreach {name orientation} $partition_row {
         incr inside [dict get $partition_lengths $name $chain]
     }
-    set own [expr {1 + [llength $tail]}]
+    set own [llength $tail]
     puts $report [join [list $chain clk_core $own $inside [expr {$own + $inside}] \
-        [$head getName] [[lindex $tail end] getName]] "\t"]
+        [[lindex $tail 0] getName] [[lindex $tail end] getName]] "\t"]
 }
 
 # Chain 16, the clk_reg flops
