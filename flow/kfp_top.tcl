@@ -73,3 +73,10 @@ set scan_chains     16
 set signal_layers   M2-M7
 set clock_layers    M4-M7
 set place_density   0.35
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# Hold is repaired 16 ps past the check: the partitions' timing views read
+# hold at their inputs up to 5 ps better than flat timing does (run R10).
+set hold_margin     16

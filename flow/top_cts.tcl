@@ -147,14 +147,13 @@ place_own_registers {estimate_parasitics -placement} tree
 # ---------------------------------------------------------------------------
 # Repair
 # ---------------------------------------------------------------------------
-# Hold is padded 10 ps past the check to allow for the routed wires.
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 1000 -format end > $::env(OUT)/hold_before_repair.rpt
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $hold_margin
 
 # ---------------------------------------------------------------------------
 # Legal placement

@@ -39,7 +39,10 @@ set latest [tcl::mathfunc::max {*}[dict values $pins]]
 set registers [own_register_pins clk_core]
 lassign [top_spread $registers SS clk_core] - - own_mean -
 set target [expr {$latest + $leaf_insertion}]
-set stages [expr {int(round(($target - $own_mean) / $delay_step))}]
+# The own delay moves only when it is out by more than a stage, because a
+# stage taken out or put in costs hold on the paths between the top and the
+# partitions, which the route stage has repaired.
+set stages [expr {int(($target - $own_mean) / $delay_step)}]
 
 set report [open $::env(OUT)/trims.txt w]
 set pads {}
@@ -53,8 +56,7 @@ close $report
 # ---------------------------------------------------------------------------
 # Changes
 # ---------------------------------------------------------------------------
-# Cells already placed are held while the new buffers are legalized, and
-# only the nets whose pins changed are routed again.
+# Only the nets whose pins changed or moved are routed again.
 remove_fillers
 global_route -start_incremental
 
@@ -89,16 +91,20 @@ foreach inst $added {
     lappend touched [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
 }
 
-set held {}
+# Cells that legalizing moves have their nets routed again as well.
+set places {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
+    dict set places [$inst getName] [$inst getLocation]
 }
 detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend touched [$iterm getNet]
+        }
+    }
 }
 check_placement -verbose
 global_connect
