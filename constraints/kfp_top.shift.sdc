@@ -27,6 +27,10 @@ set_case_analysis 1 [get_ports scan_en]
 # Shift mode: the reset synchronisers are bypassed from the ports.
 set_case_analysis 1 [get_ports test_mode]
 
+# Shift mode: the tester holds both resets released while it shifts.
+set_case_analysis 1 [get_ports rst_core_n]
+set_case_analysis 1 [get_ports rst_reg_n]
+
 # ---------------------------------------------------------------------------
 # Port drive and load
 # ---------------------------------------------------------------------------
@@ -52,8 +56,8 @@ set_input_delay  {*}$core -min 0       [get_ports $core_scan_in]
 set_output_delay {*}$core -max $budget [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0       [get_ports $core_scan_out]
 
-# Functional ports and the core reset, held by the tester
-set held_in  [get_ports {rst_core_n srs_tvalid srs_tdata[*] srs_tuser[*] srs_tlast pred_tready}]
+# Functional ports, held by the tester
+set held_in  [get_ports {srs_tvalid srs_tdata[*] srs_tuser[*] srs_tlast pred_tready}]
 set held_out [get_ports {srs_tready pred_tvalid pred_tdata[*] pred_tuser[*] pred_tlast}]
 set_input_delay  {*}$core -max $budget $held_in
 set_input_delay  {*}$core -min 0       $held_in
@@ -71,8 +75,8 @@ set_input_delay  {*}$reg -min 0       [get_ports {scan_in[16]}]
 set_output_delay {*}$reg -max $budget [get_ports {scan_out[16]}]
 set_output_delay {*}$reg -min 0       [get_ports {scan_out[16]}]
 
-# Register port and the register reset, held by the tester
-set reg_in  [get_ports {rst_reg_n reg_req reg_we reg_addr[*] reg_wdata[*]}]
+# Register port, held by the tester
+set reg_in  [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
 set reg_out [get_ports {reg_ack reg_rdata[*]}]
 set_input_delay  {*}$reg -max $budget $reg_in
 set_input_delay  {*}$reg -min 0       $reg_in

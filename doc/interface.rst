@@ -147,6 +147,9 @@ registered inside the block in both directions.
      -
      - scan chains 0 to 15 on ``clk_core``, chain 16 on ``clk_reg``
 
+While it shifts, with ``scan_en`` and ``test_mode`` high, the tester holds
+both resets high and both clocks at 10 ns, and strobes no functional output.
+
 3 Streams
 =========
 
