@@ -59,6 +59,51 @@ stage  = "layout"
 reason = "the top's own flops are swapped for scan flops and stitched after the first placement, between the partitions' chains"
 
 # ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+modes  = ["func"]
+from   = ["u_reg.u_reg_core.xfer_ack", "u_reg.u_reg_side.xfer_req"]
+reason = "request and acknowledge of the register port's four-phase handshake, each through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+modes  = ["func"]
+from   = ["u_reg.u_reg_side.xfer_we", "u_reg.u_reg_side.xfer_addr", "u_reg.u_reg_side.xfer_wdata"]
+to     = ["u_reg.u_reg_core.port_we", "u_reg.u_reg_core.port_addr", "u_reg.u_reg_core.port_wdata"]
+reason = "held by the register half from before it raises the request until the acknowledge returns; the core half takes them when the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+modes  = ["func"]
+from   = ["u_reg.u_reg_core.xfer_rdata"]
+to     = ["u_reg.u_reg_side.reg_rdata"]
+reason = "held by the core half from before it raises the acknowledge until the request falls; the register half takes it when the synchronised acknowledge rises"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_reg_n"]
+to     = ["u_reset.u_sync_core_rst.sync_meta_n", "u_reset.u_sync_core_rst.sync_out_n",
+          "u_reset.u_sync_reg_rst.sync_meta_n", "u_reset.u_sync_reg_rst.sync_out_n",
+          "u_srs.u_in.u_sync_port.sync_meta_n", "u_srs.u_in.u_sync_port.sync_out_n",
+          "u_pred_out.u_sync_port.sync_meta_n", "u_pred_out.u_sync_port.sync_out_n"]
+reason = "each reset port clears its synchronisers at once and is released through their two stages"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_reset.u_sync_core_rst.sync_out_n", "u_reset.u_sync_reg_rst.sync_out_n", "u_reset.u_sync_reg_rst_core.sync_out_n"]
+reason = "each synchronised reset clears a synchroniser of the other clock, which releases it through two stages of its own"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_core_n", "rst_reg_n"]
+reason = "the asynchronous assertion of each reset, which passes the synchroniser's clear to its output and on to the synchronous resets of its clock's flops and to the masks of srs_tready, pred_tvalid and reg_ack; the release reaches them only from the synchroniser's last stage"
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 [[macro]]
