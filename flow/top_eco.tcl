@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------------------
-# top_eco.tcl : clock trunk trimmed on the routed top
+# top_eco.tcl : trunk trim and electrical repair on the routed top
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -89,6 +89,27 @@ for {set stage 0} {$stage < -$stages} {incr stage} {
 }
 foreach inst $added {
     lappend touched [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+}
+
+# Electrical repair on the extracted wires: a few long nets in the north
+# channel were routed far longer than their global routes, and their slew
+# broke the limit (run R10).
+set masters {}
+foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+    if {![dict exists $masters $name]} {
+        lappend added $inst
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend touched [$iterm getNet]
+        }
+    }
 }
 
 # Cells that legalizing moves have their nets routed again as well.

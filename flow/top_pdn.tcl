@@ -43,8 +43,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Partitions
 # ---------------------------------------------------------------------------
 # M7 straps over each partition cross its M6 supply pins and join the M8
-# straps above.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {kfp_tile kfp_pred} -halo {0.0 0.0 0.0 0.0}
+# straps above. The channel straps stop a halo short of each partition, so
+# that its M4 and M6 pins on the east and west edges can be reached.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {kfp_tile kfp_pred} -halo [lrepeat 4 $partition_halo]
 add_pdn_stripe  -grid partitions -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8} -cut_pitch 0.078
