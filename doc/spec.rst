@@ -970,7 +970,8 @@ arrive in a 0.5 ms slot.
 10.1 Outline and row
 --------------------
 
-The outline is 852.552 x 170.100 um (5.01:1, run R05). Its long edges face
+The outline is 852.768 x 170.100 um (5.01:1, run R10). It grew by 0.216 um
+over run R05, with the predictor's new layout of run R09. Its long edges face
 the SRS processor (north) and the beam-weight block (south). The partitions
 sit in one row between a north and a south channel, with vertical channels
 between them and at both ends, each channel 12 um wide or less. From west to
@@ -1025,6 +1026,13 @@ Tile 2 to tile 3                   return bus of tile 3                         
 10.4 Macros
 -----------
 
+Under each partition's south pins a strip 3 um tall is kept free of logic (a
+soft blockage, since taps stand in it), so that the pins' wires fan out along
+the channel before they meet cells. The prediction output slice is held in a
+region of the south channel 70 um wide under the predictor's middle, which
+its own cells fill to 20%, because the predictor's 262 south pins and the
+hold buffers of its output bus share that stretch (run R10).
+
 Inside a tile, SRAM A is placed flush west and mirrored, SRAM C flush east,
 SRAM B flush north in the middle and the parameter SRAM in the south-west
 corner beside the configuration pins, all with pins facing the logic. The array
@@ -1035,7 +1043,9 @@ and the beam SRAM sits clear of the return pins. Every SRAM keeps a halo of
 buffers an input.
 
 Partitions route on M1 to M6 with power pins on M6. The top routes signals on
-M1 to M7 (M7 over the partitions) and carries power on M8 and M9.
+M2 to M7 (M7 over the partitions) and carries power on M8 and M9. In the
+channels its grid climbs from the rails through M5, M6 and M7 straps to M8,
+and over the partitions M7 straps join their M6 pins to M8.
 
 11 Clocking
 ===========
@@ -1083,6 +1093,23 @@ delay of 250 +/- 15 ps at SS, also checked at FF, with every register within
 registers at the partitions' leaf arrival and keeps its port registers within
 30 ps of its mean arrival.
 
+A partition's tree is built of SLVT buffers on M5 with a skew bound of 25 ps,
+and BUFx2 cells between the clock pin and the root bring its port registers
+to the target. Its SRAM clock pins are hung on the register tree after it is
+built, each on a buffer of its own beside the pin.
+
+The top feeds the five partition pins from a trunk of its own. The trunk
+runs from ``clk_core`` down the west channel and along the south channel to a
+hub at the middle of the die, with a repeater at most every 100 um. From the
+hub every branch has the length of the longest, so a branch to a nearer
+partition first runs away from it and turns, and wire and cells match at
+every corner. The top's own ``clk_core`` registers have a tree of their own
+below a root at the hub, behind a chain of delay buffers, so that their
+clock paths share the trunk with the partitions'. The trunk is built from the
+placement estimate and trimmed once more on the routed and extracted top,
+where a small buffer is put ahead of the leaf of each early branch and delay
+stages are added to or taken from the own tree's chain.
+
 12 Power
 ========
 
@@ -1106,24 +1133,33 @@ given in the following table.
 Top chain   Order
 =========== =============================================================================
 0 to 15     ``scan_in[k]``, ``u_tile0``, ``u_tile1``, ``u_pred``, ``u_tile2``,
-            ``u_tile3``, the top's own ``clk_core`` flops, ``scan_out[k]``
-16          ``scan_in[16]``, the top's ``clk_reg`` flops, ``scan_out[16]``
+            ``u_tile3``, a strip of the top's own
+            ``clk_core`` flops from east to west, a top flop beside
+            ``scan_out[k]``
+16          ``scan_in[16]``, the top's 88 ``clk_reg`` scan flops, ``scan_out[16]``
 =========== =============================================================================
 
-The flops of each partition are swapped for scan flops and stitched in
-layout, in 16 columns of equal count, so a tile chain holds 696 or 697 flops
-and a predictor chain 291 or 292. The top's own flops are not yet swapped or
-stitched. No chain mixes clocks or ends on a synchroniser's first stage. The
-scan flop has only an inverted output, so the chains invert, and the shift
-simulation must allow for that. ``scan_en`` and ``test_mode`` go to every
-partition, and in ``test_mode`` the reset synchronisers are bypassed from the
-pins. Every flop outside the synchronisers resets synchronously, because the
-kit has no scan flop with an asynchronous reset.
+The flops of each level are swapped for scan flops and stitched in layout
+after a first global placement. A partition is stitched in 16 columns of
+equal count, so a tile chain holds 696 or 697 flops and a predictor chain 291
+or 292. The top's own 2,106 ``clk_core`` flops are dealt out one beside each
+scan output and the rest in 16 strips along the die, each walked in columns
+of 12 um. Each scan input reaches the first flop of tile 0's chain through
+the tile's pin, and each scan output leaves a top flop beside it, so the
+ports take the stream ports' budget in the functional mode. The partitions'
+scan inputs stay connected as the RTL has them, which keeps the macro inputs
+of the top's netlist equal to those of its synthesis. No chain mixes clocks or ends on a synchroniser's first
+stage. The 14 flops of the reset synchronisers keep their asynchronous reset,
+have no scan twin and are on no chain, and in ``test_mode`` they are bypassed
+from the pins. Every other flop resets synchronously, because the kit has no
+scan flop with an asynchronous reset. The scan flop has only an inverted
+output, so the chains invert, and the shift simulation allows for that.
 
-The plan limits a top chain to 1,600 flops, which 16 chains meet for about
-25,600 flops. The design holds 51,427, so the partitions alone put about
-3,080 flops on each chain, and about 33 chains are needed to meet the limit
-(section 17).
+Top chains 0 to 15 hold 3,206 to 3,212 flops and chain 16 holds 88. The plan
+limits a top chain to 1,600 flops, which 16 chains meet for about 25,600
+flops, and the design holds 51,413 scan flops, so about 33 chains would be
+needed (section 17). The shift simulation on the routed netlists passes
+through all 17 chains in 6,426 cycles (run R10).
 
 14 Derived sizes and margins
 ============================
@@ -1285,8 +1321,8 @@ The check fails on a bad input. With ``--inject-fault`` one state bit of
 track 0 is flipped halfway through, and the run reports the state at 211 LSB
 and the prediction at 23 O LSB, beyond tolerance, and exits with 1.
 
-16 Synthesis and placement results
-==================================
+16 Implementation results
+=========================
 
 Every level was synthesized at full size at 943 ps (slow corner, LVT and SLVT
 cells, estimated wiring, registers kept). The tile was synthesized at each
@@ -1331,8 +1367,71 @@ Level           Die (um)              Utilisation   Placed WNS     After global
 
 The top is 5.01:1, and its global route ended without overflow. Its two
 failing path groups after global route, the idle ``scan_out`` paths and the
-configuration bus to tiles 2 and 3 (-21.3 ps), are listed in section 17. No
-clock tree, detailed route or fast corner has been run at any level.
+configuration bus to tiles 2 and 3 (-21.3 ps), were mended by the top's scan
+ends and its timing-driven placement at a lower density (run R10).
+
+Every level was then taken through its clock tree, routing and GDS, and the
+sign-off command was run on it in full, both modes at every corner. The
+results are given in the following table, with setup at SS and hold at FF
+from the sign-off command's extraction. The top's cells are its own, without
+the partitions, and the partitions are timed at the top by their views.
+
+=============== ================= ========= ======== ========= ====== ===== ====== ===== =========
+Level           Die (um)          Cells     SLVT     Util.     WNS    TNS   Hold   DRC   Run
+=============== ================= ========= ======== ========= ====== ===== ====== ===== =========
+``kfp_tile``    169.02 x 146.34   56,120    3.4%     55.9%     +53.0  0     +3.6   0     R07, R09
+``kfp_pred``    104.76 x 146.34   29,089    6.9%     53.9%     +3.6   0     +1.3   0     R09
+``kfp_top``     852.768 x 170.10  15,829    6.1%     81.0%     +14.9  0     +10.3  0     R10
+=============== ================= ========= ======== ========= ====== ===== ====== ===== =========
+
+WNS, TNS and hold are in ps. The top's utilisation counts the partitions as
+macros. Global routing ended without overflow at every level, detailed
+routing with no violation, and the DRC deck found nothing beyond the classes
+that stock blocks break too. The whole design holds
+269,398 placed cells, 2.09 times the planned 129,000, of which 3.9% are
+SLVT.
+
+Flat timing of the whole design (``tools/run_flat_timing.sh``), with every
+partition's routed netlist and extraction, is given in the following table
+(run R10). Its port budgets count from the mean arrival of all ``clk_core``
+registers, most of them inside the partitions, which lie about 9 ps later at
+SS than the top's own, so the top's port paths read some ps worse here than
+in the top's own sign-off run.
+
+====== ====== ============ ============ =============================================
+Mode   Corner Setup WNS    Hold WNS     Worst path
+====== ====== ============ ============ =============================================
+func   SS     -0.9 ps      +18.5 ps     ``pred_tready`` into the output slice (setup)
+func   FF     +202.6 ps    -5.8 ps      a scan end flop to ``scan_out[12]`` (hold)
+shift  SS     +548.5 ps    +18.5 ps
+shift  FF     +707.3 ps    -5.8 ps      as in func
+====== ====== ============ ============ =============================================
+
+No path that crosses a partition boundary misses in flat timing.
+
+16.1 Clock insertion
+--------------------
+
+The insertion across the hierarchy, from the project's clock report on the
+sign-off extraction (run R10), is given in the following table (ps at SS).
+
+========================================== ======== ======== ======== ============ =======
+Group                                      Least    Mean     Most     Target       Result
+========================================== ======== ======== ======== ============ =======
+Tile port registers, tile alone            249.0    257.7    267.7    250 +- 15    miss
+Tile, every register                       244.6    255.5    277.7    300 at most  met
+Predictor port registers, alone            239.0    245.4    247.8    250 +- 15    met
+Predictor, every register                  237.6    243.5    248.1    300 at most  met
+Partition clock pins, flat                 347.2    359.3    373.5    10 spread    miss
+Partition clock pins, top's own view       316.9    327.5    337.5    10 spread    miss
+Top's own ``clk_core`` registers, flat     592.7    603.7    626.1
+Top's registers less partitions' mean      -19.7    -8.7     +13.8    0
+========================================== ======== ======== ======== ============ =======
+
+The flat report takes each partition pin's arrival at its load inside the
+partition, with the partitions' extraction of the wire from the pin, and the
+top's own view takes it at the pin with the partitions' timing views. The two
+disagree by up to 20 ps.
 
 17 Known limitations
 ====================
@@ -1343,22 +1442,32 @@ has been relaxed for any of them.
 =============================== ========================================== ==========================================
 Limitation                      Figure                                     Remedy or reason
 =============================== ========================================== ==========================================
-Size                            217,118 cells against the planned          none yet, because the working slots and
-                                129,000 (runs R03 to R05)                  the boundary pipeline serve the latency
+Size                            269,398 placed cells against the planned   none yet, because the working slots and
+                                129,000 (runs R07 to R10)                  the boundary pipeline serve the latency
                                                                            bound and the clock (section 5.6)
 Innovation clip                 each part of e held at +-2, so an outlier  designed behaviour, and the reference
                                 moves the state by at most 2 p_i           filter applies it too (section 4.5)
-Top scan chain length           about 3,080 flops a chain against 1,600    about 33 chains, and the top's own
-                                                                           flops still to be stitched (section 13)
-Configuration bus to tiles 2    -21.3 ps after global route (run R05)      a register stage along the row
-and 3
-Top scan ports in the           no outside delay yet, ``scan_out`` paths   a budget once the top's own scan flops
-functional mode                 at -61.7 ps after global route (run R05)   end each chain beside the pins
+Top scan chain length           3,206 to 3,212 flops a chain against       about 33 chains, which the 17 scan
+                                1,600 (run R10)                            ports of the plan do not give (section 13)
+Tile port register insertion    249.0 to 267.7 ps at SS, 2.7 ps past the   a finer last stage of root delay and the
+                                window of 250 +- 15 ps (run R09)           port registers on fewer leaves
+Partition clock pins            20.6 ps apart at the pins in the top's     a second trim on the routed top, and
+                                own view, 26.3 ps in flat timing (run      trims of a few ps by the leaf's drive,
+                                R10)                                       since a pad and its new wire add 14 to
+                                                                           22 ps
+Predictor setup margin          +3.6 ps at SS (run R09)                    a path from ``ret0_valid`` that carries
+                                                                           three hold buffers on its input
+Flat port timing at the top     -0.9 ps setup, -5.8 ps hold, on top ports  the flat run counts port budgets from a
+                                only (run R10)                             reference inside the partitions
 Diagonal factor at the top      off-diagonal entries of L stay zero under  the plan asks for the full factor; the
                                 scalar a, q, sigma and one observation     unit testbenches load full factors
                                 per beam, so five tile mutants survive
-Not yet run                     the top's clock tree, routing and GDS,     the next stages of the flow
-                                flat timing across the hierarchy, and a
-                                second full sign-off of both partitions
-                                after the last RTL change (runs R07, R08)
 =============================== ========================================== ==========================================
+
+18 RTL freeze
+=============
+
+The RTL is frozen at commit ``312535b`` ("Take the predictor's reset from its
+port in test mode"), the last change to ``rtl/``. The layouts of every level
+(runs R07, R09 and R10) are built from RTL equal to it. After it, an RTL change needs a reason from a
+report, a review or a failing test, and a record in ``runs/``.

@@ -12,24 +12,32 @@ command's extraction once routed. Hold is reported only where the run timed
 it, at FF once routed. Overflow counts global-routing edges short of real
 tracks, and DRC the router's markers. Area is the die of the level.
 
-======  =========================  ============  ==============  =========  ========  ========  =====  ================
-Run     Level                      Stage         WNS (ps)        TNS (ps)   Hold      Overflow  DRC    Area (um2)
-======  =========================  ============  ==============  =========  ========  ========  =====  ================
-R01     kfp_tile, FOLD 1, 2, 3     synthesis     -1 (estimate)   n/a        n/a       n/a       n/a    12,800 of cells
-R02     whole design (RTL)         testbench     n/a             n/a        n/a       n/a       n/a    n/a
-R03     kfp_tile                   synthesis     -6 (estimate)   n/a        n/a       n/a       n/a    11,658 of cells
-R04     kfp_tile                   placement     +41.4           0          n/a       n/a       n/a    24,739
-R04     kfp_pred                   placement     +28.4           0          n/a       n/a       n/a    15,285
-R04     kfp_top (8.1:1)            global route  -1,003.8        -15,969.3  +31.4     0         n/a    158,460
-R05     kfp_tile                   placement     +27.9           0          n/a       n/a       n/a    24,734
-R05     kfp_pred                   placement     +29.1           0          n/a       n/a       n/a    15,299
-R05     kfp_top (5.01:1)           placement     +61.2           0          +31.0     n/a       n/a    145,019
-R05     kfp_top (5.01:1)           global route  -61.7           -345.7     n/a       0         n/a    145,019
-R06     whole design (RTL)         mutation      n/a             n/a        n/a       n/a       n/a    n/a
-R07     kfp_tile, first route      routed, GDS   +42.0           0          +3.7      0         0      24,734
-R07     kfp_tile                   routed, GDS   +53.0           0          +3.6      0         0      24,734
-R08     kfp_pred                   routed, GDS   +5.4            0          +8.4      0         0      15,299
-======  =========================  ============  ==============  =========  ========  ========  =====  ================
+======  =========================  ============  ==============  =========  ========  ========  ======  ================
+Run     Level                      Stage         WNS (ps)        TNS (ps)   Hold      Overflow  DRC     Area (um2)
+======  =========================  ============  ==============  =========  ========  ========  ======  ================
+R01     kfp_tile, FOLD 1, 2, 3     synthesis     -1 (estimate)   n/a        n/a       n/a       n/a     12,800 of cells
+R02     whole design (RTL)         testbench     n/a             n/a        n/a       n/a       n/a     n/a
+R03     kfp_tile                   synthesis     -6 (estimate)   n/a        n/a       n/a       n/a     11,658 of cells
+R04     kfp_tile                   placement     +41.4           0          n/a       n/a       n/a     24,739
+R04     kfp_pred                   placement     +28.4           0          n/a       n/a       n/a     15,285
+R04     kfp_top (8.1:1)            global route  -1,003.8        -15,969.3  +31.4     0         n/a     158,460
+R05     kfp_tile                   placement     +27.9           0          n/a       n/a       n/a     24,734
+R05     kfp_pred                   placement     +29.1           0          n/a       n/a       n/a     15,299
+R05     kfp_top (5.01:1)           placement     +61.2           0          +31.0     n/a       n/a     145,019
+R05     kfp_top (5.01:1)           global route  -61.7           -345.7     n/a       0         n/a     145,019
+R06     whole design (RTL)         mutation      n/a             n/a        n/a       n/a       n/a     n/a
+R07     kfp_tile, first route      routed, GDS   +42.0           0          +3.7      0         0       24,734
+R07     kfp_tile                   routed, GDS   +53.0           0          +3.6      0         0       24,734
+R08     kfp_pred                   routed, GDS   +5.4            0          +8.4      0         0       15,299
+R09     kfp_pred, new RTL          routed, GDS   +3.6            0          +1.3      0         0       15,331
+R09     kfp_tile, R07 layout       sign-off      +53.0           0          +3.6      0         0       24,734
+R10     kfp_top, trial route       detailed      n/a             n/a        n/a       1,120     5,357   145,056
+R10     kfp_top, slice unheld      detailed      n/a             n/a        n/a       about     20,666  145,056
+                                                                                      8,000
+R10     kfp_top, first routed      routed, GDS   +19.1 (flow)    0          +13.4     0         2       145,056
+R10     kfp_top                    routed, GDS   +14.9           0          +10.3     0         0       145,056
+R10     whole design, flat         timing        -0.9            -0.9       -5.8      n/a       n/a     n/a
+======  =========================  ============  ==============  =========  ========  ========  ======  ================
 
 2 Records
 =========
@@ -45,4 +53,6 @@ r05.rst       partition height for a 5:1 top, scan and reset paths
 r06.rst       RTL as the mutation check reads it
 r07.rst       tile clock tree, routing, GDS and sign-off
 r08.rst       predictor clock tree, routing, GDS and sign-off
+r09.rst       second sign-off of both partitions
+r10.rst       top scan, clock trunk, routing, GDS and sign-off
 ============  =====================================================

@@ -4,22 +4,51 @@ kfp_pred,bench_symbol_cycles,132547
 kfp_pred,bench_symbol_end_ns,190766
 kfp_pred,bench_symbol_start_ns,65642
 kfp_pred,bench_track_latency_cycles,1987
-kfp_pred,cell_area_um2,4230.47
-kfp_pred,core_area_um2,15029.2
-kfp_pred,die_area_um2,15299
+kfp_pred,cell_area_um2,4231.98
+kfp_pred,core_area_um2,15060.6
+kfp_pred,die_area_um2,15330.6
 kfp_pred,excepted_endpoints,0
 kfp_pred,exceptions,4
-kfp_pred,hold_slack_ns,0.008435
+kfp_pred,hold_slack_ns,0.001332
 kfp_pred,period_ns,0.943
-kfp_pred,power_mw,33.4721
-kfp_pred,setup_slack_ns,0.005425
-kfp_pred,synth_cells,21328
+kfp_pred,power_mw,33.366
+kfp_pred,setup_slack_ns,0.003619
+kfp_pred,synth_cells,21567
 kfp_pred,timed_endpoints,20172
-kfp_pred,wire_length_um,162090
+kfp_pred,wire_length_um,166697
+kfp_tile,bench_fold,3
+kfp_tile,bench_symbol_cycles,132547
+kfp_tile,bench_symbol_end_ns,190766
+kfp_tile,bench_symbol_start_ns,65642
+kfp_tile,bench_track_latency_cycles,1987
 kfp_tile,cell_area_um2,9245.43
 kfp_tile,core_area_um2,24395
 kfp_tile,die_area_um2,24734.4
+kfp_tile,excepted_endpoints,0
+kfp_tile,exceptions,4
 kfp_tile,hold_slack_ns,0.003561
 kfp_tile,period_ns,0.943
+kfp_tile,power_mw,33.2654
 kfp_tile,setup_slack_ns,0.053011
+kfp_tile,synth_cells,47046
+kfp_tile,timed_endpoints,46152
 kfp_tile,wire_length_um,452558
+kfp_top,bench_fold,3
+kfp_top,bench_symbol_cycles,132547
+kfp_top,bench_symbol_end_ns,190766
+kfp_top,bench_symbol_start_ns,65642
+kfp_top,bench_track_latency_cycles,1987
+kfp_top,cell_area_um2,2100.67
+kfp_top,core_area_um2,143952
+kfp_top,die_area_um2,145056
+kfp_top,excepted_endpoints,372
+kfp_top,exceptions,16
+kfp_top,hold_slack_ns,0.010289
+kfp_top,max_delays_ns,0.943
+kfp_top,period_ns,0.943
+kfp_top,power_mw,171.542
+kfp_top,setup_slack_ns,0.014927
+kfp_top,synth_cells,7581
+kfp_top,timed_endpoints,12631
+kfp_top,track_latency_over_cycles,-563
+kfp_top,wire_length_um,465521
