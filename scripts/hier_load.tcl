@@ -26,7 +26,7 @@ set run_dir [dict create \
 set dev_unrouted_top [expr {[info exists ::env(DEV_UNROUTED_TOP)] && $::env(DEV_UNROUTED_TOP) eq "1"}]
 
 # ---------------------------------------------------------------------------
-# Helpers
+# Procedures
 # ---------------------------------------------------------------------------
 proc note {text} {
     puts "[clock format [clock seconds] -format %T]  $text"
