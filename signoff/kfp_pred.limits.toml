@@ -39,3 +39,11 @@ uncertainty_ns = [0.008, 0.028]
 [power]
 macro_mw.fakeram_256x64  = 2.0
 macro_mw.fakeram7_64x256 = 5.0
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+# fixed at RTL freeze: 104.76 x 146.34 um, sized for 50% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 15400

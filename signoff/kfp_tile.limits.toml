@@ -39,3 +39,11 @@ uncertainty_ns = [0.008, 0.028]
 [power]
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram7_64x28  = 0.5
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+# fixed at RTL freeze: 169.02 x 146.34 um, sized for 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 24800

@@ -80,3 +80,11 @@ max    = 176666
 figure = "track_latency_over_cycles"
 value  = "bench_track_latency_cycles - 1900 - 325 * (bench_fold - 1) * (bench_fold - 2)"
 max    = 0
+
+# ---------------------------------------------------------------------------
+# Outline
+# ---------------------------------------------------------------------------
+# fixed at RTL freeze: 852.77 x 170.10 um, 5:1, with 12 um channels
+[[goal]]
+figure = "die_area_um2"
+max    = 145500
