@@ -12,7 +12,8 @@ own hazards) and kept only faults shown by a failing case. The plan was then
 fixed, and every fix is part of the specification. The interface and the
 algorithm were reviewed again once the register map, the stream rules and the
 prediction were written down. Faults found later by verification and layout
-are kept in the same form.
+are kept in the same form. After the first full pass, the design as built and
+the track record window that corrects it were reviewed in the same way.
 
 Test names in the tables are those of the top-level testbench runs
 (``+test=<run>``, vectors in ``tests/cases/<run>/``), the model checks in
@@ -228,3 +229,94 @@ the following table.
        exercised below the top.
      - ``scripts/check_array.sh``, ``scripts/check_tile.sh``. The tile's
        mutation score stands open in the pending list with this reason.
+       Superseded by R11.
+
+5 Review of the corrections
+===========================
+
+The findings on the design as built after its first full pass (R11) and on
+the track record window of the architecture, section 13 (R12 to R16), are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R11
+     - With scalar a, q and sigma, one observation a beam and every track
+       initialised to L = d I, the factor stays diagonal. The 28
+       off-diagonal entries and the rotations on them compute zero for
+       ever, and five tile mutants there survive every legal stimulus.
+     - high
+     - The track record window, through which the host loads a correlated
+       prior and reads a record back. The top-level testbench loads full
+       priors and compares predictions and records with the model.
+     - Bench run ``prior``. Tile unit testbench ``tests/unit/tile``
+       (record window cases). The tile's mutation score in sign-off.
+       ``model/check_model.py`` from full priors.
+   * - R12
+     - A record read that waits for its track holds the register port for
+       about 131,000 cycles at FOLD 3 under the sustained workload (track
+       252), and for ever with ``pred_tready`` low. ``rst_reg_n`` does not
+       free the core half.
+     - high
+     - A read never waits for its track. It is served at the initialise
+       command's priority and returns the part before or after an update
+       in progress. Only writes wait, and the host writes only idle tracks.
+     - Bench run ``prior`` (reads in mid-traffic and with ``pred_tready``
+       held low). Bench run ``reset_reg`` (register reset in mid record
+       read).
+   * - R13
+     - The tile's static IR drop is 0.99% against its 1% share, from a
+       workload whose factors stay diagonal. Full priors make the 2 x 1,408
+       off-diagonal slot flops switch, and about 1% more tile current breaks
+       the share. Priors for all 256 tracks cost about 0.87 M cycles of
+       register writes.
+     - high
+     - The sustained workload loads full priors into every track of tile 0
+       (about 2,560 writes, 0.22 M cycles), and the tile's power and IR
+       analysis uses that tile's activity. The tile's grid is reinforced
+       inside its outline if the share is exceeded.
+     - Bench run ``workload`` (full priors in every track of tile 0). The
+       tile's power and IR-drop checks on that activity, not run yet.
+   * - R14
+     - With a = 0.999, q = 0.05 and sigma = 0.5, a prior whose third row is
+       (0.3, 1.4, 1.5) has every entry inside format F, but sigma^2 + P_33
+       is about 4.5. That beam's pivot saturates at 2 - 2^-14 in every
+       update, and the RTL and the model agree, so the comparison passes.
+     - medium
+     - Every row b must meet a^2 sum_j \|L_bj\|^2 + q^2 + sigma^2 < 4, which
+       the interface description states with the formats. Test priors are
+       Cholesky factors of covariances inside the bound, with one directed
+       case at it.
+     - ``model/check_model.py`` from full priors, with track 0 at the
+       bound. Bench run ``prior`` (directed case at the bound).
+   * - R15
+     - A record is 40 accesses with no snapshot. A read in mid-traffic can
+       mix two updates, and a core reset during a prior load leaves one
+       write done or not, with only STATUS[0] to show it.
+     - medium
+     - A host protocol in the interface description: a whole record only
+       while the track has no packet in the block, COMMAND[1:0] = 0 checked
+       before and after, and a reload after a load if STATUS[0] is set.
+     - Bench run ``reset_core`` (core reset in mid prior load, reload by
+       the protocol, reloaded record checked).
+   * - R16
+     - Tile 3 holds SRAM C for another track's load while its intake has a
+       packet for track t. A record write to t raised one ``clk_reg`` edge
+       later reaches the start check at about 15.5 cycles, finds t neither
+       queued nor in a slot, and runs before the update that the model
+       applies first.
+     - medium
+     - A write also waits while the intake holds or writes a packet for its
+       track (the intake's state and a 6-bit compare on its track). A packet
+       that the intake completes while the write waits is held until the
+       write is done.
+     - Bench run ``prior`` (record write one ``clk_reg`` edge after a
+       packet for its track with SRAM C busy, at several phases). Tile unit
+       testbench ``tests/unit/tile``.

@@ -10,7 +10,8 @@ eight complex beam observations. Each good packet starts one update of that
 track, and each update produces exactly one prediction packet with the
 track's 64 antenna coefficients one slot and two slots ahead. A register port
 on its own clock sets the per-track model parameters and beam indices,
-initialises tracks and reports status.
+initialises tracks, reads and writes each track's factor and state, and
+reports status.
 
 The block has two clocks, ``clk_core`` (943 ps) and ``clk_reg`` (8 ns), which
 are asynchronous to each other. Both streams run on ``clk_core`` and the
@@ -196,9 +197,9 @@ no ``srs_tlast`` on beat 4         beats 1 to 4, and every beat up to and includ
 ``srs_tready`` is low while the core is in reset and while a tile holds back
 a packet. A tile holds back a packet while its intake still writes the
 previous one, while the packet's track is queued or being loaded (section
-6.1), and while an initialise command waits for the track (section 6.2). A
-packet that is held back stops every later packet behind it, for whichever
-tile.
+6.1), and while an initialise command or a RECORD write waits for the track
+(section 6.2). A packet that is held back stops every later packet behind it,
+for whichever tile.
 
 3.2 Prediction output
 ---------------------
@@ -268,18 +269,27 @@ Event                                          ``clk_reg`` edge
 ``reg_ack``, global register or unmapped       3 to 5
 ``reg_ack``, PARAM, BEAMS or COMMAND           3 to 5, later by the partition's
                                                response and 3 ``clk_core`` cycles
+``reg_ack``, RECORD words 0 to 9, idle tile    4 to 7
 next ``reg_req`` sampled, at the earliest      4 after ``reg_ack``
 ============================================== =====================================
 
+A tile answers a RECORD read or write in 7 ``clk_core`` cycles when its SRAM
+side is idle and, for a write, the track is idle. With the 3 cycles of the
+configuration bus this adds 10 ``clk_core`` cycles (9.43 ns) to the 3 to 5
+edges of a global register, which moves the acknowledge by one or two
+``clk_reg`` edges. The tile answers RECORD words 10 to 15 in 3 cycles, as
+for any address it does not map.
+
 A host that keeps ``reg_req`` high completes one access to a global register
-every 7 to 9 ``clk_reg`` cycles. An initialise command of a busy track is
-acknowledged only once it has executed (section 6.2).
+every 7 to 9 ``clk_reg`` cycles. An initialise command or a RECORD write of a
+busy track is acknowledged only once it has executed (section 6.2).
 
 The access crosses into ``clk_core`` by a four-phase handshake whose request
 and acknowledge each pass a two-flop synchroniser. The core side copies the
 access when it takes the request, answers the global registers and unmapped
-addresses itself, and passes PARAM and COMMAND to tile t[1:0] and BEAMS to the
-predictor over the configuration bus.
+addresses itself, and passes PARAM and COMMAND to tile t[1:0], RECORD to tile
+``reg_addr[7:6]`` (which is t[1:0] again) and BEAMS to the predictor over the
+configuration bus.
 
 5.2 Register map
 ----------------
@@ -299,9 +309,13 @@ Address                      Name       Access Content
 ``0x1000 + t``               PARAM      RW     [27:16] a, [15:8] q, [7:0] sigma of track t
 ``0x2000 + 2t + h``          BEAMS      RW     indices of beams 4h to 4h+3 of track t
 ``0x3000 + t``               COMMAND    RW     initialise command and track status
+``0x4000 + 64t + 4w + k``    RECORD     RW     part k of word w of the record of track t
 ============================ ========== ====== ===================================================
 
-Here t is the track (0 to 255) and h the half of its beam list (0 or 1).
+Here t is the track (0 to 255), h the half of its beam list (0 or 1), w the
+record word (0 to 15) and k the 32-bit part of that word (0 to 3). RECORD
+fills the address space from ``0x4000`` to ``0x7FFF``, with t in
+``reg_addr[13:6]``, w in ``reg_addr[5:2]`` and k in ``reg_addr[1:0]``.
 Every address outside the table is unmapped. The fields are defined in the
 following table, and bits not listed read 0.
 
@@ -366,14 +380,90 @@ following table, and bits not listed read 0.
    * - COMMAND read
      - [2]
      - 0
-     - An initialise command is waiting for the track. The bit always reads
-       0 through the register port, because the port stays busy until the
-       pending command is acknowledged.
+     - An initialise command or a RECORD access is waiting for the track.
+       The bit always reads 0 through the register port, because the port
+       stays busy until the pending access is acknowledged.
+   * - RECORD
+     - [31:0]
+     - none
+     - Part k of word w of the record of track t, for w = 0 to 9 (section
+       5.3). Words 10 to 15 are unmapped. A write replaces the part and
+       leaves the rest of the word unchanged.
 
 PARAM, BEAMS and the track records are held in SRAM. They have no reset
 value, and every track must have its PARAM and both BEAMS words written and
 be initialised before its first packet. A packet for a track that was not
 set up gives an undefined prediction.
+
+5.3 Track record
+----------------
+
+Each track has a record of 128-bit words in the SRAMs of tile t[1:0], of which
+RECORD reaches words 0 to 9. Part k of word w is bits ``[32k+31:32k]`` of the
+word. The content of each part is given in the following table. Every value is
+in format F (section 4), where ``0x4000`` is 1.0.
+
+=========== ======================================= =======================================
+Word w      Part k, bits [15:0]                     Part k, bits [31:16]
+=========== ======================================= =======================================
+0           L(2k, 2k), diagonal, real               L(2k+1, 2k+1), diagonal, real
+1 to 7      real part of entry e = 4(w-1) + k       imaginary part of entry e
+8, 9        real part of x(4(w-8) + k)              imaginary part of x(4(w-8) + k)
+10 to 15    unmapped, read 0, write ignored
+=========== ======================================= =======================================
+
+L is the lower factor of the track's covariance (P = L L^H) and x its state,
+each indexed by beam 0 to 7. The off-diagonal entries below the diagonal are
+numbered row-major, so entry e is L(r, c) with e = r(r-1)/2 + c and c < r,
+from entry 0, L(1,0), to entry 27, L(7,6). Entries above the diagonal are
+zero and are not stored. For example, ``0x4145`` is part 1 of word 1 of
+track 5, which tile 1 holds as its local track 1, and contains entry 1,
+L(2,0).
+
+Words 10 and 11 hold the observation of the track's last packet and cannot be
+reached, so the window never disturbs an observation that waits for its
+update. A write merges its part into the word held in SRAM. A track is
+therefore initialised (COMMAND) before its record is first written, unless
+all four parts of every word 0 to 9 are written.
+
+The hardware checks no bound, and the host must write a valid factor. A
+factor is valid when it is lower triangular, its diagonal is not negative and
+every row b (0 to 7) meets
+
+   a^2 (\|L(b,0)\|^2 + ... + \|L(b,b)\|^2) + q^2 + sigma^2 < 4
+
+with a, q and sigma the values of the track's PARAM word. Beam b's pivot then
+stays below 2, where it would saturate at 2 - 2^-14. A factor outside the
+bound gives wrong updates for that track, and the design model reproduces
+them bit for bit, so a comparison with the model does not reveal them.
+
+Note that entries inside format F are not enough. With a = 0.999, q = 0.05
+and sigma = 0.5, a factor whose row 2 is (0.3, 1.4, 1.5) gives about 4.54
+for that row, and beam 2's pivot saturates in every update.
+
+5.4 Host protocol for a track record
+------------------------------------
+
+A record is 40 accesses, and the block neither takes a snapshot of it nor
+commits it as a whole. The host reads or writes a whole record in these
+steps.
+
+#. Wait until the track has no packet in the block, that is until the
+   prediction packet of every SRS packet sent for it has arrived, and send
+   none for it until the last step is done.
+#. Read COMMAND of the track and check that bits [1:0] are 0.
+#. Read or write the 40 parts of words 0 to 9, in any order.
+#. Read COMMAND again and check that bits [1:0] are still 0. If they are
+   not, a packet for the track has entered the block, and the host repeats
+   the record from step 1.
+#. After a write, read STATUS. If STATUS[0] (core reset seen) is set, a core
+   reset may have dropped one of the writes, and the host writes the whole
+   record again, from step 2.
+
+The STATUS read clears STATUS[0], so the host that also watches the bit for
+other reasons must act on it at once. A record read in mid-traffic is allowed
+and never holds the port for long, but its parts may come from different
+updates.
 
 6 Busy tracks
 =============
@@ -412,6 +502,22 @@ A BEAMS write is acknowledged once its read-modify-write is done. The
 predictor reads a track's beam word once a prediction, when it takes the
 track's return from its tile.
 
+A RECORD read never waits for its track. The tile reads the word as soon as
+its SRAM side has no load or write-back to run, which takes a few tens of
+``clk_core`` cycles at most, and returns the part as it stands in SRAM at that
+moment. A write-back writes a whole word in one cycle, so a part is never
+torn.
+
+A RECORD write reads the word, replaces part k and writes the word back. It
+waits, like an initialise command, until its track is neither queued nor in a
+working slot. It also waits while the tile's intake holds or is writing a
+packet for the track that the intake took whole before the write reached the
+tile. A packet for the track that the tile takes whole while the write waits
+is held back until the write is done. Once started, the write completes even
+if a core reset asserts meanwhile. Note that a packet held back for a waiting
+write stops the SRS port for every tile (section 3.1), so the host writes a
+record only while its track is idle (section 5.4).
+
 7 Where requests meet
 =====================
 
@@ -439,6 +545,21 @@ in the following table.
        A write that lands during the load or later is used from the next
        update on. The host that needs a definite outcome waits for the
        track's prediction packet, or for COMMAND[1] to read 1.
+   * - RECORD read and packet for one track
+     - The read returns the part as it stood before or after the packet's
+       update, and which of the two is not specified. Parts read while
+       packets run may come from different updates (section 5.4).
+   * - RECORD write and packet for one track
+     - A packet that the tile has taken whole before the write reaches it is
+       updated and written back first, and the write then changes the
+       updated record. A packet that the tile takes whole while the write
+       waits is held back and updates the written record. A packet still on
+       its way to the tile when the write arrives may fall on either side,
+       so the host writes only while the track has no packet in the block.
+   * - RECORD read while ``pred_tready`` is low
+     - Served normally. A track whose return waits keeps its working slot,
+       but the read does not wait for it, and a DONE slot that cannot write
+       back leaves the SRAM side free.
    * - BEAMS write while the predictor reads that track
      - A write acknowledged before the predictor takes the track's return
        is used. A write still in progress at that moment may be used or not,
@@ -448,9 +569,15 @@ in the following table.
      - Each prediction uses the N in force when its transition step starts.
        The order is free, and N is changed only while the block is idle.
    * - Tile SRAM ports (A, B, C)
-     - Priority is write-back, then load, then initialise command, then the
-       intake, which uses SRAM C only. A request that loses waits for the
-       next free cycle, and no access is lost.
+     - Priority is write-back, then load, then initialise command or RECORD
+       access, then the intake, which uses SRAM C only. A request that loses
+       waits for the next free cycle, and no access is lost.
+   * - RECORD access and load or write-back in one tile
+     - The tile's SRAM side runs one job at a time, and the load and
+       write-back come first. A read therefore sees a word wholly before or
+       wholly after a write-back. A write never meets a load or write-back
+       of its own track, because it waits until the track is neither queued
+       nor in a working slot.
    * - Parameter SRAM
      - The load's parameter read has priority. A PARAM access waits while
        it meets one.
@@ -463,7 +590,10 @@ in the following table.
        return every second cycle at most. A tile whose return waits keeps its
        other slot running and loading.
    * - Two register accesses
-     - Cannot meet. The port carries one access at a time.
+     - Cannot meet. The port carries one access at a time, and an
+       initialise command or RECORD write that waits for its track holds
+       the port until it has executed. A RECORD access therefore never meets
+       an initialise command or another register access.
 
 8 Resets
 ========
@@ -511,12 +641,15 @@ it after the release, the rest is dropped and counted as a malformed packet. A
 prediction packet that was partly sent is not completed, so the sink sees it
 without ``pred_tlast``. Packets not yet sent are lost.
 
-PARAM, BEAMS and the records keep their contents. An initialise command or a
-write-back that had started completes, so no record is left partly written.
-The record of a track that had a packet in the block holds either the record
-before that packet's update or the one after it, and which of the two is not
-specified. Such a track must be initialised again before its next packet. The
-record of every other track stays valid.
+PARAM, BEAMS and the records keep their contents. An initialise command, a
+RECORD access or a write-back that had started completes, so no record word is
+left partly written. A RECORD access or initialise command that was still
+waiting for its track or for the tile's SRAM side is dropped and does not
+execute. The record of a track that had a packet in the block holds either the
+record before that packet's update or the one after it, and which of the two
+is not specified. Such a track must be initialised again, or have its whole
+record written (section 5.4), before its next packet. The record of every
+other track stays valid.
 
 8.3 Register reset alone
 ------------------------
@@ -527,7 +660,9 @@ cleared. The streams, the partitions and every other register are not
 affected. After the release, the first request is sampled at the sixth
 ``clk_reg`` edge at the earliest. The host must itself be reset by
 ``rst_reg_n`` and drop ``reg_req`` while it is asserted. A request held
-high through the reset is taken as a new access after it.
+high through the reset is taken as a new access after it. An access that the
+core has already taken, a RECORD access included, still executes once
+(section 8.4).
 
 8.4 Interrupted register access
 -------------------------------
@@ -550,10 +685,12 @@ access raised while the core is in reset        once, after release  normal ``re
 ``rst_reg_n`` after the core takes the access   once                 no acknowledge
 =============================================== ==================== =============================================
 
-An initialise command that waits for a busy track and meets ``rst_reg_n``
-executes once, after the track's update. One that meets ``rst_core_n``
-either completes or does not start. A STATUS read whose acknowledge is lost
-to ``rst_reg_n`` may still have cleared STATUS[1].
+An initialise command or a RECORD write that waits for a busy track and meets
+``rst_reg_n`` executes once, after the track's update. One that meets
+``rst_core_n`` either completes or does not start. A RECORD read that meets
+``rst_reg_n`` still ends in the core within a few tens of ``clk_core`` cycles,
+because it never waits for its track, and its data is lost. A STATUS read
+whose acknowledge is lost to ``rst_reg_n`` may still have cleared STATUS[1].
 
 8.5 Handshake after a reset
 ---------------------------

@@ -493,7 +493,7 @@ Instance     Module              Function
 ============ =================== ====================================================
 u_intake     kfp_tile_intake     packet assembly, observation write, queue push
 u_queue      kfp_tile_queue      FIFO of waiting tracks, one queued bit a track
-u_sched      kfp_tile_sched      slots, load, run, write-back, initialise commands
+u_sched      kfp_tile_sched      slots, load, run, write-back, command jobs
 u_srams      kfp_tile_sram       the four SRAMs and their arbitration
 u_return     kfp_tile_return     return register
 u_cfg        kfp_tile_cfg        configuration slave
@@ -529,12 +529,23 @@ Write-back and the initialise command write words 0 to 9 only. Words 10 and
 11 are written by the intake alone, so an observation that arrives during an
 update survives it.
 
+The register port reaches words 0 to 9 through the track record window, one
+32-bit part at a time. Part k of word w is bits [32k+31:32k], so part k of
+word 0 holds diagonal entries 2k and 2k+1, part k of words 1 to 7 holds
+off-diagonal entry 4(w-1) + k, and part k of words 8 and 9 holds state entry
+4(w-8) + k. Words 10 to 15 of the window are unmapped, so the observation
+cannot be reached. The formats and the bound that a written factor must meet
+are given in the interface description, section 5.3.
+
 6.3 Intake, queue and slots
 ---------------------------
 
 The intake takes a packet in four consecutive cycles and holds it in a
 256-bit register while its track is queued, being loaded, or awaited by an
-initialise command. While it holds a packet, ``obs_ready`` stays low, so every
+initialise command or a record write. A packet for a track that a record
+write awaits is held only if its fourth beat came after the write reached
+the scheduler. One that came earlier is written and queued as usual, and the
+write waits for it. While it holds a packet, ``obs_ready`` stays low, so every
 later packet for the tile waits on the stream. Once the track is free the
 intake writes words 10 and 11 into SRAM C in cycles that SRAM C has free, and
 queues the track in the next cycle, the fifth after the last beat when nothing
@@ -558,7 +569,7 @@ WRITING     word 9 has been written, and the slot is FREE again
 =========== ======================================================================
 
 The SRAM side runs one job at a time, in this order of priority: write-back of
-a DONE slot, load of the queue head into a FREE slot, initialise command. A
+a DONE slot, load of the queue head into a FREE slot, command job. A
 queue head whose track still holds a slot is moved to the tail when another
 track waits, so a track is never loaded again before its write-back ends. The
 array takes one 128-bit word a cycle. A load reads words 0 to 11 one a cycle
@@ -566,12 +577,34 @@ array takes one 128-bit word a cycle. A load reads words 0 to 11 one a cycle
 cycles. Starting the run takes one cycle. A write-back writes words 0 to 9 in
 11 cycles and fills the return register from words 8 and 9.
 
+The configuration slave passes the scheduler one command job at a time, with
+its kind, track, word, part and data. Every command job holds the SRAM side
+for four cycles, and its phases are given in the following table.
+
+============== ===================== ======================= ==================== ======================
+Job            Phase 0               Phase 1                 Phase 2              Phase 3
+============== ===================== ======================= ==================== ======================
+initialise     write words 0, 4, 8   write words 1, 5, 9     write words 2, 6     write words 3, 7, done
+record read    read word w           capture the word        done                 idle
+record write   read word w           capture, merge part k   write word w, done   idle
+============== ===================== ======================= ==================== ======================
+
+A record read starts as soon as the SRAM side is free, whatever its track is
+doing. An initialise command and a record write start only once their track is
+neither queued nor in a slot. A record write also waits while the intake holds
+or writes a packet for its track that is not held behind the write (a 6-bit
+compare on the intake's track, design review finding R16). Without this term a
+write could pass a packet that the intake has taken but not yet queued, for
+example while SRAM C serves another track's load, and the update would then
+start from the written record instead of preceding the write.
+
 6.4 SRAM arbitration
 --------------------
 
 Every SRAM takes one access a cycle. The requesters of each are given in the
-following table, in falling priority. Write-back, load and command never meet,
-because the scheduler runs one job at a time, and the intake and the
+following table, in falling priority. A record read or write is a command job
+and takes the initialise command's place. Write-back, load and command never
+meet, because the scheduler runs one job at a time, and the intake and the
 configuration slave wait for a free cycle.
 
 =========== ==========================================
@@ -592,25 +625,30 @@ cycle apart. A write-back waits for an empty return register, so
 back-pressure on the return port holds a finished slot in DONE without
 stopping loads.
 
-The configuration slave serves PARAM and COMMAND of its tracks. Its accesses
-are given in the following table, with the cycles from the first cycle of
-``cfg_req`` to ``cfg_ack`` for an idle track and no load in the same cycle.
+The configuration slave serves PARAM, COMMAND and the record window of its
+tracks. Its accesses are given in the following table, with the cycles from
+the first cycle of ``cfg_req`` to ``cfg_ack`` for an idle track and no load in
+the same cycle. In the window, w is ``cfg_addr[5:2]`` and k is
+``cfg_addr[1:0]``, and the local track is ``cfg_addr[13:8]``.
 
-=================== ======= ================================================= ========
-Address             Access  Action                                            Cycles
-=================== ======= ================================================= ========
-0x1000 + t          write   parameter word l = wdata[27:0]                    4
-0x1000 + t          read    rdata = {4'b0, parameters}                        5
-0x3000 + t          write   code 1: initialise (words 0 to 9, four cycles)    8
-0x3000 + t          write   any other code: ignored                           3
-0x3000 + t          read    [0] queued, [1] in a slot, [2] command pending    3
-any other           both    read 0, write ignored                             3
-=================== ======= ================================================= ========
+======================= ======= ================================================= ========
+Address                 Access  Action                                            Cycles
+======================= ======= ================================================= ========
+0x1000 + t              write   parameter word l = wdata[27:0]                    4
+0x1000 + t              read    rdata = {4'b0, parameters}                        5
+0x3000 + t              write   code 1: initialise (words 0 to 9, four cycles)    8
+0x3000 + t              write   any other code: ignored                           3
+0x3000 + t              read    [0] queued, [1] in a slot, [2] command pending    3
+0x4000 + 64t + 4w + k   read    rdata = part k of word w, for w = 0 to 9          7
+0x4000 + 64t + 4w + k   write   part k of word w = wdata, for w = 0 to 9          7
+0x4000 + 64t + 4w + k   both    read 0, write ignored, for w = 10 to 15           3
+any other               both    read 0, write ignored                             3
+======================= ======= ================================================= ========
 
 After an acknowledge the slave takes no request until it has seen ``cfg_req``
 low. Bit [2] of a COMMAND read is set only while this slave itself holds an
-initialise command, and the slave serves one access at a time, so the bit
-always reads 0 through the register port.
+initialise command or a record access, and the slave serves one access at a
+time, so the bit always reads 0 through the register port.
 
 6.6 Clock gate and reset
 ------------------------
@@ -627,15 +665,17 @@ in reset. In ``test_mode`` the reset is taken from the port directly. A reset
 clears the intake, the queue, the slots, the return register and the
 configuration slave, and leaves the SRAMs as they are.
 
-An initialise command or a write-back that has started runs to its end, so no
-record is left partly written. The slot data in the array has no reset and
-stays valid meanwhile, and a write-back that meets the reset fills no return.
-The phase registers of both jobs have no reset. The reset holds their start
-low, so they clear within twelve cycles of its first edge, and a power-up
-reset must last at least twelve cycles for them to start known in a
-four-state simulation. An observation whose word 10 was written before the
-reset may leave words 10 and 11 from two packets, but its track is not
-queued, and the next packet for it writes both words again.
+A command job or a write-back that has started runs to its end, so no record
+word is left partly written. A command that has not started is dropped with
+the configuration slave. The slot data in the array has no reset and stays
+valid meanwhile, and a write-back that meets the reset fills no return. The
+phase registers of both jobs, and the command job's operands and captured
+word, have no reset. The reset holds their start low, so they clear within
+twelve cycles of its first edge, and a power-up reset must last at least
+twelve cycles for them to start known in a four-state simulation. An
+observation whose word 10 was written before the reset may leave words 10 and
+11 from two packets, but its track is not queued, and the next packet for it
+writes both words again.
 
 6.7 Latency
 -----------
@@ -842,10 +882,10 @@ Port                                            Dir        Width  Function
 ---------
 
 The top (``kfp_top``) holds the SRS input slice and packet framer, the
-distribution chain with one register slice beside each tile, the wiring of
-the four return buses, the prediction output slice, the register port with its
-crossing, the configuration bus to the five partitions, the reset
-synchronisers and the scan chain concatenation. Every stream port is
+distribution chain with one register slice beside each tile, the wiring of the
+four return buses, the prediction output slice, the register port with its
+crossing and address decode, the configuration bus to the five partitions, the
+reset synchronisers and the scan chain concatenation. Every stream port is
 registered in both directions. The framer drops malformed packets and counts
 them, and only whole good packets reach a tile. The stream rules and their
 latencies are given in the interface description, section 3.
@@ -861,6 +901,11 @@ the partition boundary. The rules of the bus are these.
 * ``cfg_addr`` carries the register address unchanged, for example 0x1085
   for PARAM of track 0x85 on tile 1. ``cfg_we``, ``cfg_addr`` and
   ``cfg_wdata`` are stable while ``cfg_req`` is high.
+* PARAM and COMMAND of track t go to tile t[1:0] and BEAMS to the predictor.
+  The whole record window, 0x4000 to 0x7FFF, goes to tile ``addr[7:6]``,
+  which is t[1:0] of the window's track, so 0x4145 (part 1 of word 1 of
+  track 5) goes to tile 1. The window needs no new port, because the 16-bit
+  ``cfg_addr`` and the 32-bit data paths already carry its word and part.
 * A partition answers with ``cfg_ack``, one cycle high, with ``cfg_rdata``
   in that cycle. It may delay the acknowledge, as a tile does for an
   initialise command that waits for a busy track.
@@ -1155,11 +1200,18 @@ from the pins. Every other flop resets synchronously, because the kit has no
 scan flop with an asynchronous reset. The scan flop has only an inverted
 output, so the chains invert, and the shift simulation allows for that.
 
-Top chains 0 to 15 hold 3,206 to 3,212 flops and chain 16 holds 88. The plan
-limits a top chain to 1,600 flops, which 16 chains meet for about 25,600
-flops, and the design holds 51,413 scan flops, so about 33 chains would be
-needed (section 17). The shift simulation on the routed netlists passes
-through all 17 chains in 6,426 cycles (run R10).
+The chain length follows from the 17 scan-port pairs and the flop count.
+Chains 0 to 15 must be balanced to within 1% (the longest over the shortest,
+less one) and hold at most 3,300 flops each, and chain 16 takes the
+``clk_reg`` flops. The design holds 51,413 scan flops, 51,325 of them on
+``clk_core``, which gives 3,208 a chain when dealt out evenly. Top chains 0 to
+15 hold 3,206 to 3,212 flops (0.19% apart) and chain 16 holds 88. Each top
+chain passes through one chain of every tile, so four flops added to the tile
+lengthen every top chain by one, and the tile can gain about 360 flops before
+chain 15 reaches 3,300. At 100 MHz a pattern shifts in 32.1 us, and in 33 us
+at the limit. The trace of the stitched netlists checks both rules at every
+level, and the shift simulation on the routed netlists passes through all 17
+chains in 6,426 cycles (run R10).
 
 14 Derived sizes and margins
 ============================
@@ -1223,23 +1275,29 @@ One symbol, testbench        not run    44,443     44,119
 15.1 Models
 -----------
 
-``model/kfp_model.py`` models the whole design at the ports: register
-accesses, SRS beats with the framer's rules for malformed packets, and the
-prediction packets of every track. It processes each good packet in full,
-update and prediction, at its place in the stimulus, and gives each track's
-packets in order. It uses the bit-exact arithmetic (``kfp_arith``), track
-update (``kfp_track``) and predictor (``kfp_pred``), which the RTL matches bit
-for bit.
+``model/kfp_model.py`` models the whole design at the ports: register accesses
+with the track record window, SRS beats with the framer's rules for malformed
+packets, and the prediction packets of every track. It processes each good
+packet in full, update and prediction, at its place in the stimulus, and gives
+each track's packets in order. It uses the bit-exact arithmetic
+(``kfp_arith``), track update (``kfp_track``) and predictor (``kfp_pred``),
+which the RTL matches bit for bit.
 
 The model's order is the design's whenever each access or packet of the
 stimulus starts after the previous one has been taken, because a register
 access takes longer to cross into the core than a packet takes to be queued.
-Three cases depend on timing, and a stimulus avoids them or waits for the
+Five cases depend on timing, and a stimulus avoids them or waits for the
 track's prediction first: a PARAM write while the track is queued, a BEAMS or
-CONFIG write while the track is predicted, and an initialise command issued
-while a packet for its track is held back (the design then applies that packet
-after the command). A core reset makes the record of every track with a packet
-in flight undefined in the model too, until the track is initialised again.
+CONFIG write while the track is predicted, an initialise command issued while
+a packet for its track is held back (the design then applies that packet after
+the command), a record read while the track has a packet in the block, and a
+record write raised while a packet for its track has been taken at the port
+but has not reached its tile. A record write raised after a packet that its
+tile has already taken is applied after that packet's update, in the model as
+in the design. The model refuses a record access to a track that was never
+initialised, because the design would merge the part into unknown SRAM
+contents. A core reset makes the record of every track with a packet in flight
+undefined in the model too, until the track is initialised again.
 
 ``model/gen_vectors.py`` writes the testbench's runs into ``tests/cases/``
 from the model. Its ``--check`` option fails when a committed
@@ -1261,9 +1319,21 @@ the same file checks it, and both apply the innovation limit of section 4.5.
 formats before both filters use them. Each beam follows a first-order process
 with the track's a and 0.4 rms, driven by noise no larger than q, and is
 observed through noise sigma. The observations are rounded to format F, and
-both filters start from L = I and x = 0. The check also runs the directed
-case of P = I with a = q = sigma = 1, and the zero input (d = 0, a = q = 0,
-with sigma 0 and 0.5).
+both filters start from L = I and x = 0. The check also runs the directed case
+of P = I with a = q = sigma = 1, and the zero input (d = 0, a = q = 0, with
+sigma 0 and 0.5).
+
+The same tracks then run again from full priors. Each prior is the Cholesky
+factor of a random covariance with correlated beams, scaled so that its worst
+row takes 30% to 95% of the room that the validity bound leaves (interface
+description, section 5.3), and rounded to format F. Each state starts at
+random values of 0.4 rms. Track 0 takes the parameters of the saturating
+example of that section and a factor whose worst row holds the largest
+diagonal code inside the bound. The priors are written through the model's
+record window and compared with the record that results, and both filters
+start from the factor and state that the record holds. The tolerances are
+those from L = I, and the check also reports the worst row of the priors
+against the bound and the errors of track 0 alone.
 
 15.3 Tolerances
 ---------------
@@ -1309,6 +1379,9 @@ Prediction h                    3.68 O LSB       0.50 O LSB       16, 2 O LSB
 
 These figures are for seed 1 (run R02). Seeds 2 and 3 gave at most 9.95 LSB
 for the state, 0.76 LSB for P and 3.23 O LSB for the prediction.
+
+The figures from full priors are not yet recorded here. They will be those of
+run R11, for the same seeds.
 
 In the directed case the reference gives P = 2I after the time update (within
 4.4e-16) and 0.666666666667 for the observed beam after its observation. The
@@ -1447,8 +1520,6 @@ Size                            269,398 placed cells against the planned   none 
                                                                            bound and the clock (section 5.6)
 Innovation clip                 each part of e held at +-2, so an outlier  designed behaviour, and the reference
                                 moves the state by at most 2 p_i           filter applies it too (section 4.5)
-Top scan chain length           3,206 to 3,212 flops a chain against       about 33 chains, which the 17 scan
-                                1,600 (run R10)                            ports of the plan do not give (section 13)
 Tile port register insertion    249.0 to 267.7 ps at SS, 2.7 ps past the   a finer last stage of root delay and the
                                 window of 250 +- 15 ps (run R09)           port registers on fewer leaves
 Partition clock pins            20.6 ps apart at the pins in the top's     a second trim on the routed top, and
