@@ -13,6 +13,7 @@ import sys
 from pathlib import Path
 
 MAX_STEPS = 100_000
+BALANCED_CHAINS = 16
 
 INVERTERS = re.compile(r"^(INV|CKINV)")
 BUFFERS = re.compile(r"^(BUF|HB|CKBUF)")
@@ -299,7 +300,8 @@ def first_stage(module, name):
 
 
 # Both report forms: chain, clock, length, first, last for a partition, and
-# a header with total, top_flops and partition_flops for the top
+# a header with total, top_flops and partition_flops for the top. First and
+# last are the level's own flops in either form.
 def read_report(path):
     chains = {}
     columns = ["chain", "clock", "total", "first", "last"]
@@ -369,7 +371,9 @@ def main():
                         help="netlists of the partitions that the netlist instantiates")
     parser.add_argument("--report", required=True, help="chains.txt of the scan stage")
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models")
-    parser.add_argument("--limit", type=int, default=1600, help="most flops on one chain")
+    parser.add_argument("--limit", type=int, default=3300, help="most flops on one chain")
+    parser.add_argument("--balance", type=float, default=0.01,
+                        help="largest spread of chains 0 to 15, longest over shortest less one")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -385,7 +389,7 @@ def main():
         unknown |= module.connect(models)
     report = read_report(args.report)
 
-    faults = {"trace": [], "length": [], "clock": [], "end": []}
+    faults = {"trace": [], "length": [], "balance": [], "clock": [], "end": []}
     faults["trace"] += [f"no model for {master}" for master in sorted(unknown)]
     bus = top.pins.get("scan_out", (None, None))[1]
     count = len(bits("scan_out", bus)) if bus else 0
@@ -401,6 +405,7 @@ def main():
     # Length from the report, polarity from the netlist
     clocks = Clocks(top, modules)
     lengths = []
+    sizes = []
     inverted = []
     on_chains = set()
     print(f"{'chain':>5} {'report':>7} {'traced':>7} {'inverters':>9} {'polarity':>9} "
@@ -410,13 +415,14 @@ def main():
         length = entry["total"]
         flops, inverters, visits, fault = trace(chain, top, modules)
         names = [flop_name(path, name) for path, name in flops]
+        own = [name for path, name in flops if not path] or [""]
         inside = sum(number for _, number in visits)
         complete = fault is None
         if fault is None:
             if len(flops) != length:
                 fault = f"{len(flops)} flops, the report gives {length}"
-            elif names[0] != entry["first"] or names[-1] != entry["last"]:
-                fault = f"runs {names[0]} to {names[-1]}, the report gives {entry['first']} to {entry['last']}"
+            elif own[0] != entry["first"] or own[-1] != entry["last"]:
+                fault = f"own flops run {own[0]} to {own[-1]}, the report gives {entry['first']} to {entry['last']}"
             elif "partition_flops" in entry and inside != entry["partition_flops"]:
                 fault = f"{inside} flops in partitions, the report gives {entry['partition_flops']}"
             elif on_chains & set(names):
@@ -427,6 +433,7 @@ def main():
 
         # Limit, clocks and end, on what was traced
         size = len(flops) if fault is None else length
+        sizes.append(size)
         if size > args.limit:
             faults["length"].append(f"chain {chain}: {size} flops")
         if not complete:
@@ -466,6 +473,17 @@ def main():
         faults["trace"].append(f"{len(on_chains)} of {scan_flops} scan flops on chains")
     print(f"{top.name}: {len(on_chains)} of {scan_flops} scan flops traced on {count} chains")
 
+    # Balance of the clk_core chains
+    # Chain 16 of the top holds the clk_reg flops and is left out. A level
+    # with fewer chains than 16 has its balance checked over all of them.
+    balanced = sizes[:BALANCED_CHAINS]
+    spread = max(balanced) / min(balanced) - 1 if min(balanced) > 0 else float("inf")
+    if spread > args.balance:
+        longest = max(range(len(balanced)), key=lambda index: balanced[index])
+        shortest = min(range(len(balanced)), key=lambda index: balanced[index])
+        faults["balance"].append(f"chain {longest} holds {balanced[longest]} flops and chain {shortest} "
+                                 f"{balanced[shortest]}, {100 * spread:.2f}% apart")
+
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     write_includes(out, top.name, top.ports, lengths, inverted)
@@ -473,7 +491,8 @@ def main():
     # One line a check, then its faults
     details = {
         "trace": f"{len(on_chains)} of {scan_flops} scan flops traced",
-        "length": f"longest chain {max(lengths)} flops, limit {args.limit}",
+        "length": f"longest chain {max(sizes)} flops, limit {args.limit}",
+        "balance": f"chains 0 to {len(balanced) - 1} {100 * spread:.2f}% apart, limit {100 * args.balance:.2f}%",
         "clock": "clock of every flop on a chain",
         "end": "last flop of every chain",
     }
