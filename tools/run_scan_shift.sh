@@ -14,7 +14,7 @@ work=build/scan_shift
 threads=${THREADS:-4}
 
 stage=final
-limit=1600
+limit=3300
 netlist=""
 while [ $# -gt 0 ]; do
     case $1 in
