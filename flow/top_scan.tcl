@@ -246,10 +246,12 @@ proc stitch {net order port} {
     }
 }
 
-# Flop counts of the partitions' chains, from their scan stages
+# Flop counts of the partitions' chains, from their scan stages in the same
+# build folder as this stage
 proc partition_chains {level} {
     set lengths {}
-    set channel [open build/$level/scan/chains.txt r]
+    set build [file dirname [file dirname $::env(OUT)]]
+    set channel [open $build/$level/scan/chains.txt r]
     while {[gets $channel line] >= 0} {
         lassign [split $line "\t"] chain - length
         dict set lengths $chain $length
