@@ -55,3 +55,20 @@ set scan_chains     16
 set signal_layers   M2-M6
 set clock_layers    M4-M6
 set place_density   0.60
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+# The D pin of each return holding register is shared by the load enable
+# from ret<t>_valid, the latest path in the partition, and by the data bit,
+# which needs hold delay. The nets into those pins are kept from repair, so
+# that the hold delay is put on the data bit alone.
+set repair_kept_pins {u_return.hold_*/D}
+
+# The south inputs below reach their registers over 50 um of wire on average
+# and up to 180 um, against 10 um for the returns. A global route puts up to
+# 10 ps more delay on such a wire than extraction finds, so their registers
+# are repaired for hold against 18 ps of clock uncertainty (8 ps of the
+# constraints and 10 ps for the wire).
+set far_input_ports       {cfg_* symbols_per_slot* scan_in*}
+set far_input_uncertainty 18

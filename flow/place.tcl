@@ -30,6 +30,16 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# Nets that the level keeps from repair, to the end of the flow
+if {[info exists repair_kept_pins]} {
+    set kept_nets [get_nets -quiet -of_objects [get_pins -quiet $repair_kept_pins]]
+    if {[llength $kept_nets] == 0} {
+        error "place: no net reaches $repair_kept_pins"
+    }
+    set_dont_touch $kept_nets
+    puts "place: [llength $kept_nets] nets kept from repair"
+}
+
 # ---------------------------------------------------------------------------
 # Timing at the slow corner
 # ---------------------------------------------------------------------------

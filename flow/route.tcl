@@ -26,7 +26,28 @@ global_route -congestion_report_file $::env(OUT)/congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
+
+# Registers at the end of long input wires, where the level names the ports
+if {[info exists far_input_ports]} {
+    set far_ports [get_ports -quiet $far_input_ports]
+    if {[llength $far_ports] == 0} {
+        error "route: no port matches $far_input_ports"
+    }
+    set far_clocks {}
+    foreach path [find_timing_paths -from $far_ports -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+        set cell [get_cells -of_objects [get_property $path endpoint]]
+        lappend far_clocks {*}[get_pins -of_objects $cell -filter "direction == input && is_register_clock"]
+    }
+    if {[llength $far_clocks] == 0} {
+        error "route: no register behind $far_input_ports"
+    }
+    set_clock_uncertainty -hold $far_input_uncertainty $far_clocks
+    puts "route: [llength $far_clocks] registers behind long input wires"
+}
 repair_timing -hold -hold_margin 10
+if {[info exists far_input_ports]} {
+    unset_clock_uncertainty -hold $far_clocks
+}
 detailed_placement
 check_placement -verbose
 global_connect
