@@ -47,20 +47,22 @@ clock_tree_synthesis \
 # Every partition brings its port registers to the same insertion, so that
 # the top can balance them. The SLVT tree of a partition comes in early
 # (about 220 ps in the tile, 155 ps in the predictor), so buffers are added
-# one at a time between the clock pin and the root of the tree until the
-# mean of the port registers at SS reaches the target.
+# one at a time between the clock pin and the root of the tree. A full stage
+# is about 17 ps, more than the window leaves once the port registers'
+# spread is counted, so the stage that would pass the target is tried in
+# each of the finer masters and kept in the one that lands nearest to it,
+# or dropped (run R09: 2.7 ps past the window with full stages only).
 set insertion_target 250.0
 set clock_pin  [$block findBTerm clk_core]
 set pin_box    [$clock_pin getBBox]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-estimate_parasitics -placement
-set port_registers [port_register_pins]
-lassign [arrival_spread $port_registers SS] - - mean -
-puts [format "cts: port registers at %.1f ps before the root delay" $mean]
-for {set stage 1} {$stage <= 16 && $mean < $insertion_target - 6.0} {incr stage} {
+set delay_master  BUFx2_ASAP7_75t_L
+set finer_masters {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+
+proc add_root_stage {stage master} {
+    global block clock_pin pin_box
     set port_net [$clock_pin getNet]
     set loads [$port_net getITerms]
-    set buffer [odb::dbInst_create $block $delay_master clk_root_buffer_$stage]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clk_root_buffer_$stage]
     set net [odb::dbNet_create $block clk_root_delay_$stage]
     $net setSigType CLOCK
     foreach iterm $loads {
@@ -71,9 +73,62 @@ for {set stage 1} {$stage <= 16 && $mean < $insertion_target - 6.0} {incr stage}
     [$buffer findITerm Y] connect $net
     $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + [dbu 2.0]}]
     $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc remove_root_stage {buffer} {
+    global block clock_pin
+    set port_net [$clock_pin getNet]
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $port_net
+    }
+    odb::dbNet_destroy $net
+}
+
+proc port_mean {} {
+    global port_registers
     estimate_parasitics -placement
     lassign [arrival_spread $port_registers SS] - - mean -
-    puts [format "cts: root delay stage %d, port registers at %.1f ps" $stage $mean]
+    return $mean
+}
+
+estimate_parasitics -placement
+set port_registers [port_register_pins]
+set mean [port_mean]
+puts [format "cts: port registers at %.1f ps before the root delay" $mean]
+for {set stage 1} {$stage <= 16 && $mean < $insertion_target} {incr stage} {
+    set buffer [add_root_stage $stage $delay_master]
+    set next [port_mean]
+    puts [format "cts: root delay stage %d (%s), port registers at %.1f ps" $stage $delay_master $next]
+    if {$next <= $insertion_target} {
+        set mean $next
+        continue
+    }
+
+    # Last stage: the master nearest the target, or none
+    set best_master ""
+    set best_error [expr {abs($mean - $insertion_target)}]
+    foreach master [list $delay_master {*}$finer_masters] {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+        set trial [port_mean]
+        puts [format "cts: root delay stage %d as %s, port registers at %.1f ps" $stage $master $trial]
+        if {abs($trial - $insertion_target) < $best_error} {
+            set best_master $master
+            set best_error [expr {abs($trial - $insertion_target)}]
+        }
+    }
+    if {$best_master eq ""} {
+        remove_root_stage $buffer
+    } else {
+        $buffer swapMaster [[ord::get_db] findMaster $best_master]
+    }
+    set mean [port_mean]
+    puts [format "cts: last root delay stage %s, port registers at %.1f ps" \
+        [expr {$best_master eq "" ? "dropped" : $best_master}] $mean]
+    break
 }
 set root_delay [get_cells -quiet clk_root_buffer_*]
 if {[llength $root_delay] > 0} {

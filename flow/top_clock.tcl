@@ -8,10 +8,11 @@ set delay_master BUFx2_ASAP7_75t_L
 # Every partition holds its port registers this far behind its clock pin.
 set leaf_insertion 250.0
 
-# The placement estimate reads the own tree this much later than the routed
-# and extracted wires do (run R10, 36 ps), and the own registers are placed
-# by that estimate.
-set own_estimate_excess 35.0
+# Against the partition pins, the placement estimate reads the own
+# registers this much later than sign-off's extraction of the routed wires
+# does (between -2 and +10 ps with the own branch), and the own registers
+# are placed by that estimate.
+set own_estimate_excess 4.0
 
 proc clock_net {name} {
     set net [odb::dbNet_create [ord::get_db_block] $name]

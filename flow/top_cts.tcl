@@ -69,9 +69,50 @@ for {set stage 0} {$stage < $stages} {incr stage} {
 set hub_net $net
 
 # ---------------------------------------------------------------------------
+# Branches
+# ---------------------------------------------------------------------------
+# Every branch has the length of the longest, with its repeaters equally
+# spaced along it, so that wire and cells match at every corner. A branch to
+# a nearer pin first runs away from it for half its excess and then turns.
+set branch_length 0
+dict for {name iterm} $partition_iterms {
+    lassign [$iterm getAvgXY] - pin_x pin_y
+    set branch_length [expr {max($branch_length, abs($pin_x - $hub_x))}]
+}
+set branch_stages [expr {max(1, int(ceil(double($branch_length) / $repeater_pitch)))}]
+
+# branch NAME END_X END_Y: repeaters from the hub along the south channel to
+# a leaf buffer at the end, which drives the net returned
+proc branch {name end_x end_y} {
+    global hub_net hub_x trunk_y branch_length branch_stages trunk_master leaf_master
+    set toward [expr {$end_x >= $hub_x ? 1 : -1}]
+    set turn [expr {($branch_length - abs($end_x - $hub_x)) / 2.0}]
+    set net $hub_net
+    for {set stage 0} {$stage < $branch_stages} {incr stage} {
+        set along [expr {double($branch_length) * $stage / $branch_stages}]
+        if {$along <= $turn} {
+            set x [expr {$hub_x - $toward * $along}]
+        } else {
+            set x [expr {$hub_x - $toward * $turn + $toward * ($along - $turn)}]
+        }
+        set next [clock_net clk_${name}_$stage]
+        trunk_buffer clk_${name}_buffer_$stage $trunk_master $x $trunk_y $net $next
+        set net $next
+    }
+    set end_net [clock_net clk_${name}_pin]
+    trunk_buffer clk_${name}_leaf $leaf_master $end_x $end_y $net $end_net
+    return $end_net
+}
+
+# ---------------------------------------------------------------------------
 # Own trees
 # ---------------------------------------------------------------------------
-# The own clk_core registers hang on a root buffer at the hub.
+# The own clk_core registers hang on a root buffer at the hub. The root is
+# fed by a branch of its own, as long as the partitions' and with the same
+# repeaters, that runs out and back to the hub. The partitions' clock is
+# mostly wire up to their pins, which scales little from SS to FF, and a
+# root fed by delay buffers alone came 17 ps earlier against them at FF than
+# at SS (run R10).
 set own_net [clock_net clk_own]
 foreach iterm [$port_net getITerms] {
     if {[[$iterm getInst] getName] ne "clk_trunk_buffer_0"} {
@@ -79,7 +120,8 @@ foreach iterm [$port_net getITerms] {
         $iterm connect $own_net
     }
 }
-set own_root [trunk_buffer clk_own_root $trunk_master $hub_x [expr {$trunk_y + [dbu 2.0]}] $hub_net $own_net]
+set own_feed [branch own $hub_x [expr {$trunk_y + [dbu 1.0]}]]
+set own_root [trunk_buffer clk_own_root $trunk_master $hub_x [expr {$trunk_y + [dbu 2.0]}] $own_feed $own_net]
 
 # Clock wires run on M5 at 19 ohm/um, against the platform's 51. The nets
 # are named, or the tree builder buffers the trunk again.
@@ -95,35 +137,9 @@ clock_tree_synthesis \
 # ---------------------------------------------------------------------------
 # Partition branches
 # ---------------------------------------------------------------------------
-# Every branch has the length of the longest, with its repeaters equally
-# spaced along it, so that wire and cells match at every corner. A branch to
-# a nearer pin first runs away from it for half its excess and then turns.
-set branch_length 0
 dict for {name iterm} $partition_iterms {
     lassign [$iterm getAvgXY] - pin_x pin_y
-    set branch_length [expr {max($branch_length, abs($pin_x - $hub_x))}]
-}
-set stages [expr {max(1, int(ceil(double($branch_length) / $repeater_pitch)))}]
-
-dict for {name iterm} $partition_iterms {
-    lassign [$iterm getAvgXY] - pin_x pin_y
-    set toward [expr {$pin_x >= $hub_x ? 1 : -1}]
-    set turn [expr {($branch_length - abs($pin_x - $hub_x)) / 2.0}]
-    set net $hub_net
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set along [expr {double($branch_length) * $stage / $stages}]
-        if {$along <= $turn} {
-            set x [expr {$hub_x - $toward * $along}]
-        } else {
-            set x [expr {$hub_x - $toward * $turn + $toward * ($along - $turn)}]
-        }
-        set next [clock_net clk_${name}_$stage]
-        trunk_buffer clk_${name}_buffer_$stage $trunk_master $x $trunk_y $net $next
-        set net $next
-    }
-    set pin_net [clock_net clk_${name}_pin]
-    trunk_buffer clk_${name}_leaf $leaf_master $pin_x [expr {$pin_y - [dbu 2.0]}] $net $pin_net
-    $iterm connect $pin_net
+    $iterm connect [branch $name $pin_x [expr {$pin_y - [dbu 2.0]}]]
 }
 
 # Legal places before the pins are measured
@@ -151,8 +167,12 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_checks -path_delay min -group_path_count 1000 -format end > $::env(OUT)/hold_before_repair.rpt
+# Setup is repaired 10 ps past the check. Flat timing reads the top's port
+# paths about 4 ps worse than the top's own view, and the hold buffers that
+# the route stage puts on the output slice's inputs take a few ps more.
+set setup_margin 10
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # ---------------------------------------------------------------------------

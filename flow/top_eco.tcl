@@ -15,131 +15,270 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
+set out   $::env(OUT)
 
-proc extract {} {
-    global platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $::env(OUT)/eco.spef
-    foreach corner $::corner_names {
-        read_spef -corner $corner $::env(OUT)/eco.spef
+# ---------------------------------------------------------------------------
+# Extraction as sign-off does it
+# ---------------------------------------------------------------------------
+# The router's own extraction spreads a wire's capacitance along it, while
+# sign-off's OpenROAD extraction lumps it at fewer nodes. Long clock wires
+# then read 26 to 38 ps later at the partition pins in sign-off, and unevenly
+# (run R10), so the trims are measured on OpenROAD's extraction of a DEF
+# written here, with sign-off's via resistances.
+set extract_command [expr {[info exists ::env(EXTRACT_COMMAND)] ? $::env(EXTRACT_COMMAND) : "openroad -threads 1 -no_init -no_splash -exit"}]
+
+set lefs [list $lef_dir/asap7_tech_1x_201209.lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+    $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef {*}[lmap master $sram_masters {format %s/%s.lef $lef_dir $master}] \
+    {*}$::env(ABSTRACT_LEFS)]
+set via_resistance {}
+set channel [open $platform/setRC.tcl r]
+foreach line [split [read $channel] \n] {
+    if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> via kilohms]} {
+        dict set via_resistance $via [expr {$kilohms * 1000.0}]
+    }
+}
+close $channel
+
+set channel [open $out/extract.tcl w]
+puts $channel "foreach lef {$lefs} { read_lef \$lef }"
+puts $channel "read_def \$::env(EXTRACT_DEF)"
+puts $channel "foreach {via ohms} {$via_resistance} { \[\[ord::get_db_tech\] findLayer \$via\] setResistance \$ohms }"
+puts $channel "define_process_corner -ext_model_index 0 X"
+puts $channel "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+puts $channel "write_spef \$::env(EXTRACT_SPEF)"
+close $channel
+
+proc extract {tag} {
+    global out extract_command corner_names
+    write_def $out/$tag.def
+    set ::env(EXTRACT_DEF)  $out/$tag.def
+    set ::env(EXTRACT_SPEF) $out/$tag.spef
+    if {[catch {exec {*}$extract_command $out/extract.tcl > $out/$tag.extract.log 2>@1} message]} {
+        error "top_eco: extraction $tag failed, see $out/$tag.extract.log"
+    }
+    foreach corner $corner_names {
+        read_spef -corner $corner $out/$tag.spef
     }
 }
 
 # ---------------------------------------------------------------------------
-# Trims from the extracted wires
+# Trim procedures
 # ---------------------------------------------------------------------------
-# The placement estimate that built the trunk misses the routed wires by up
-# to 35 ps, so the pads and the own delay are set again here. Each pad adds
-# about 14 ps and each own delay stage about 17 ps at SS (run R10).
-set pad_step   14.0
-set delay_step 17.0
-extract
-set pins [partition_arrivals SS]
-set latest [tcl::mathfunc::max {*}[dict values $pins]]
-set registers [own_register_pins clk_core]
-lassign [top_spread $registers SS clk_core] - - own_mean -
-set target [expr {$latest + $leaf_insertion}]
-# The own delay moves only when it is out by more than a stage, because a
-# stage taken out or put in costs hold on the paths between the top and the
-# partitions, which the route stage has repaired.
-set stages [expr {int(($target - $own_mean) / $delay_step)}]
-
-set report [open $::env(OUT)/trims.txt w]
-set pads {}
-dict for {name time} $pins {
-    dict set pads $name [expr {int(round(($latest - $time) / $pad_step))}]
-    puts $report [format "%-8s pin at %.1f ps, %d pads" $name $time [dict get $pads $name]]
+# A pad goes between the leaf and the partition pin, on the short net
+# there. Put ahead of the leaf, it made the long branch net route again, and
+# the router took one around a detour of 131 um with 69 vias, mostly on M4
+# (run R10), so a pad and its wire added 19 to 22 ps where 14 were expected.
+proc pad_behind {leaf name} {
+    global pad_master
+    set output [$leaf findITerm Y]
+    set pin_net [$output getNet]
+    set net [clock_net ${name}_net]
+    unset_dont_touch [get_cells [$leaf getName]]
+    $output disconnect
+    $output connect $net
+    set_dont_touch [get_cells [$leaf getName]]
+    lassign [$leaf getLocation] x y
+    return [trunk_buffer $name $pad_master $x $y $net $pin_net]
 }
-puts $report [format "own registers at %.1f ps, target %.1f ps, %+d delay stages" $own_mean $target $stages]
+
+# Takes out the pad that drives a partition pin, and returns the pin's net
+proc pad_out {pad} {
+    set input  [[$pad findITerm A] getNet]
+    set output [[$pad findITerm Y] getNet]
+    set driver [[$input getFirstOutput] getInst]
+    unset_dont_touch [get_cells [list [$pad getName] [$driver getName]]]
+    odb::dbInst_destroy $pad
+    [$driver findITerm Y] disconnect
+    odb::dbNet_destroy $input
+    [$driver findITerm Y] connect $output
+    set_dont_touch [get_cells [$driver getName]]
+    return $output
+}
+
+# The cell that drives a partition's clock pin
+proc pin_driver {name} {
+    set block [ord::get_db_block]
+    return [[[[[$block findInst $name] findITerm clk_core] getNet] getFirstOutput] getInst]
+}
+
+# ---------------------------------------------------------------------------
+# Trim rounds
+# ---------------------------------------------------------------------------
+# Each round measures the pins and the own registers at SS on sign-off's
+# extraction, adds pads to early branches (or takes one from a branch that
+# came out latest), routes the changed nets again and extracts afresh. A
+# pad's step is learnt per branch from the round before. Behind the leaf, a
+# pad added 16 ps at SS on every branch measured.
+set pin_tolerance 4.0
+set pad_model     16.0
+set delay_step    17.0
+set rounds        4
+set pad_steps     {}
+set before        {}
+set added_pads    {}
+set report [open $out/trims.txt w]
+puts $report [format "%-6s %-8s %9s %6s %9s %s" round branch ss_ps pads step_ps action]
+
+for {set round 0} {$round <= $rounds} {incr round} {
+    extract round$round
+    set pins [partition_arrivals SS]
+
+    # Steps measured from the last round's pads
+    dict for {name count} $added_pads {
+        if {$count != 0 && [dict exists $before $name]} {
+            set step [expr {([dict get $pins $name] - [dict get $before $name]) / $count}]
+            if {$step > 5.0} {
+                dict set pad_steps $name $step
+            }
+        }
+    }
+    set before $pins
+    set added_pads {}
+
+    set latest [tcl::mathfunc::max {*}[dict values $pins]]
+    set spread [spread_of $pins]
+    set registers [own_register_pins clk_core]
+    lassign [top_spread $registers SS clk_core] - - own_mean -
+    set pin_mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+    set own_target [expr {$pin_mean + $leaf_insertion}]
+    puts [format "top_eco: round %d, pins %s, spread %.1f ps, own registers %.1f ps against %.1f ps" $round \
+        [join [lmap {name time} $pins {format "%s %.1f" $name $time}] ", "] $spread $own_mean $own_target]
+
+    # Pads by branch
+    set changes {}
+    set last_name [lindex [lsort -real -stride 2 -index 1 -decreasing $pins] 0]
+    set second [lindex [lsort -real -decreasing [dict values $pins]] 1]
+    set last_step [expr {[dict exists $pad_steps $last_name] ? [dict get $pad_steps $last_name] : $pad_model}]
+    if {$spread > $pin_tolerance && [string match clk_*_pad_eco* [[pin_driver $last_name] getName]] \
+            && $latest - $last_step > $second - $pin_tolerance} {
+        dict set changes $last_name -1
+    } elseif {$spread > $pin_tolerance} {
+        dict for {name time} $pins {
+            set step [expr {[dict exists $pad_steps $name] ? [dict get $pad_steps $name] : $pad_model}]
+            set count [expr {int(round(($latest - $time) / $step))}]
+            if {$count > 0} {
+                dict set changes $name $count
+            }
+        }
+    }
+
+    # Own delay, when out by more than half a stage. A stage taken out or put
+    # in moves hold on the paths between the top and the partitions by about
+    # 10 ps at FF, which the 16 ps of hold margin of the route stage covers.
+    set stages [expr {int(round(($own_target - $own_mean) / $delay_step))}]
+
+    dict for {name time} $pins {
+        set step [expr {[dict exists $pad_steps $name] ? [dict get $pad_steps $name] : $pad_model}]
+        set change [expr {[dict exists $changes $name] ? [dict get $changes $name] : 0}]
+        puts $report [format "%-6d %-8s %9.1f %6d %9.1f %+d pads" $round $name $time \
+            [llength [get_cells -quiet clk_${name}_pad_*]] $step $change]
+    }
+    puts $report [format "%-6d %-8s %9.1f %6s %9.1f %+d stages, target %.1f ps" $round own $own_mean - $delay_step $stages $own_target]
+    if {$round == $rounds} {
+        break
+    }
+
+    # -----------------------------------------------------------------------
+    # Changes
+    # -----------------------------------------------------------------------
+    # Only the nets whose pins changed or moved are routed again.
+    remove_fillers
+    global_route -start_incremental
+
+    set touched {}
+    dict for {name count} $changes {
+        for {set pad 0} {$pad < $count} {incr pad} {
+            set inst [pad_behind [pin_driver $name] clk_${name}_pad_eco${round}_$pad]
+            lappend touched [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+        }
+        if {$count < 0} {
+            lappend touched [pad_out [pin_driver $name]]
+        }
+        dict set added_pads $name $count
+    }
+    set root [$block findInst clk_own_root]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        lappend touched [[$root findITerm A] getNet]
+        set inst [buffer_ahead $root $delay_master clk_own_delay_eco${round}_$stage]
+        lappend touched [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
+    }
+    for {set stage 0} {$stage < -$stages} {incr stage} {
+        set driver [[[[$root findITerm A] getNet] getFirstOutput] getInst]
+        if {![string match clk_own_delay_* [$driver getName]]} break
+        set input [[$driver findITerm A] getNet]
+        set output [[$driver findITerm Y] getNet]
+        unset_dont_touch [get_cells [list [$root getName] [$driver getName]]]
+        [$root findITerm A] disconnect
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $output
+        [$root findITerm A] connect $input
+        set_dont_touch [get_cells [$root getName]]
+    }
+    if {$stages < 0} {
+        lappend touched [[$root findITerm A] getNet]
+    }
+
+    # Electrical repair on the extracted wires, in every round: a few long
+    # nets were routed far longer than their global routes, and their slew
+    # broke the limit (run R10), and a net routed again in one round can do
+    # the same. The router's timer reads the slew of a long net up to a
+    # quarter lower than sign-off does on the same extraction (268.7 against
+    # 345.3 ps on the test_mode net into tile 1 and the predictor), so the
+    # repair works to 75% of the slew limits.
+    set slew_margin 25
+    set masters {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    repair_design -slew_margin $slew_margin
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                lappend touched [$iterm getNet]
+            }
+        }
+    }
+    if {![llength $touched]} {
+        global_route -end_incremental
+        break
+    }
+
+    # Cells that legalizing moves have their nets routed again as well.
+    set places {}
+    foreach inst [$block getInsts] {
+        dict set places [$inst getName] [$inst getLocation]
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                lappend touched [$iterm getNet]
+            }
+        }
+    }
+    check_placement -verbose
+    global_connect
+
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out/drc.rpt -verbose 1 \
+        -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+        -top_routing_layer    [lindex [split $signal_layers -] 1]
+}
 close $report
 
 # ---------------------------------------------------------------------------
-# Changes
+# Fill
 # ---------------------------------------------------------------------------
-# Only the nets whose pins changed or moved are routed again.
 remove_fillers
-global_route -start_incremental
-
-set added {}
-set touched {}
-dict for {name count} $pads {
-    set leaf [$block findInst clk_${name}_leaf]
-    for {set pad 0} {$pad < $count} {incr pad} {
-        lappend touched [[$leaf findITerm A] getNet]
-        lappend added [buffer_ahead $leaf $pad_master clk_${name}_pad_eco$pad]
-    }
-}
-set root [$block findInst clk_own_root]
-for {set stage 0} {$stage < $stages} {incr stage} {
-    lappend touched [[$root findITerm A] getNet]
-    lappend added [buffer_ahead $root $delay_master clk_own_delay_eco$stage]
-}
-for {set stage 0} {$stage < -$stages} {incr stage} {
-    set driver [[[[$root findITerm A] getNet] getFirstOutput] getInst]
-    if {![string match clk_own_delay_* [$driver getName]]} break
-    set input [[$driver findITerm A] getNet]
-    set output [[$driver findITerm Y] getNet]
-    unset_dont_touch [get_cells [list [$root getName] [$driver getName]]]
-    [$root findITerm A] disconnect
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $output
-    [$root findITerm A] connect $input
-    set_dont_touch [get_cells [$root getName]]
-    lappend touched $input
-}
-foreach inst $added {
-    lappend touched [[$inst findITerm A] getNet] [[$inst findITerm Y] getNet]
-}
-
-# Electrical repair on the extracted wires: a few long nets in the north
-# channel were routed far longer than their global routes, and their slew
-# broke the limit (run R10).
-set masters {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-repair_design
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
-    if {![dict exists $masters $name]} {
-        lappend added $inst
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-            lappend touched [$iterm getNet]
-        }
-    }
-}
-
-# Cells that legalizing moves have their nets routed again as well.
-set places {}
-foreach inst [$block getInsts] {
-    dict set places [$inst getName] [$inst getLocation]
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $places $name] && [dict get $places $name] eq [$inst getLocation]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-            lappend touched [$iterm getNet]
-        }
-    }
-}
-check_placement -verbose
-global_connect
-
-foreach net [lsort -unique $touched] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental
-detailed_route -output_drc $::env(OUT)/drc.rpt -verbose 1 \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer    [lindex [split $signal_layers -] 1]
-
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
@@ -147,16 +286,16 @@ global_connect
 # ---------------------------------------------------------------------------
 # Checkpoint
 # ---------------------------------------------------------------------------
-write_db  $::env(OUT)/eco.odb
-write_def $::env(OUT)/eco.def
+write_db  $out/eco.odb
+write_def $out/eco.def
 
 # ---------------------------------------------------------------------------
 # Timing on extracted wires
 # ---------------------------------------------------------------------------
-extract
-report_top_insertion $::env(OUT)/insertion.txt
+extract final
+report_top_insertion $out/insertion.txt
 
-set report $::env(OUT)/timing.rpt
+set report $out/timing.rpt
 report_worst_slack -max -digits 1 >  $report
 report_worst_slack -min -digits 1 >> $report
 report_tns -digits 1              >> $report
@@ -166,12 +305,12 @@ foreach corner $corner_names {
 }
 
 set violations 0
-if {[file exists $::env(OUT)/drc.rpt]} {
-    set channel [open $::env(OUT)/drc.rpt r]
+if {[file exists $out/drc.rpt]} {
+    set channel [open $out/drc.rpt r]
     set violations [regexp -all -line {^\s*violation type} [read $channel]]
     close $channel
 }
-set channel [open $::env(OUT)/summary.txt w]
+set channel [open $out/summary.txt w]
 puts $channel [format "%-14s %s"   level $level]
 puts $channel [format "%-14s %.1f" wns_ps  [sta::worst_slack -max]]
 puts $channel [format "%-14s %.1f" tns_ps  [sta::total_negative_slack -max]]

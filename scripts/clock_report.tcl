@@ -10,11 +10,12 @@ set scope $::env(SCOPE)
 set out   [file normalize $::env(OUT)]
 file mkdir $out
 
-# Targets, judged at SS only where the tree was built against them
+# Targets
 set port_insertion_ps  250.0
 set port_tolerance_ps  15.0
 set insertion_limit_ps 300.0
 set pin_spread_ps      10.0
+set top_port_window_ps 30.0
 
 # ---------------------------------------------------------------------------
 # Procedures
@@ -34,24 +35,6 @@ proc add_row {group clock stats {target -} {result -}} {
     }
     lappend rows [format "%-6s %-10s %-26s %-9s %7d %9.1f %9.1f %9.1f %9.1f  %-12s %s" \
         $corner $scope $group $clock $count $low $mean $high [expr {$high - $low}] $target $result]
-}
-
-proc judge {ok} {
-    global corner
-    if {$corner ne "SS"} {
-        return -
-    }
-    return [expr {$ok ? "met" : "miss"}]
-}
-
-# Clock and rising-edge arrival at a register's clock pin, midway between
-# early and late. An inverting tree gives the same source edge as a fall.
-proc pin_arrival {pin} {
-    with_output_to_variable text [list report_arrival -digits 3 $pin]
-    if {![regexp {\((\S+) \^\) [rf] (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
-        abort "no clock arrival parsed at [get_full_name $pin]: [string trim $text]"
-    }
-    return [list $clock [expr {($early + $late) / 2.0}]]
 }
 
 proc spread {times} {
@@ -81,10 +64,17 @@ if {$scope in {kfp_tile kfp_pred}} {
     set port_stats [spread [arrivals $port_pins]]
 
     add_row all_registers clk_core $all_stats "<= $insertion_limit_ps" \
-        [judge [expr {[lindex $all_stats 3] <= $insertion_limit_ps}]]
-    add_row port_registers clk_core $port_stats "$port_insertion_ps+-$port_tolerance_ps" \
-        [judge [expr {abs([lindex $port_stats 1] - $port_insertion_ps) <= $port_tolerance_ps \
-                   && abs([lindex $port_stats 3] - $port_insertion_ps) <= $port_tolerance_ps}]]
+        [expr {[lindex $all_stats 3] <= $insertion_limit_ps ? "met" : "miss"}]
+
+    # The 250 ps target holds at SS. The FF check, one window for both
+    # partitions, is made by the runner from the two FF rows.
+    if {$corner eq "SS"} {
+        add_row port_registers clk_core $port_stats "$port_insertion_ps+-$port_tolerance_ps" \
+            [expr {abs([lindex $port_stats 1] - $port_insertion_ps) <= $port_tolerance_ps \
+                && abs([lindex $port_stats 3] - $port_insertion_ps) <= $port_tolerance_ps ? "met" : "miss"}]
+    } else {
+        add_row port_registers clk_core $port_stats "see_both"
+    }
 
 # ---------------------------------------------------------------------------
 # The top, flat
@@ -143,6 +133,41 @@ if {$scope in {kfp_tile kfp_pred}} {
     add_row top_minus_partition_mean clk_core \
         [list [lindex $top_stats 0] [expr {[lindex $top_stats 1] - $leaf_mean}] \
               [expr {[lindex $top_stats 2] - $leaf_mean}] [expr {[lindex $top_stats 3] - $leaf_mean}]]
+
+    # Top's port registers against the own registers' mean arrival
+    set data_inputs  [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] \
+        {^(clk_core|clk_reg|rst_core_n|rst_reg_n|scan_en|test_mode|scan_in\[16\]|reg_.*)$}]
+    set data_outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] \
+        {^(scan_out\[16\]|reg_.*)$}]
+    set registers [register_pins]
+    set port_cells {}
+    foreach path [find_timing_paths -from [get_ports $data_inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set end [get_property $path endpoint]
+        if {[get_ports -quiet [get_full_name $end]] eq ""} {
+            dict set port_cells [get_full_name [get_cells -of_objects $end]] 1
+        }
+    }
+    foreach path [find_timing_paths -to [get_ports $data_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        if {[get_ports -quiet [get_full_name $start]] eq ""} {
+            dict set port_cells [get_full_name [get_cells -of_objects $start]] 1
+        }
+    }
+    set port_times {}
+    foreach name [dict keys $port_cells] {
+        if {[level_of $name] ne "top" || ![dict exists $registers $name]} continue
+        lassign [pin_arrival [dict get $registers $name]] clock time
+        if {$clock eq "clk_core"} {
+            lappend port_times $time
+        }
+    }
+    set own_mean [lindex $top_stats 2]
+    set port_stats [spread $port_times]
+    add_row top_port_minus_own_mean clk_core \
+        [list [lindex $port_stats 0] [expr {[lindex $port_stats 1] - $own_mean}] \
+              [expr {[lindex $port_stats 2] - $own_mean}] [expr {[lindex $port_stats 3] - $own_mean}]] \
+        "+-$top_port_window_ps" \
+        [expr {max(abs([lindex $port_stats 1] - $own_mean), abs([lindex $port_stats 3] - $own_mean)) <= $top_port_window_ps ? "met" : "miss"}]
 } else {
     abort "SCOPE must be kfp_tile, kfp_pred or flat, not $scope"
 }

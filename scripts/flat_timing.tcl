@@ -18,7 +18,54 @@ set endpoint_limit 10000
 read_kit_views
 load_flat
 check_annotation [annotated_levels] $out/annotation.rpt
+
+# Reference pins that the SDC's port delays name, kept for the check below
+set port_references {}
+foreach command {set_input_delay set_output_delay} {
+    rename $command ${command}_unwatched
+    proc $command {args} [string map [list COMMAND $command] {
+        set at [lsearch -exact $args -reference_pin]
+        if {$at >= 0} {
+            dict set ::port_references [get_full_name [get_pins [lindex $args $at+1]]] 1
+        }
+        uplevel 1 [list COMMAND_unwatched {*}$args]
+    }]
+}
 read_constraints $root/constraints/kfp_top.$mode.sdc
+
+# ---------------------------------------------------------------------------
+# Reference of the port budgets
+# ---------------------------------------------------------------------------
+# The top's port budgets count from the mean clk_core arrival of every
+# register of the whole design, partitions included, as the sign-off rule
+# does for one level. The SDC takes the register nearest that mean as its
+# reference pin; the run stops if that pin lies off the mean measured here.
+set reference_tolerance 0.5
+set sinks [sink_arrivals clk_core]
+set flat_mean [expr {[tcl::mathop::+ {*}[dict values $sinks]] / [dict size $sinks]}]
+set level_times {}
+dict for {name time} $sinks {
+    dict lappend level_times [expr {[level_of $name] eq "top" ? "top" : "partitions"}] $time
+}
+set level_means [dict map {level times} $level_times {
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}]
+
+set reference_name ""
+dict for {name -} $port_references {
+    lassign [pin_arrival [get_pins $name]] clock time
+    if {$clock ne "clk_core"} continue
+    if {abs($time - $flat_mean) > $reference_tolerance} {
+        abort [format "reference %s at %.2f ps, %.2f ps off the mean arrival %.2f ps of %d registers" \
+            $name $time [expr {$time - $flat_mean}] $flat_mean [dict size $sinks]]
+    }
+    set reference_name $name
+    set reference_time $time
+}
+if {$reference_name eq ""} {
+    abort "the SDC's port budgets name no reference pin on clk_core"
+}
+note [format "port budgets from %.2f ps (%s)" $reference_time $reference_name]
 
 # ---------------------------------------------------------------------------
 # Path classes
@@ -87,6 +134,10 @@ note "paths classed"
 set top_source [expr {$dev_unrouted_top ? "synthesized top without parasitics (development run)" : "routed top"}]
 set channel [open $out/paths.rpt w]
 puts $channel "kfp_top flat, mode $mode, corner $corner, $top_source"
+puts $channel ""
+puts $channel [format "Port budgets from the mean clk_core arrival of %d registers, %.1f ps" [dict size $sinks] $flat_mean]
+puts $channel [format "  top's own %.1f ps, partitions' %.1f ps, reference %s at %.1f ps" \
+    [dict get $level_means top] [dict get $level_means partitions] $reference_name $reference_time]
 puts $channel ""
 puts $channel [format "%-12s %10s %10s" check wns_ps tns_ps]
 puts $channel [format "%-12s %10.1f %10.1f" setup $setup_wns $setup_tns]

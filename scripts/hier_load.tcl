@@ -234,6 +234,45 @@ proc annotated_levels {} {
 }
 
 # ---------------------------------------------------------------------------
+# Clock arrival
+# ---------------------------------------------------------------------------
+# Clock and rising-edge arrival at a register's clock pin, midway between
+# early and late. An inverting tree gives the same source edge as a fall.
+proc pin_arrival {pin} {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp {\((\S+) \^\) [rf] (-?[0-9.]+):(-?[0-9.]+)} $text -> clock early late]} {
+        abort "no clock arrival parsed at [get_full_name $pin]: [string trim $text]"
+    }
+    return [list $clock [expr {($early + $late) / 2.0}]]
+}
+
+# Rising-edge registers of a clock as the port budgets count them: the SRAMs
+# and the clock gates are no sinks of the tree and are left out. The design
+# is linked without LEF here, so an SRAM is known by its master's name.
+proc sink_arrivals {clock} {
+    set found {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[string match fakeram* [get_property $cell ref_name]]} continue
+        set gate 0
+        foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $out]} {
+                set gate 1
+            }
+        }
+        if {$gate} continue
+        lassign [pin_arrival $pin] source time
+        if {$source eq $clock} {
+            dict set found [get_full_name $pin] $time
+        }
+    }
+    if {![dict size $found]} {
+        abort "no register found on $clock"
+    }
+    return $found
+}
+
+# ---------------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------------
 # The top SDC has no SRAM of its own, so the doubled derate that the
