@@ -2,7 +2,9 @@
 # ---------------------------------------------------------------------------
 # run_flat_timing.sh : flat timing and clock report of kfp_top in laypnr
 # ---------------------------------------------------------------------------
-# Usage: tools/run_flat_timing.sh timing|clock  (inputs TOP_RUN, TILE_RUN, PRED_RUN; output OUT)
+# Usage: tools/run_flat_timing.sh timing|clock
+#   inputs TOP_RUN, TILE_RUN, PRED_RUN (sign-off run folders, default build/signoff/LEVEL)
+#   output OUT; FLAT_JOBS sessions at once of FLAT_THREADS threads each
 # Exit 0 clean, 2 a listed miss only, 1 a run that could not finish.
 
 set -uo pipefail
@@ -11,8 +13,8 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 what=${1:-}
-threads=2
-parallel=4
+threads=${FLAT_THREADS:-2}
+parallel=${FLAT_JOBS:-4}
 if [ "${DEV_UNROUTED_TOP:-0}" = 1 ]; then
   out=${OUT:-build/flat-dev}
   echo "flat_timing: development run, synthesized top without parasitics; not for sign-off figures" >&2
@@ -95,6 +97,24 @@ case $what in
     collect
     status=$?
 
+    # At FF the 250 ps target has no counterpart, so the port registers of
+    # both partitions must share one window of the same 30 ps width.
+    ff_window=30.0
+    ff_rows="$out/clock/FF/kfp_tile.rows $out/clock/FF/kfp_pred.rows"
+    ff_row=$(cat $ff_rows 2>/dev/null | awk -v window=$ff_window '
+      $3 == "port_registers" { n++; count += $5; if (n == 1 || $6 < low) low = $6; if (n == 1 || $8 > high) high = $8; sum += $5 * $7 }
+      END {
+        if (n != 2) exit 1
+        printf "%-6s %-10s %-26s %-9s %7d %9.1f %9.1f %9.1f %9.1f  %-12s %s\n", "FF", "both", "port_registers", "clk_core",
+          count, low, sum / count, high, high - low, "<= " window, (high - low <= window ? "met" : "miss")
+      }')
+    if [ -z "$ff_row" ]; then
+      echo "flat_timing: FAIL, no port register rows of both partitions at FF" >&2
+      status=1
+    elif [ "${ff_row##* }" = miss ] && [ $status = 0 ]; then
+      status=2
+    fi
+
     # One table per corner
     for corner in SS FF; do
       {
@@ -107,6 +127,7 @@ case $what in
             printf "%-6s %-10s %s\n" $corner $scope "not run to the end, see $out/log/clock_${scope}_$corner.log"
           fi
         done
+        [ $corner = FF ] && [ -n "$ff_row" ] && echo "$ff_row"
       } > "$out/clock/$corner.txt"
       cat "$out/clock/$corner.txt"
       echo
