@@ -14,6 +14,7 @@ import sys
 import numpy as np
 
 import kfp_model
+import kfp_prior
 import kfp_reference
 
 F_LSB                = 2.0**-14
@@ -28,6 +29,10 @@ DIRECTED_LSB         = 8
 PREDICTION_MAX_O_LSB = 16
 PREDICTION_RMS_O_LSB = 2
 REFERENCE_AGREEMENT  = 1e-9
+
+# Track 0 of the full-prior run takes the parameters of the saturating example
+# (a = 0.999, q = 0.05, sigma = 0.5) and a factor just inside the bound.
+AT_BOUND_PARAMS      = (2046, 6, 64)
 
 # The design holds each part of the normalised innovation e in format F.
 INNOVATION_LIMIT     = 2.0 - F_LSB
@@ -81,7 +86,26 @@ class Channel:
 # Random tracks
 # ---------------------------------------------------------------------------
 
-def run_random(tracks, symbols, seed, inject):
+def load_prior(model, track, codes, state):
+    words = kfp_prior.record_words(codes, state)
+    for w, word in enumerate(words):
+        for k in range(kfp_model.RECORD_PARTS):
+            model.reg_write(kfp_model.record_address(track, w, k), word >> (32 * k))
+    if model.records[track][:10] != words:
+        raise AssertionError(f"record of track {track} differs from the prior written to it")
+
+
+def start_filters(model, track, filters):
+    factor, state = kfp_model.decode_record(model.records[track])
+    for kalman in filters:
+        kalman.x = state.copy()
+        if isinstance(kalman, kfp_reference.SquareRootFilter):
+            kalman.L = factor.copy()
+        else:
+            kalman.P = factor @ factor.conj().T
+
+
+def run_random(tracks, symbols, seed, inject, full=False):
     rng = np.random.default_rng(seed)
     model = kfp_model.KfpModel()
     model.reset_all()
@@ -94,8 +118,11 @@ def run_random(tracks, symbols, seed, inject):
     cov_err = []
     pred_err = []
 
+    worst_bound = 0.0
     for track in range(tracks):
         a_code, q_code, sigma_code = draw_track(rng)
+        if full and track == 0:
+            a_code, q_code, sigma_code = AT_BOUND_PARAMS
         a, q, sigma = a_code / 2**11, q_code / 2**7, sigma_code / 2**7
         model.reg_write(kfp_model.BASE_PARAM + track, kfp_model.params_word(a_code, q_code, sigma_code))
         beams = [int(k) for k in rng.integers(0, 256, 8)]
@@ -105,6 +132,14 @@ def run_random(tracks, symbols, seed, inject):
         model.reg_write(kfp_model.BASE_COMMAND + track, kfp_model.COMMAND_INIT << 28 | d_code)
         root = kfp_reference.SquareRootFilter(1.0, innovation_limit=INNOVATION_LIMIT)
         plain = kfp_reference.CovarianceFilter(1.0, innovation_limit=INNOVATION_LIMIT)
+        if full:
+            if track == 0:
+                codes = kfp_prior.prior_at_bound(rng, a, q, sigma)
+            else:
+                codes = kfp_prior.full_prior(rng, a, q, sigma, rng.uniform(0.3, 0.95))
+            worst_bound = max(worst_bound, np.max(kfp_prior.bound_rows(kfp_prior.decode(codes), a, q, sigma)))
+            load_prior(model, track, codes, kfp_prior.random_state(rng))
+            start_filters(model, track, (root, plain))
         filters.append((Channel(rng, a, q, sigma), root, plain, (a, q, sigma), beams))
 
     for symbol in range(symbols):
@@ -131,8 +166,11 @@ def run_random(tracks, symbols, seed, inject):
             pred_err.append(np.abs(np.concatenate([horizon1 - ref1, horizon2 - ref2])))
 
     limited = sum(entry[1].limited for entry in filters)
+    first = [np.max(np.concatenate(values[::tracks])) for values in (state_err, cov_err, pred_err)]
+    worst = int(np.argmax([np.max(values) for values in state_err]))
+    first.append(divmod(worst, tracks))
     errors = [np.concatenate(values) for values in (state_err, cov_err, pred_err)]
-    return errors + [agreement, limited]
+    return errors + [agreement, limited, worst_bound, first]
 
 
 # ---------------------------------------------------------------------------
@@ -238,17 +276,25 @@ def main():
     results = run_covariance_case()
     results += run_zero_case()
 
-    state_err, cov_err, pred_err, agreement, limited = run_random(
-        args.tracks, args.symbols, args.seed, args.inject_fault)
-    print(f"random tracks, {args.tracks} x {args.symbols} symbols, seed {args.seed}")
-    results += summary("state x", state_err, STATE_MAX_LSB, STATE_RMS_LSB)
-    results += summary("covariance P", cov_err, COVARIANCE_MAX_LSB, COVARIANCE_RMS_LSB)
-    results += summary("prediction h", pred_err, PREDICTION_MAX_O_LSB, PREDICTION_RMS_O_LSB, O_LSB, "O LSB")
-    print(f"  innovations held at the F range: {limited} of {args.tracks * args.symbols * 8}")
-    reference_ok = agreement <= REFERENCE_AGREEMENT
-    print(f"  reference square-root against covariance form {agreement:.3e}   "
-          f"{'pass' if reference_ok else 'FAIL'}")
-    results.append(("reference forms", reference_ok))
+    for full in (False, True):
+        state_err, cov_err, pred_err, agreement, limited, worst_bound, first = run_random(
+            args.tracks, args.symbols, args.seed, args.inject_fault, full)
+        start = "full priors" if full else "L = I"
+        print(f"random tracks from {start}, {args.tracks} x {args.symbols} symbols, seed {args.seed}")
+        if full:
+            print(f"  worst row of the priors, a^2 sum |L_bj|^2 + q^2 + sigma^2 = {worst_bound:.6f}")
+            print(f"  track 0 at the bound: state x {first[0] / F_LSB:.2f} LSB, covariance P "
+                  f"{first[1] / F_LSB:.2f} LSB, prediction h {first[2] / O_LSB:.2f} O LSB at most")
+            symbol, track = first[3]
+            print(f"  largest state error after update {symbol + 1} of track {track}")
+        results += summary("state x", state_err, STATE_MAX_LSB, STATE_RMS_LSB)
+        results += summary("covariance P", cov_err, COVARIANCE_MAX_LSB, COVARIANCE_RMS_LSB)
+        results += summary("prediction h", pred_err, PREDICTION_MAX_O_LSB, PREDICTION_RMS_O_LSB, O_LSB, "O LSB")
+        print(f"  innovations held at the F range: {limited} of {args.tracks * args.symbols * 8}")
+        reference_ok = agreement <= REFERENCE_AGREEMENT
+        print(f"  reference square-root against covariance form {agreement:.3e}   "
+              f"{'pass' if reference_ok else 'FAIL'}")
+        results.append(("reference forms", reference_ok))
 
     failed = [name for name, ok in results if not ok]
     for name in failed:

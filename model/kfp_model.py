@@ -24,6 +24,10 @@ ADDR_DROP_COUNT  = 0x0003
 BASE_PARAM       = 0x1000
 BASE_BEAMS       = 0x2000
 BASE_COMMAND     = 0x3000
+BASE_RECORD      = 0x4000
+RECORD_END       = 0x8000
+RECORD_WORDS     = 10
+RECORD_PARTS     = 4
 
 COMMAND_INIT     = 1
 
@@ -42,7 +46,17 @@ def decode_address(addr):
         return ("beams", addr - BASE_BEAMS)
     if BASE_COMMAND <= addr < BASE_COMMAND + TRACKS:
         return ("command", addr - BASE_COMMAND)
+    if BASE_RECORD <= addr < RECORD_END and (addr >> 2) & 0xF < RECORD_WORDS:
+        return ("record", ((addr >> 6) & 0xFF, (addr >> 2) & 0xF, addr & 0x3))
     return ("unmapped", addr)
+
+
+def record_address(track, word, part):
+    return BASE_RECORD + 64 * track + 4 * word + part
+
+
+def record_part(record, word, part):
+    return (record[word] >> (32 * part)) & 0xFFFFFFFF
 
 
 def observation_words(beats):
@@ -167,6 +181,11 @@ class KfpModel:
             if data >> 28 == COMMAND_INIT:
                 self.records[index] = kfp_track.init_record(data & 0xFFFF)
                 self.updates[index] = 0
+        elif kind == "record":
+            track, word, part = index
+            record = self._record(track)
+            shift = 32 * part
+            record[word] = record[word] & ~(0xFFFFFFFF << shift) | data << shift
 
     def reg_read(self, addr):
         self._check_reg_port()
@@ -195,7 +214,17 @@ class KfpModel:
         if kind == "command":
             # Queued, working and pending bits: every packet is finished here.
             return 0
+        if kind == "record":
+            track, word, part = index
+            return record_part(self._record(track), word, part)
         return 0
+
+    def _record(self, track):
+        # The SRAM of a track never initialised holds unknown data, and a
+        # write of one part would merge into it.
+        if self.records[track] is None:
+            raise ModelError(f"record of track {track} accessed before its factor was initialised")
+        return self.records[track]
 
     def _check_reg_port(self):
         if self.reg_in_reset:
