@@ -49,9 +49,16 @@ module kfp_tile (
   logic [5:0]   slot_track_1;
 
   logic         cmd_pending;
+  logic [1:0]   cmd_kind;
   logic [5:0]   cmd_track;
-  logic [15:0]  cmd_value;
+  logic [3:0]   cmd_word;
+  logic [1:0]   cmd_part;
+  logic [31:0]  cmd_data;
   logic         cmd_done;
+  logic [31:0]  cmd_rdata;
+
+  logic         packet_busy;
+  logic [5:0]   packet_track;
 
   logic         intake_req;
   logic [7:0]   intake_addr;
@@ -78,8 +85,10 @@ module kfp_tile (
   logic         cmd_en_a;
   logic         cmd_en_b;
   logic         cmd_en_c;
+  logic         cmd_we;
   logic [7:0]   cmd_addr;
   logic [127:0] cmd_wdata_a;
+  logic [127:0] cmd_wdata_bc;
   logic [127:0] rdata_a;
   logic [127:0] rdata_b;
   logic [127:0] rdata_c;
@@ -138,7 +147,10 @@ module kfp_tile (
     .load_active (load_active),
     .load_track  (load_track),
     .cmd_pending (cmd_pending),
+    .cmd_kind    (cmd_kind),
     .cmd_track   (cmd_track),
+    .packet_busy (packet_busy),
+    .packet_track (packet_track),
     .write_req   (intake_req),
     .write_addr  (intake_addr),
     .write_data  (intake_wdata),
@@ -170,9 +182,15 @@ module kfp_tile (
     .pop           (pop),
     .requeue       (requeue),
     .cmd_pending   (cmd_pending),
+    .cmd_kind      (cmd_kind),
     .cmd_track     (cmd_track),
-    .cmd_value     (cmd_value),
+    .cmd_word      (cmd_word),
+    .cmd_part      (cmd_part),
+    .cmd_data      (cmd_data),
     .cmd_done      (cmd_done),
+    .cmd_rdata     (cmd_rdata),
+    .intake_busy   (packet_busy),
+    .intake_track  (packet_track),
     .load_active   (load_active),
     .load_track    (load_track),
     .slot_busy     (slot_busy),
@@ -209,8 +227,10 @@ module kfp_tile (
     .cmd_en_a      (cmd_en_a),
     .cmd_en_b      (cmd_en_b),
     .cmd_en_c      (cmd_en_c),
+    .cmd_we        (cmd_we),
     .cmd_addr      (cmd_addr),
     .cmd_wdata_a   (cmd_wdata_a),
+    .cmd_wdata_bc  (cmd_wdata_bc),
     .ret_busy      (ret_busy),
     .ret_load_low  (ret_load_low),
     .ret_load_high (ret_load_high),
@@ -235,8 +255,10 @@ module kfp_tile (
     .cmd_en_a      (cmd_en_a),
     .cmd_en_b      (cmd_en_b),
     .cmd_en_c      (cmd_en_c),
+    .cmd_we        (cmd_we),
     .cmd_addr      (cmd_addr),
     .cmd_wdata_a   (cmd_wdata_a),
+    .cmd_wdata_bc  (cmd_wdata_bc),
     .intake_req    (intake_req),
     .intake_addr   (intake_addr),
     .intake_wdata  (intake_wdata),
@@ -284,9 +306,13 @@ module kfp_tile (
     .par_grant    (par_grant),
     .par_rdata    (rdata_par),
     .cmd_pending  (cmd_pending),
+    .cmd_kind     (cmd_kind),
     .cmd_track    (cmd_track),
-    .cmd_value    (cmd_value),
+    .cmd_word     (cmd_word),
+    .cmd_part     (cmd_part),
+    .cmd_data     (cmd_data),
     .cmd_done     (cmd_done),
+    .cmd_rdata    (cmd_rdata),
     .queued       (queued),
     .slot_busy    (slot_busy),
     .slot_track_0 (slot_track_0),

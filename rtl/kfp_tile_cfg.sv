@@ -22,11 +22,15 @@ module kfp_tile_cfg (
   input  logic        par_grant,
   input  logic [27:0] par_rdata,
 
-  // initialise command
+  // initialise command and record access
   output logic        cmd_pending,
+  output logic [1:0]  cmd_kind,
   output logic [5:0]  cmd_track,
-  output logic [15:0] cmd_value,
+  output logic [3:0]  cmd_word,
+  output logic [1:0]  cmd_part,
+  output logic [31:0] cmd_data,
   input  logic        cmd_done,
+  input  logic [31:0] cmd_rdata,
 
   // track status
   input  logic [63:0] queued,
@@ -37,7 +41,13 @@ module kfp_tile_cfg (
 
   localparam logic [7:0] PAGE_PARAM   = 8'h10;
   localparam logic [7:0] PAGE_COMMAND = 8'h30;
+  localparam logic [1:0] PAGE_RECORD  = 2'b01;
   localparam logic [3:0] CODE_INIT    = 4'd1;
+  localparam logic [3:0] WORD_LAST    = 4'd9;
+
+  localparam logic [1:0] KIND_INIT    = 2'd0;
+  localparam logic [1:0] KIND_READ    = 2'd1;
+  localparam logic [1:0] KIND_WRITE   = 2'd2;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -58,6 +68,7 @@ module kfp_tile_cfg (
   logic [5:0]  track;
   logic        is_param;
   logic        is_command;
+  logic        is_record;
   logic [2:0]  status;
 
   // Port registers
@@ -76,9 +87,12 @@ module kfp_tile_cfg (
   end
 
   // Decode
-  assign track      = addr_q[7:2];
+  // The record window holds track t at 0x4000 + 64t + 4w + k, so its local
+  // track sits six bits higher than in the other pages.
   assign is_param   = (addr_q[15:8] == PAGE_PARAM);
   assign is_command = (addr_q[15:8] == PAGE_COMMAND);
+  assign is_record  = (addr_q[15:14] == PAGE_RECORD) && (addr_q[5:2] <= WORD_LAST);
+  assign track      = (addr_q[15:14] == PAGE_RECORD) ? addr_q[13:8] : addr_q[7:2];
 
   assign status[0] = queued[track];
   assign status[1] = (slot_busy[0] && slot_track_0 == track)
@@ -112,6 +126,9 @@ module kfp_tile_cfg (
             end else if (is_command && wdata_q[31:28] == CODE_INIT) begin
               cmd_pending <= 1'b1;
               state       <= COMMAND;
+            end else if (is_record) begin
+              cmd_pending <= 1'b1;
+              state       <= COMMAND;
             end else begin
               state <= ACK;
             end
@@ -129,6 +146,7 @@ module kfp_tile_cfg (
         COMMAND: begin
           if (cmd_done) begin
             cmd_pending <= 1'b0;
+            rdata_next  <= we_q ? 32'd0 : cmd_rdata;
             state       <= ACK;
           end
         end
@@ -143,9 +161,12 @@ module kfp_tile_cfg (
   end
 
   always_ff @(posedge clk) begin
-    if (state == IDLE && req_q && armed && is_command && we_q) begin
+    if (state == IDLE && req_q && armed) begin
+      cmd_kind  <= is_record ? (we_q ? KIND_WRITE : KIND_READ) : KIND_INIT;
       cmd_track <= track;
-      cmd_value <= wdata_q[15:0];
+      cmd_word  <= addr_q[5:2];
+      cmd_part  <= addr_q[1:0];
+      cmd_data  <= wdata_q;
     end
   end
 

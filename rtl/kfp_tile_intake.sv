@@ -18,7 +18,12 @@ module kfp_tile_intake (
   input  logic         load_active,
   input  logic [5:0]   load_track,
   input  logic         cmd_pending,
+  input  logic [1:0]   cmd_kind,
   input  logic [5:0]   cmd_track,
+
+  // packet held for a record write's check
+  output logic         packet_busy,
+  output logic [5:0]   packet_track,
 
   // SRAM C write
   output logic         write_req,
@@ -46,10 +51,11 @@ module kfp_tile_intake (
   logic [5:0]   beat_track;
   logic [1:0]   beat_count;
   logic [3:0][63:0] packet;
-  logic [5:0]   packet_track;
+  logic         behind_write;
 
   logic [2:0]   beats_expected;
   logic         hold;
+  logic         write_waiting;
 
   // Port registers
   always_ff @(posedge clk) begin
@@ -78,10 +84,30 @@ module kfp_tile_intake (
     end
   end
 
-  // Hold a packet whose track is queued, being loaded or about to be initialised
+  // Hold a packet whose track is queued, being loaded, about to be
+  // initialised, or about to be written by a record write that was raised
+  // before the packet was complete. A packet complete before the write makes
+  // the write wait instead, so the update comes first.
+  localparam logic [1:0] KIND_INIT  = 2'd0;
+  localparam logic [1:0] KIND_WRITE = 2'd2;
+
+  assign write_waiting = cmd_pending && (cmd_kind == KIND_WRITE) && (cmd_track == packet_track);
+
   assign hold = queued[packet_track]
              || (load_active && load_track == packet_track)
-             || (cmd_pending && cmd_track == packet_track);
+             || (cmd_pending && cmd_kind == KIND_INIT && cmd_track == packet_track)
+             || (write_waiting && behind_write);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !cmd_pending) begin
+      behind_write <= 1'b0;
+    end else if (state == COLLECT && beat_valid && (beat_last || beat_count == 2'd3)) begin
+      behind_write <= (cmd_kind == KIND_WRITE)
+                   && (cmd_track == ((beat_count == 2'd0) ? beat_track : packet_track));
+    end
+  end
+
+  assign packet_busy = (state != COLLECT) && !behind_write;
 
   // Packet assembly and SRAM write
   always_ff @(posedge clk) begin

@@ -14,11 +14,19 @@ module kfp_tile_sched (
   output logic         pop,
   output logic         requeue,
 
-  // initialise command
+  // initialise command and record access
   input  logic         cmd_pending,
+  input  logic [1:0]   cmd_kind,
   input  logic [5:0]   cmd_track,
-  input  logic [15:0]  cmd_value,
+  input  logic [3:0]   cmd_word,
+  input  logic [1:0]   cmd_part,
+  input  logic [31:0]  cmd_data,
   output logic         cmd_done,
+  output logic [31:0]  cmd_rdata,
+
+  // intake
+  input  logic         intake_busy,
+  input  logic [5:0]   intake_track,
 
   // status
   output logic         load_active,
@@ -65,8 +73,10 @@ module kfp_tile_sched (
   output logic         cmd_en_a,
   output logic         cmd_en_b,
   output logic         cmd_en_c,
+  output logic         cmd_we,
   output logic [7:0]   cmd_addr,
   output logic [127:0] cmd_wdata_a,
+  output logic [127:0] cmd_wdata_bc,
 
   // return register
   input  logic         ret_busy,
@@ -76,6 +86,10 @@ module kfp_tile_sched (
   output logic [5:0]   ret_track,
   output logic [11:0]  ret_coef
 );
+
+  localparam logic [1:0] KIND_INIT  = 2'd0;
+  localparam logic [1:0] KIND_READ  = 2'd1;
+  localparam logic [1:0] KIND_WRITE = 2'd2;
 
   typedef enum logic [2:0] {
     FREE,
@@ -112,8 +126,14 @@ module kfp_tile_sched (
   logic [127:0] wb_data;
 
   logic [3:0]   cmd_phase;
+  logic [1:0]   cmd_kind_q;
   logic [5:0]   cmd_track_q;
-  logic [15:0]  cmd_value_q;
+  logic [3:0]   cmd_word_q;
+  logic [1:0]   cmd_part_q;
+  logic [31:0]  cmd_data_q;
+  logic [127:0] record_word;
+  logic [127:0] record_read;
+  logic         cmd_waits;
 
   logic         array_running;
   logic         run_start_q;
@@ -156,8 +176,13 @@ module kfp_tile_sched (
   assign start_wb   = rst_n && !engine_busy && any_done && !ret_busy;
   assign start_load = rst_n && !engine_busy && !start_wb && any_free && head_valid && !head_in_slot;
   assign requeue    = rst_n && !engine_busy && !start_wb && any_free && head_valid && head_in_slot && head_more;
-  assign start_cmd  = rst_n && !engine_busy && !start_wb && !start_load && cmd_pending
-                   && !queued[cmd_track] && !cmd_in_slot;
+  // A record read never waits for its track. An initialise command or a
+  // record write waits until the track is neither queued nor in a slot, and
+  // a write also for a packet that the intake took before it.
+  assign cmd_waits  = (cmd_kind != KIND_READ)
+                   && (queued[cmd_track] || cmd_in_slot
+                       || (cmd_kind == KIND_WRITE && intake_busy && intake_track == cmd_track));
+  assign start_cmd  = rst_n && !engine_busy && !start_wb && !start_load && cmd_pending && !cmd_waits;
   assign pop        = start_load;
 
   // ---------------------------------------------------------------------------
@@ -378,45 +403,87 @@ module kfp_tile_sched (
   assign ret_coef      = slot_coef[wb_slot];
 
   // ---------------------------------------------------------------------------
-  // Initialise command
+  // Initialise command and record access
   // ---------------------------------------------------------------------------
 
-  // The phase register has no reset on purpose. A command that has started
-  // runs its four write cycles to the end even when the core reset asserts,
-  // so a record is initialised completely or not at all. Reset holds
-  // start_cmd low, so the register clears within four cycles.
+  // The phase register and the job's operands have no reset on purpose. A
+  // job that has started runs to the end even when the core reset asserts,
+  // so a record is initialised or a word written completely or not at all.
+  // Reset holds start_cmd low, so the register clears within four cycles.
   always_ff @(posedge clk) begin
     cmd_phase <= {cmd_phase[2:0], start_cmd};
   end
 
   always_ff @(posedge clk) begin
     if (start_cmd) begin
+      cmd_kind_q  <= cmd_kind;
       cmd_track_q <= cmd_track;
-      cmd_value_q <= cmd_value;
+      cmd_word_q  <= cmd_word;
+      cmd_part_q  <= cmd_part;
+      cmd_data_q  <= cmd_data;
     end
   end
 
-  // Words w, w+4 and w+8 share one address, so the three SRAMs write in parallel
+  // Record word as read in phase 0, with the written part merged in
   always_comb begin
-    cmd_en_a    = (cmd_phase != 4'd0);
-    cmd_en_b    = (cmd_phase != 4'd0);
-    cmd_en_c    = cmd_phase[0] || cmd_phase[1];
-    cmd_addr    = {cmd_track_q, 2'd0};
-    cmd_wdata_a = '0;
-    if (cmd_phase[0]) begin
-      cmd_wdata_a = {8{cmd_value_q}};
-    end
+    case (cmd_word_q[3:2])
+      2'd0:    record_read = rdata_a;
+      2'd1:    record_read = rdata_b;
+      default: record_read = rdata_c;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
     if (cmd_phase[1]) begin
-      cmd_addr[1:0] = 2'd1;
-    end
-    if (cmd_phase[2]) begin
-      cmd_addr[1:0] = 2'd2;
-    end
-    if (cmd_phase[3]) begin
-      cmd_addr[1:0] = 2'd3;
+      record_word <= record_read;
+      if (cmd_kind_q == KIND_WRITE) begin
+        record_word[32*cmd_part_q +: 32] <= cmd_data_q;
+      end
     end
   end
 
-  assign cmd_done = cmd_phase[3];
+  assign cmd_rdata = record_word[32*cmd_part_q +: 32];
+
+  // An initialise command writes words w, w+4 and w+8 of one address in
+  // parallel. A record access reads its word in phase 0 and a write writes
+  // it back in phase 2.
+  always_comb begin
+    cmd_en_a     = 1'b0;
+    cmd_en_b     = 1'b0;
+    cmd_en_c     = 1'b0;
+    cmd_we       = 1'b1;
+    cmd_addr     = {cmd_track_q, 2'd0};
+    cmd_wdata_a  = '0;
+    cmd_wdata_bc = '0;
+    if (cmd_kind_q == KIND_INIT) begin
+      cmd_en_a = (cmd_phase != 4'd0);
+      cmd_en_b = (cmd_phase != 4'd0);
+      cmd_en_c = cmd_phase[0] || cmd_phase[1];
+      if (cmd_phase[0]) begin
+        cmd_wdata_a = {8{cmd_data_q[15:0]}};
+      end
+      if (cmd_phase[1]) begin
+        cmd_addr[1:0] = 2'd1;
+      end
+      if (cmd_phase[2]) begin
+        cmd_addr[1:0] = 2'd2;
+      end
+      if (cmd_phase[3]) begin
+        cmd_addr[1:0] = 2'd3;
+      end
+    end else begin
+      cmd_we        = cmd_phase[2];
+      cmd_addr[1:0] = cmd_word_q[1:0];
+      cmd_wdata_a   = record_word;
+      cmd_wdata_bc  = record_word;
+      if (cmd_phase[0] || (cmd_phase[2] && cmd_kind_q == KIND_WRITE)) begin
+        cmd_en_a = (cmd_word_q[3:2] == 2'd0);
+        cmd_en_b = (cmd_word_q[3:2] == 2'd1);
+        cmd_en_c = (cmd_word_q[3:2] == 2'd2);
+      end
+    end
+  end
+
+  assign cmd_done = (cmd_kind_q == KIND_INIT) ? cmd_phase[3] : cmd_phase[2];
 
 endmodule

@@ -20,12 +20,14 @@ module kfp_tile_sram (
   input  logic         load_par_en,
   input  logic [5:0]   load_par_addr,
 
-  // initialise command
+  // initialise command and record access
   input  logic         cmd_en_a,
   input  logic         cmd_en_b,
   input  logic         cmd_en_c,
+  input  logic         cmd_we,
   input  logic [7:0]   cmd_addr,
   input  logic [127:0] cmd_wdata_a,
+  input  logic [127:0] cmd_wdata_bc,
 
   // observation intake, SRAM C only
   input  logic         intake_req,
@@ -63,15 +65,16 @@ module kfp_tile_sram (
   logic [127:0] wdata_c;
 
   // ---------------------------------------------------------------------------
-  // Priority: write-back, load, command, intake, configuration
+  // Priority: write-back, load, command or record, intake, configuration
   // ---------------------------------------------------------------------------
 
   always_comb begin
     en_a    = 1'b1;
-    we_a    = 1'b1;
+    we_a    = cmd_we;
     addr_a  = cmd_addr;
     wdata_a = cmd_wdata_a;
     if (wb_en_a) begin
+      we_a    = 1'b1;
       addr_a  = wb_addr;
       wdata_a = wb_wdata;
     end else if (load_en_a) begin
@@ -85,10 +88,11 @@ module kfp_tile_sram (
 
   always_comb begin
     en_b    = 1'b1;
-    we_b    = 1'b1;
+    we_b    = cmd_we;
     addr_b  = cmd_addr;
-    wdata_b = '0;
+    wdata_b = cmd_wdata_bc;
     if (wb_en_b) begin
+      we_b    = 1'b1;
       addr_b  = wb_addr;
       wdata_b = wb_wdata;
     end else if (load_en_b) begin
@@ -114,8 +118,9 @@ module kfp_tile_sram (
       we_c    = 1'b0;
       addr_c  = load_addr;
     end else if (cmd_en_c) begin
+      we_c    = cmd_we;
       addr_c  = cmd_addr;
-      wdata_c = '0;
+      wdata_c = cmd_wdata_bc;
     end else if (!intake_req) begin
       en_c    = 1'b0;
       we_c    = 1'b0;

@@ -57,6 +57,7 @@ module kfp_top_reg_core (
   logic        is_param;
   logic        is_beams;
   logic        is_command;
+  logic        is_record;
   logic [4:0]  decode_target;
   logic [31:0] local_rdata;
   logic [31:0] remote_rdata;
@@ -75,11 +76,14 @@ module kfp_top_reg_core (
   assign is_param   = (port_addr[15:8] == 8'h10);
   assign is_beams   = (port_addr[15:9] == 7'b0010_000);
   assign is_command = (port_addr[15:8] == 8'h30);
+  assign is_record  = (port_addr[15:14] == 2'b01);
 
   always_comb begin
     decode_target = 5'b00000;
     if (is_param || is_command) begin
       decode_target[{1'b0, port_addr[1:0]}] = 1'b1;
+    end else if (is_record) begin
+      decode_target[{1'b0, port_addr[7:6]}] = 1'b1;
     end else if (is_beams) begin
       decode_target[4] = 1'b1;
     end

@@ -51,14 +51,6 @@ stage  = "layout"
 reason = "flops are swapped for scan flops and stitched after the first placement"
 
 # ---------------------------------------------------------------------------
-# Structure
-# ---------------------------------------------------------------------------
-[[allow]]
-what   = "unread_input"
-names  = ["cfg_addr[0]", "cfg_addr[1]"]
-reason = "the top picks the tile by the track's two low bits, which arrive as cfg_addr[1:0]; the tile reads only the local track in cfg_addr[7:2]"
-
-# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 [[macro]]
