@@ -86,7 +86,8 @@
       "+test=zero +seed=8",
       "+test=reset_core +seed=9",
       "+test=reset_reg +seed=10",
-      "+test=capture +seed=11"
+      "+test=capture +seed=11",
+      "+test=prior +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

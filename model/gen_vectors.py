@@ -11,7 +11,8 @@ import sys
 import numpy as np
 
 import kfp_model
-from kfp_model import BASE_BEAMS, BASE_COMMAND, BASE_PARAM, COMMAND_INIT
+import kfp_prior
+from kfp_model import BASE_BEAMS, BASE_COMMAND, BASE_PARAM, COMMAND_INIT, RECORD_PARTS, RECORD_WORDS
 
 STIM_LINES_MAX   = 8192
 EXPECT_LINES_MAX = 12288
@@ -24,6 +25,8 @@ OP_WAIT          = 0x04
 OP_WAIT_OUT      = 0x05
 OP_REG_WAIT      = 0x06
 OP_RESET         = 0x07
+OP_REG_READ_ANY  = 0x08
+OP_HOLD_OUTPUT   = 0x09
 
 RESET_CORE       = 1
 RESET_REG        = 2
@@ -46,7 +49,21 @@ SEEDS = {
     "reset_core":   19,
     "reset_reg":    20,
     "capture":      21,
+    "prior":        22,
 }
+
+# a = 0.999, q = 0.05, sigma = 0.5, the parameters of the saturating example
+AT_BOUND_PARAMS  = (2046, 6, 64)
+
+# clk_core cycles from a record write to a core reset that interrupts it. In the design as first run,
+# the write is then dropped, starts one cycle after the pin falls, and is done before it (acknowledge
+# lost).
+LOAD_RESET_DELAYS = (32, 36, 44)
+
+# Cycles from a clk_reg edge to the busy track's packet, and between the two packets. In the design
+# as first run, seven of these make the write pending 1 to 5 cycles before the intake queues the
+# track, and the others in that cycle or after. The window moves with the phase between the clocks.
+WRITE_PHASES     = ((0, 5), (5, 5), (7, 5), (1, 7), (3, 7), (6, 7), (0, 8), (4, 8), (8, 8), (2, 10))
 
 
 def line(op, arg=0, aux=0, data=0):
@@ -99,6 +116,15 @@ class Track:
         y = self.value + self.sigma * self._noise()
         return [(f_code(v.real), f_code(v.imag)) for v in y]
 
+    def prior(self, at_bound=False):
+        """Words 0 to 9 of a random valid full prior for this track."""
+        a, q = self.a_code / 2**11, self.q_code / 2**7
+        if at_bound:
+            codes = kfp_prior.prior_at_bound(self.rng, a, q, self.sigma)
+        else:
+            codes = kfp_prior.full_prior(self.rng, a, q, self.sigma, self.rng.uniform(0.3, 0.95))
+        return kfp_prior.record_words(codes, kfp_prior.random_state(self.rng))
+
 
 def fixed_samples(values):
     return [(f_code(complex(v).real), f_code(complex(v).imag)) for v in values]
@@ -144,8 +170,39 @@ class Run:
             expected = value
         self.stim.append(line(OP_REG_READ, int(nonblocking), addr, (mask & ALL) << 32 | expected & mask))
 
+    def read_either(self, addr, first, second, nonblocking=False):
+        value = self.model.reg_read(addr)
+        if value not in (first, second):
+            raise ValueError(f"{self.name}: read of {addr:#06x} gives {value:#010x}, neither of the two expected")
+        self.stim.append(line(OP_REG_READ_ANY, int(nonblocking), addr, (first & ALL) << 32 | second & ALL))
+
     def reg_wait(self):
         self.stim.append(line(OP_REG_WAIT))
+
+    # record window
+    def load_record(self, number, words):
+        for w in range(RECORD_WORDS):
+            for k in range(RECORD_PARTS):
+                self.write(kfp_model.record_address(number, w, k), words[w] >> (32 * k))
+
+    def read_record(self, number, words=range(RECORD_WORDS)):
+        for w in words:
+            for k in range(RECORD_PARTS):
+                self.read(kfp_model.record_address(number, w, k))
+
+    def read_record_either(self, number, before, words=range(RECORD_WORDS)):
+        for w in words:
+            for k in range(RECORD_PARTS):
+                self.read_either(kfp_model.record_address(number, w, k),
+                                 kfp_model.record_part(before, w, k),
+                                 kfp_model.record_part(self.model.records[number], w, k))
+
+    def idle_check(self, number):
+        self.read(BASE_COMMAND + number, mask=0x3, expected=0)
+
+    def busy_check(self, number):
+        # queued (COMMAND 1) or in a working slot (COMMAND 2); the model finishes every packet at once
+        self.stim.append(line(OP_REG_READ_ANY, 0, BASE_COMMAND + number, 0x1 << 32 | 0x2))
 
     def setup(self, track):
         t = track.number
@@ -172,9 +229,13 @@ class Run:
     def send(self, track, gaps=None):
         self.packet(track.number, track.samples(), gaps)
 
+    def hold_output(self, held):
+        self.stim.append(line(OP_HOLD_OUTPUT, int(held)))
+
     # waits
-    def wait(self, cycles):
-        self.stim.append(line(OP_WAIT, cycles))
+    def wait(self, cycles, align=False):
+        # align: count from the first clk_reg rising edge, to set the phase between the clocks
+        self.stim.append(line(OP_WAIT, cycles, int(align)))
 
     def drain(self):
         self.stim.append(line(OP_WAIT_OUT, self.phase_packets))
@@ -219,6 +280,11 @@ def run_workload(run):
     run.write(kfp_model.ADDR_CONFIG, 3)
     for track in tracks:
         run.setup(track)
+
+    # Full priors in every track of tile 0 make its whole array switch for the power analysis.
+    for track in tracks[::4]:
+        run.load_record(track.number, track.prior())
+
     for track in tracks:
         run.send(track)
 
@@ -306,7 +372,7 @@ def run_regs(run):
         run.read(BASE_COMMAND + track.number, expected=0)
 
     # unmapped addresses
-    for addr in (0x0004, 0x0FFF, 0x1100, 0x1FFF, 0x2200, 0x2FFF, 0x3100, 0x4000, 0x8000, 0xFFFF):
+    for addr in (0x0004, 0x0FFF, 0x1100, 0x1FFF, 0x2200, 0x2FFF, 0x3100, 0x3FFF, 0x4028, 0x7FFF, 0x8000, 0xFFFF):
         run.write(addr, 0x5A5A5A5A)
         run.read(addr, expected=0)
     run.end()
@@ -465,6 +531,30 @@ def run_reset_core(run):
     for t in (1, 2, 10, 11):
         run.send(tracks[t])
     run.drain()
+
+    # From phase 4 on, a core reset at part 17 of a prior load, at several delays, each followed by the
+    # host's reload of the whole record.
+    loaded = tracks[4]
+    for delay in LOAD_RESET_DELAYS:
+        prior = loaded.prior()
+        run.idle_check(loaded.number)
+        for w in range(RECORD_WORDS):
+            for k in range(RECORD_PARTS):
+                if RECORD_PARTS * w + k < 17:
+                    run.write(kfp_model.record_address(loaded.number, w, k), prior[w] >> (32 * k))
+        run.write(kfp_model.record_address(loaded.number, 4, 1), prior[4] >> 32, nonblocking=True)
+        run.wait(delay)
+        run.reset(RESET_CORE, 20000, interrupt=True)
+
+        run.read(kfp_model.ADDR_STATUS, mask=0x1, expected=0x1)
+        run.idle_check(loaded.number)
+        run.load_record(loaded.number, prior)
+        run.idle_check(loaded.number)
+        run.read(kfp_model.ADDR_STATUS, mask=0x1, expected=0x0)
+        run.read_record(loaded.number)
+        run.send(loaded)
+        run.drain()
+    run.read_record(loaded.number)
     run.end()
 
 
@@ -503,6 +593,23 @@ def run_reset_reg(run):
     run.write(BASE_PARAM + 200, spare.params())
     run.read(BASE_PARAM + 200, expected=spare.params())
     run.drain()
+
+    # register reset in mid record read, of an idle track and of one in its update
+    idle = tracks[1]
+    run.read(kfp_model.record_address(idle.number, 0, 1), nonblocking=True)
+    run.wait(24)
+    run.reset(RESET_REG, 16000, interrupt=True)
+    run.read_record(idle.number, words=(0, 1))
+    busy = tracks[2]
+    before = list(run.model.records[busy.number])
+    run.send(busy)
+    run.wait(300)
+    run.read(kfp_model.record_address(busy.number, 8, 0), mask=0, nonblocking=True)
+    run.wait(30)
+    run.reset(RESET_REG, 16000, interrupt=True)
+    run.read_record_either(busy.number, before)
+    run.drain()
+    run.read_record(busy.number)
     run.end()
 
 
@@ -541,6 +648,93 @@ def run_capture(run):
     run.end()
 
 
+def run_prior(run):
+    # Two tracks a tile, local track 0 or 63 and a random one, and one prior at the bound in tile 1.
+    numbers = []
+    for tile in range(4):
+        extra = int(run.rng.integers(5, 63))
+        numbers += [4 * extra + tile, (0 if tile % 2 else 252) + tile]
+    tracks = []
+    for t in numbers:
+        a, q, sigma = AT_BOUND_PARAMS if len(tracks) == 2 else (None, None, None)
+        tracks.append(Track(run.rng, t, a=a, q=q, sigma=sigma, d=diagonal_code(run.rng)))
+    at_bound = tracks[2]
+    fillers = [Track(run.rng, 4 * local + tile) for local in (1, 2, 3, 4) for tile in range(4)]
+    for track in tracks + fillers:
+        run.setup(track)
+
+    # load by the host protocol
+    run.read(kfp_model.ADDR_STATUS, mask=0)
+    for track in tracks:
+        run.idle_check(track.number)
+        run.load_record(track.number, track.prior(at_bound=track is at_bound))
+        run.idle_check(track.number)
+        run.read(kfp_model.ADDR_STATUS, mask=0x1, expected=0)
+    for track in tracks[::3]:
+        run.read_record(track.number)
+
+    # words 10 to 15 are unmapped
+    probe = tracks[1].number
+    for w in (10, 11, 15):
+        run.write(kfp_model.record_address(probe, w, 3), 0x12345678)
+        run.read(kfp_model.record_address(probe, w, 3), expected=0)
+
+    # first symbol, three records read back when idle
+    for track in tracks:
+        run.send(track)
+    run.drain()
+    for track in tracks[1::3]:
+        run.read_record(track.number)
+    run.read(kfp_model.record_address(probe, 10, 0), expected=0)
+    run.read(kfp_model.record_address(probe, 11, 1), expected=0)
+
+    # second symbol, reads in traffic give the record before or after the update
+    before = {track.number: list(run.model.records[track.number]) for track in tracks}
+    for track in tracks:
+        run.send(track)
+    for track in (tracks[0], tracks[5]):
+        run.read_record_either(track.number, before[track.number])
+    run.drain()
+
+    # Third symbol with the output held. The fillers go first and take the predictor's buffer, so
+    # the prior tracks stay queued or in their slots while their records are read.
+    before = {track.number: list(run.model.records[track.number]) for track in tracks}
+    run.hold_output(True)
+    for track in fillers:
+        run.send(track)
+    for track in tracks:
+        run.send(track)
+    run.wait(5000)
+    for track in tracks[1::2]:
+        run.busy_check(track.number)
+        run.read_record_either(track.number, before[track.number], words=(0, 1, 7, 8, 9))
+        run.busy_check(track.number)
+    run.hold_output(False)
+    run.drain()
+
+    # A record write raised just after a packet for its track, while tile 3 loads another track and
+    # holds SRAM C. The update comes first, then the write.
+    busy, target = tracks[6], tracks[7]
+    for trial, (lead, gap) in enumerate(WRITE_PHASES):
+        run.wait(lead, align=True)
+        run.send(busy)
+        run.send(target, gaps=[gap, 0, 0, 0])
+        word = 8 + trial % 2
+        part = trial % 4
+        value = kfp_model.pack_complex(*kfp_prior.random_state(run.rng)[0])
+        run.write(kfp_model.record_address(target.number, word, part), value)
+        run.drain()
+        run.read_record(target.number, words=(word,))
+
+    # fourth symbol on the changed records
+    for track in tracks:
+        run.send(track)
+    run.drain()
+    for track in tracks:
+        run.read_record(track.number)
+    run.end()
+
+
 # ---------------------------------------------------------------------------
 # Replay of a stimulus file
 # ---------------------------------------------------------------------------
@@ -568,12 +762,20 @@ def replay(folder, fold):
             if decoded != "command" and (value ^ data) & mask:
                 problems.append(f"line {number}: read of {aux:#06x} gives {value:#010x}")
             run.stim.append(text)
+        elif op == OP_REG_READ_ANY:
+            value = run.model.reg_read(aux & 0xFFFF)
+            decoded = kfp_model.decode_address(aux)[0]
+            if decoded != "command" and value not in (data >> 32, data & ALL):
+                problems.append(f"line {number}: read of {aux:#06x} gives {value:#010x}")
+            run.stim.append(text)
+        elif op == OP_HOLD_OUTPUT:
+            run.hold_output(bool(arg & 1))
         elif op == OP_SRS_BEAT:
             run.beat(data, arg & 0xFF, (arg >> 8) & 1, arg >> 12)
             if (arg >> 8) & 1:
                 run.unsettled.add(arg & 0xFF)
         elif op == OP_WAIT:
-            run.wait(arg)
+            run.wait(arg, bool(aux & 1))
         elif op == OP_WAIT_OUT:
             if arg != run.phase_packets:
                 problems.append(f"line {number}: waits for {arg} packets, the model has {run.phase_packets}")
@@ -602,6 +804,7 @@ RUNS = {
     "reset_core":   run_reset_core,
     "reset_reg":    run_reset_reg,
     "capture":      run_capture,
+    "prior":        run_prior,
 }
 
 

@@ -27,6 +27,8 @@ module kfp_tb;
   localparam logic [7:0] OP_WAIT_OUT  = 8'h05;
   localparam logic [7:0] OP_REG_WAIT  = 8'h06;
   localparam logic [7:0] OP_RESET     = 8'h07;
+  localparam logic [7:0] OP_READ_ANY  = 8'h08;
+  localparam logic [7:0] OP_HOLD_OUT  = 8'h09;
 
   localparam logic [7:0] TAG_PACKET   = 8'hE1;
   localparam logic [7:0] TAG_END      = 8'hEF;
@@ -113,8 +115,9 @@ module kfp_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     if (period_ns <= 0.0) period_ns = 0.943;
 
+    // The prior run raises some accesses on the first clk_reg edge after a packet, so it has no gaps.
     srs_gaps        = (test_name == "backpressure");
-    reg_gaps        = (test_name != "workload");
+    reg_gaps        = (test_name != "workload" && test_name != "prior");
     capture_mode    = (test_name == "capture");
     stall_level     = 0;
     watchdog_cycles = 400000;
@@ -220,7 +223,7 @@ module kfp_tb;
     // END inside the file
     line = 0;
     while (line < STIM_DEPTH && stim_mem[line][127:120] !== OP_END) begin
-      if ($isunknown(stim_mem[line]) || stim_mem[line][127:120] > OP_RESET) begin
+      if ($isunknown(stim_mem[line]) || stim_mem[line][127:120] > OP_HOLD_OUT) begin
         fail($sformatf("%s line %0d: no operation %h", stim_path, line, stim_mem[line]));
         line = STIM_DEPTH;
       end
@@ -279,6 +282,7 @@ module kfp_tb;
   longint      worst_latency;
   logic [31:0] stall_state;
   int          stall_left;
+  bit          output_held;
   bit          odd_beat;
   bit          pair_started;
   bit          held_valid;
@@ -373,7 +377,9 @@ module kfp_tb;
     pair_started = pred_tvalid === 1'b1 && pred_tready === 1'b1 && !odd_beat;
     if (core_in_reset) odd_beat <= 1'b0;
     else if (pred_tvalid === 1'b1 && pred_tready === 1'b1) odd_beat <= !odd_beat;
-    if (stall_left > 0) begin
+    if (output_held) begin
+      pred_tready <= 1'b0;
+    end else if (stall_left > 0) begin
       stall_left  <= stall_left - 1;
       pred_tready <= 1'b0;
     end else if (stall_level == 0) begin
@@ -421,6 +427,11 @@ module kfp_tb;
   logic [31:0] host_wdata;
   logic [31:0] host_mask;
   logic [31:0] host_expected;
+  logic [31:0] host_other;
+  bit          host_either;
+  int          either_first;
+  int          either_second;
+  int          held_reads;
   bit          reg_interrupted;
   bit          reg_after_reset;
   realtime     core_release_time;
@@ -430,13 +441,16 @@ module kfp_tb;
   int          fold_read;
 
   task automatic reg_issue(input logic we, input logic [15:0] address, input logic [31:0] wdata,
-                           input logic [31:0] mask, input logic [31:0] expected);
+                           input logic [31:0] mask, input logic [31:0] expected,
+                           input bit either = 1'b0, input logic [31:0] other = 32'h0);
     wait (!reg_busy);
     host_we       = we;
     host_address  = address;
     host_wdata    = wdata;
     host_mask     = mask;
     host_expected = expected;
+    host_either   = either;
+    host_other    = other;
     reg_busy      = 1'b1;
     reg_start     = 1'b1;
   endtask
@@ -503,10 +517,16 @@ module kfp_tb;
             fail($sformatf("interrupted access to %h acknowledged before the core reset ended", host_address));
           if (rdata !== 32'h0)
             fail($sformatf("interrupted access to %h: reg_rdata %h, expected 0", host_address, rdata));
+        end else if (host_either) begin
+          // A record part read during its track's update is either the old or the new value.
+          if (rdata === host_expected) either_first++;
+          else if (rdata === host_other) either_second++;
+          else fail($sformatf("read %h: %h, expected %h or %h", host_address, rdata, host_expected, host_other));
         end else if (!host_we && ((rdata & host_mask) !== (host_expected & host_mask))) begin
           fail($sformatf("read %h: %h, expected %h under mask %h", host_address, rdata, host_expected,
                          host_mask));
         end
+        if (!host_we && output_held) held_reads++;
         if (!host_we && host_address == ADDR_CONFIG) fold_read = int'(rdata[17:16]);
         reg_busy = 1'b0;
 
@@ -631,6 +651,11 @@ module kfp_tb;
     core_release_time = 0.0;
     reg_accesses      = 0;
     fold_read         = -1;
+    output_held       = 1'b0;
+    host_either       = 1'b0;
+    either_first      = 0;
+    either_second     = 0;
+    held_reads        = 0;
     for (int t = 0; t < 256; t++) last_srs_cycle[t] = 0;
 
     rst_core_n  = 1'b0;
@@ -689,12 +714,23 @@ module kfp_tb;
           srs_beat(op[63:0], op[103:96], op[104], int'(op[119:108]));
         end
         OP_WAIT: begin
+          if (op[64]) @(posedge clk_reg);
           if (core_edge_time != $realtime) @(negedge clk_core);
           repeat (int'(op[119:96])) @(negedge clk_core);
           core_edge_time = $realtime;
         end
         OP_WAIT_OUT: begin
           wait (phase_received >= int'(op[119:96]));
+        end
+        OP_READ_ANY: begin
+          reg_issue(1'b0, op[79:64], 32'h0, 32'hFFFFFFFF, op[63:32], 1'b1, op[31:0]);
+          if (!op[96]) wait (!reg_busy);
+        end
+        OP_HOLD_OUT: begin
+          if (!op[96]) $display("output released at cycle %0d, after %0d register reads while held",
+                                cycle, held_reads);
+          output_held = op[96];
+          held_reads  = 0;
         end
         OP_REG_WAIT: begin
           wait (!reg_busy);
@@ -732,6 +768,9 @@ module kfp_tb;
       $display("FIGURE symbol_end_ns %0d", longint'(last_pred_time));
     end
 
+    if (either_first + either_second > 0)
+      $display("record reads during updates: %0d matched the record before, %0d the record after",
+               either_first, either_second);
     $display("summary: %0d packets checked, %0d expected packets dropped by resets, %0d register accesses, %0d clk_core cycles",
              total_received, dropped_expected, reg_accesses, cycle);
     if (errors == 0) $display("BENCH PASS");
