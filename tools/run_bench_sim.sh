@@ -22,6 +22,7 @@ work = pathlib.Path(sys.argv[1])
 design = json.load(open("design.json"))
 bench = design["bench"]
 files = design["files"] + bench["files"]
+files += sorted(str(path) for path in pathlib.Path("sim").glob("*.sv"))
 incs = design.get("inc") or []
 incs += bench.get("inc") or []
 lines = [f"+incdir+{folder}" for folder in incs] + files
