@@ -47,8 +47,10 @@ fi
 # ---------------------------------------------------------------------------
 # Sign-off, partitions first: the top's levels check reads their runs
 # ---------------------------------------------------------------------------
-[ $tile -eq 0 ] && step signoff_kfp_tile signoff run signoff/kfp_tile.toml -j 4 --record
-[ $pred -eq 0 ] && step signoff_kfp_pred signoff run signoff/kfp_pred.toml -j 4 --record
+# The partitions' runs go side by side, then the top's.
+[ $tile -eq 0 ] && step signoff_kfp_tile signoff run signoff/kfp_tile.toml -j 4 --record &
+[ $pred -eq 0 ] && step signoff_kfp_pred signoff run signoff/kfp_pred.toml -j 4 --record &
+wait
 [ $top -eq 0 ]  && step signoff_kfp_top  signoff run signoff/kfp_top.toml -j 4 --record
 
 # ---------------------------------------------------------------------------
