@@ -54,18 +54,24 @@ elif [ ! -f "$rtl_dir/kfp_array.sv" ]; then
   exit 1
 fi
 
-verilator --binary --timing -j 4 --top-module kfp_tile_tb -o Vtb --Mdir "$work/obj" \
+verilator --binary --timing -j "${THREADS:-4}" --top-module kfp_tile_tb -o Vtb --Mdir "$work/obj" \
   -Wno-fatal -Wno-lint -Wno-style -y "$rtl_dir" -y "$root/sim" \
   "$package" "${sources[@]}" "$root/tests/unit/tile/kfp_tile_tb.sv" \
   > "$work/build.log" 2>&1 \
   || { tail -20 "$work/build.log" >&2; echo "check_tile: FAIL, build failed" >&2; exit 1; }
 
-plusargs=(+seed=$seed +packets=$packets +log=$work/records.log)
+# Full factor priors within the validity bound, for the record window cases
+python3 "$root/tests/unit/tile/gen_priors.py" --seed "$seed" --output "$work/priors.hex" \
+  || { echo "check_tile: FAIL, cannot write the priors" >&2; exit 1; }
+
+# Twenty errors are reported before the run stops
+plusargs=(+seed=$seed +packets=$packets +log=$work/records.log +priors=$work/priors.hex
+          +verilator+error+limit+20)
 [ -n "$standin" ] && plusargs+=(+standin)
 [ "$latency" = 1 ] && plusargs+=(+latency)
 
 "$work/obj/Vtb" "${plusargs[@]}" > "$work/sim.log" 2>&1 || true
-grep -E "^(LATENCY_CYCLES|RESULT)|%Error" "$work/sim.log" | head -40 || true
+grep -E "^(LATENCY_CYCLES|RESULT|INTAKE_ORDER|WRITE_RESET|RECORD_READS)|%Error" "$work/sim.log" | head -40 || true
 
 if ! grep -qx "PASS" "$work/sim.log"; then
   echo "check_tile: FAIL, see $work/sim.log" >&2
