@@ -435,14 +435,24 @@ module kfp_tile_sched (
 
   always_ff @(posedge clk) begin
     if (cmd_phase[1]) begin
-      record_word <= record_read;
-      if (cmd_kind_q == KIND_WRITE) begin
-        record_word[32*cmd_part_q +: 32] <= cmd_data_q;
+      for (int part = 0; part < 4; part++) begin
+        if (cmd_kind_q == KIND_WRITE && cmd_part_q == 2'(part)) begin
+          record_word[32*part +: 32] <= cmd_data_q;
+        end else begin
+          record_word[32*part +: 32] <= record_read[32*part +: 32];
+        end
       end
     end
   end
 
-  assign cmd_rdata = record_word[32*cmd_part_q +: 32];
+  always_comb begin
+    case (cmd_part_q)
+      2'd0:    cmd_rdata = record_word[31:0];
+      2'd1:    cmd_rdata = record_word[63:32];
+      2'd2:    cmd_rdata = record_word[95:64];
+      default: cmd_rdata = record_word[127:96];
+    endcase
+  end
 
   // An initialise command writes words w, w+4 and w+8 of one address in
   // parallel. A record access reads its word in phase 0 and a write writes
