@@ -1380,8 +1380,29 @@ Prediction h                    3.68 O LSB       0.50 O LSB       16, 2 O LSB
 These figures are for seed 1 (run R02). Seeds 2 and 3 gave at most 9.95 LSB
 for the state, 0.76 LSB for P and 3.23 O LSB for the prediction.
 
-The figures from full priors are not yet recorded here. They will be those of
-run R11, for the same seeds.
+From full priors (every track loaded with a random valid factor, track 0 at
+the validity bound), the results of the same check are given in the
+following table, for seeds 1 to 3 (run R11).
+
+====== ======================= ================== ======================= ===========
+Seed   State x, max / RMS      P, max / RMS       Prediction h, max / RMS Worst row
+====== ======================= ================== ======================= ===========
+1      26.19 / 2.37 LSB        1.63 / 0.26 LSB    10.14 / 0.83 O LSB      3.999960
+2      30.52 / 2.13 LSB        1.73 / 0.25 LSB    11.80 / 0.77 O LSB      3.999908
+3      1,294.32 / 4.69 LSB     1.65 / 0.23 LSB    162.25 / 1.47 O LSB     3.999900
+====== ======================= ================== ======================= ===========
+
+Seeds 1 and 2 pass, and the track at the bound stays within 26.19 LSB for
+every seed. Seed 3 fails on track 59's first update (a = 0.965, q = 0.164,
+sigma = 0.094, worst row 2.79, within the bound). Its innovation is clipped
+at 2, as the reference filter also does, but two state results of GAIN2
+then fall outside format F (-2.07 and -2.18) and saturate, where the
+reference has no range. The model is 0.079 (1,294 LSB) behind the reference
+after that update, and 251 and 50 LSB behind after the next two. The
+validity bound keeps every pivot below saturation but does not keep the
+state within +-2, because a full factor gives gain entries of up to about 1.9
+where section 15.3 assumes about 1. This is listed in section 17. Continuous
+integration runs seed 1.
 
 In the directed case the reference gives P = 2I after the time update (within
 4.4e-16) and 0.666666666667 for the observed beam after its observation. The
