@@ -158,6 +158,7 @@ tile-equiv: $(BUILD)/kfp_tile/equiv/verdict.txt
 # Top level
 # ---------------------------------------------------------------------------
 include flow/top.mk
+include flow/eco.mk
 include flow/views.mk
 
 # ---------------------------------------------------------------------------

@@ -22,27 +22,44 @@ proc pass {text} {
 set tolerance_pct 2.0
 set target_chains 16
 set top_layer     M6
-switch $level {
-    kfp_tile {
-        set target_pct 52.0
-        set pin_targets {
-            {ret_*}     right  0.50 1.00
-            {*}         bottom 0.00 1.00
-        }
+
+# PIN_PLAN=eco holds the top to the pin plan of its I/O ECO. Only the pin
+# sides are checked then, because the other targets are the partitions'.
+set pin_rules [expr {[info exists ::env(PIN_PLAN)] ? $::env(PIN_PLAN) : "base"}]
+if {$pin_rules eq "eco"} {
+    if {$level ne "kfp_top"} {
+        error "check_floorplan: the ECO pin plan is the top's, not $level's"
     }
-    kfp_pred {
-        set target_pct 50.0
-        set pin_targets {
-            {ret1_*}    left   0.40 1.00
-            {ret2_*}    right  0.40 1.00
-            {ret0_*}    top    0.00 0.50
-            {ret3_*}    top    0.50 1.00
-            {out_*}     bottom 0.00 1.00
-            {*}         bottom 0.00 1.00
-        }
+    set pin_targets {
+        {pred_*}                                    bottom 0.00 0.3333
+        {srs_*}                                     top    0.00 0.3333
+        {reg_* clk_* rst_* scan_* test_mode}        left   0.00 1.00
     }
-    default {
-        error "check_floorplan: no targets for $level"
+} elseif {$pin_rules ne "base"} {
+    error "check_floorplan: no pin plan $pin_rules"
+} else {
+    switch $level {
+        kfp_tile {
+            set target_pct 52.0
+            set pin_targets {
+                {ret_*}     right  0.50 1.00
+                {*}         bottom 0.00 1.00
+            }
+        }
+        kfp_pred {
+            set target_pct 50.0
+            set pin_targets {
+                {ret1_*}    left   0.40 1.00
+                {ret2_*}    right  0.40 1.00
+                {ret0_*}    top    0.00 0.50
+                {ret3_*}    top    0.50 1.00
+                {out_*}     bottom 0.00 1.00
+                {*}         bottom 0.00 1.00
+            }
+        }
+        default {
+            error "check_floorplan: no targets for $level"
+        }
     }
 }
 
@@ -55,6 +72,11 @@ read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x28 fakeram7_64x256} {
     read_lef $lef_dir/$macro.lef
 }
+if {[info exists ::env(ABSTRACT_LEFS)]} {
+    foreach lef $::env(ABSTRACT_LEFS) {
+        read_lef $lef
+    }
+}
 read_def $::env(IN)
 source [file join [file dirname [info script]] .. flow $level.tcl]
 
@@ -66,6 +88,68 @@ proc um {value} {
 
 set core [$block getCoreArea]
 set die  [$block getDieArea]
+
+# ---------------------------------------------------------------------------
+# Pin sides and verdict
+# ---------------------------------------------------------------------------
+proc side_of {bterm} {
+    global die
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        if {[$box xMin] <= [$die xMin]} { return [list left   [expr {([$box yMin] + [$box yMax]) / 2.0 / [$die dy]}]] }
+        if {[$box xMax] >= [$die xMax]} { return [list right  [expr {([$box yMin] + [$box yMax]) / 2.0 / [$die dy]}]] }
+        if {[$box yMin] <= [$die yMin]} { return [list bottom [expr {([$box xMin] + [$box xMax]) / 2.0 / [$die dx]}]] }
+        if {[$box yMax] >= [$die yMax]} { return [list top    [expr {([$box xMin] + [$box xMax]) / 2.0 / [$die dx]}]] }
+    }
+    return {none 0}
+}
+
+proc check_pin_sides {pin_targets} {
+    global block
+    set misplaced {}
+    set counted 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+        foreach {patterns edge from to} $pin_targets {
+            set hit 0
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} {
+                    set hit 1
+                }
+            }
+            if {!$hit} continue
+            lassign [side_of $bterm] side share
+            if {$side ne $edge || $share < $from - 1e-3 || $share > $to + 1e-3} {
+                lappend misplaced "$name ($side [format %.2f $share], wanted $edge $from-$to)"
+            }
+            incr counted
+            break
+        }
+    }
+    if {$counted == 0} {
+        fail "no signal pin matches the pin targets"
+    } elseif {[llength $misplaced] > 0} {
+        fail "[llength $misplaced] of $counted pins off their side, such as [lrange $misplaced 0 3]"
+    } else {
+        pass "$counted signal pins on their sides"
+    }
+}
+
+proc verdict {} {
+    global failures level
+    if {$failures > 0} {
+        puts "check_floorplan: $level FAIL ($failures)"
+        exit 1
+    }
+    puts "check_floorplan: $level PASS"
+    exit 0
+}
+
+if {$pin_rules eq "eco"} {
+    check_pin_sides $pin_targets
+    verdict
+}
 
 # ---------------------------------------------------------------------------
 # Utilisation: cells, taps and macros over the core
@@ -192,44 +276,7 @@ foreach inst $macros {
 # ---------------------------------------------------------------------------
 # Pin sides
 # ---------------------------------------------------------------------------
-proc side_of {bterm} {
-    global die
-    foreach pin [$bterm getBPins] {
-        set box [$pin getBBox]
-        if {[$box xMin] <= [$die xMin]} { return [list left   [expr {([$box yMin] + [$box yMax]) / 2.0 / [$die dy]}]] }
-        if {[$box xMax] >= [$die xMax]} { return [list right  [expr {([$box yMin] + [$box yMax]) / 2.0 / [$die dy]}]] }
-        if {[$box yMin] <= [$die yMin]} { return [list bottom [expr {([$box xMin] + [$box xMax]) / 2.0 / [$die dx]}]] }
-        if {[$box yMax] >= [$die yMax]} { return [list top    [expr {([$box xMin] + [$box xMax]) / 2.0 / [$die dx]}]] }
-    }
-    return {none 0}
-}
-
-set misplaced {}
-set counted 0
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-    foreach {patterns edge from to} $pin_targets {
-        set hit 0
-        foreach pattern $patterns {
-            if {[string match $pattern $name]} {
-                set hit 1
-            }
-        }
-        if {!$hit} continue
-        lassign [side_of $bterm] side share
-        if {$side ne $edge || $share < $from - 1e-3 || $share > $to + 1e-3} {
-            lappend misplaced "$name ($side [format %.2f $share], wanted $edge $from-$to)"
-        }
-        incr counted
-        break
-    }
-}
-if {[llength $misplaced] > 0} {
-    fail "[llength $misplaced] of $counted pins off their side, such as [lrange $misplaced 0 3]"
-} else {
-    pass "$counted signal pins on their sides"
-}
+check_pin_sides $pin_targets
 
 # ---------------------------------------------------------------------------
 # Routing layers
@@ -420,8 +467,4 @@ if {[llength $lengths] == $target_chains} {
 # ---------------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------------
-if {$failures > 0} {
-    puts "check_floorplan: $level FAIL ($failures)"
-    exit 1
-}
-puts "check_floorplan: $level PASS"
+verdict
