@@ -45,13 +45,18 @@ set cell_area [expr {$cell_area + $ports * [um [$port_buffer getWidth]] * [um [$
 # ---------------------------------------------------------------------------
 # The height is the row between the top's channels; the width follows from
 # the utilisation, taps included (one a tap distance in every row, two ends).
+# A level whose outline was fixed at RTL freeze gives its die width instead.
 set tap_area    [expr {$site_width * $row_height}]
 set core_height [expr {$die_height - 2 * $core_margin}]
 set rows        [expr {int(floor($core_height / $row_height + 1e-6))}]
 set core_height [expr {$rows * $row_height}]
-set core_width  [expr {($cell_area + $macro_area + 2 * $rows * $tap_area) \
-                     / ($utilisation * $core_height - $rows * $tap_area / $tap_distance)}]
-set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+if {[info exists frozen_die_width]} {
+    set core_width [expr {round(($frozen_die_width - 2 * $core_margin) / $site_width) * $site_width}]
+} else {
+    set core_width [expr {($cell_area + $macro_area + 2 * $rows * $tap_area) \
+                         / ($utilisation * $core_height - $rows * $tap_area / $tap_distance)}]
+    set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+}
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 

@@ -7,6 +7,10 @@
 # ---------------------------------------------------------------------------
 set utilisation     0.52
 set die_height      146.34
+
+# The outline was fixed at RTL freeze, and the specification's limits hold
+# it there, so a larger netlist fills the same die.
+set frozen_die_width 169.02
 set core_margin     0.54
 set tap_distance    20
 
