@@ -131,8 +131,8 @@ module kfp_tile_sched (
   logic [3:0]   cmd_word_q;
   logic [1:0]   cmd_part_q;
   logic [31:0]  cmd_data_q;
-  logic [127:0] record_word;
-  logic [127:0] record_read;
+  logic [1:0]   word_select;
+  logic [127:0] word_read;
   logic         cmd_waits;
 
   logic         array_running;
@@ -299,15 +299,28 @@ module kfp_tile_sched (
     end
   end
 
+  // The same word register serves a record access in its phase 1, since the
+  // SRAM side runs one job at a time. A record write merges its part here.
+  always_comb begin
+    word_select = cmd_phase[1] ? cmd_word_q[3:2] : read_word[3:2];
+    case (word_select)
+      2'd0:    word_read = rdata_a;
+      2'd1:    word_read = rdata_b;
+      default: word_read = rdata_c;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     read_word  <= load_count;
     write_word <= read_word;
     param_data <= rdata_par;
-    case (read_word[3:2])
-      2'd0:    write_data <= rdata_a;
-      2'd1:    write_data <= rdata_b;
-      default: write_data <= rdata_c;
-    endcase
+    for (int part = 0; part < 4; part++) begin
+      if (cmd_phase[1] && cmd_kind_q == KIND_WRITE && cmd_part_q == 2'(part)) begin
+        write_data[32*part +: 32] <= cmd_data_q;
+      end else begin
+        write_data[32*part +: 32] <= word_read[32*part +: 32];
+      end
+    end
   end
 
   assign wr_en    = write_valid;
@@ -424,33 +437,13 @@ module kfp_tile_sched (
     end
   end
 
-  // Record word as read in phase 0, with the written part merged in
-  always_comb begin
-    case (cmd_word_q[3:2])
-      2'd0:    record_read = rdata_a;
-      2'd1:    record_read = rdata_b;
-      default: record_read = rdata_c;
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (cmd_phase[1]) begin
-      for (int part = 0; part < 4; part++) begin
-        if (cmd_kind_q == KIND_WRITE && cmd_part_q == 2'(part)) begin
-          record_word[32*part +: 32] <= cmd_data_q;
-        end else begin
-          record_word[32*part +: 32] <= record_read[32*part +: 32];
-        end
-      end
-    end
-  end
-
+  // Record word of the access, in the load's word register during phase 2
   always_comb begin
     case (cmd_part_q)
-      2'd0:    cmd_rdata = record_word[31:0];
-      2'd1:    cmd_rdata = record_word[63:32];
-      2'd2:    cmd_rdata = record_word[95:64];
-      default: cmd_rdata = record_word[127:96];
+      2'd0:    cmd_rdata = write_data[31:0];
+      2'd1:    cmd_rdata = write_data[63:32];
+      2'd2:    cmd_rdata = write_data[95:64];
+      default: cmd_rdata = write_data[127:96];
     endcase
   end
 
@@ -484,8 +477,8 @@ module kfp_tile_sched (
     end else begin
       cmd_we        = cmd_phase[2];
       cmd_addr[1:0] = cmd_word_q[1:0];
-      cmd_wdata_a   = record_word;
-      cmd_wdata_bc  = record_word;
+      cmd_wdata_a   = write_data;
+      cmd_wdata_bc  = write_data;
       if (cmd_phase[0] || (cmd_phase[2] && cmd_kind_q == KIND_WRITE)) begin
         cmd_en_a = (cmd_word_q[3:2] == 2'd0);
         cmd_en_b = (cmd_word_q[3:2] == 2'd1);
