@@ -234,7 +234,7 @@ module tb_reg_crossing;
   bit          reg_rst_prev   = 1'b0;
   access_t     issued_log [int];
   logic [15:0] addr_pool [10] = '{16'h0000, 16'h0001, 16'h0002, 16'h0003, 16'h0007,
-                                  16'h1000, 16'h2000, 16'h3000, 16'h1100, 16'h4000};
+                                  16'h1000, 16'h2000, 16'h3000, 16'h1100, 16'h8000};
 
   function automatic logic [15:0] pick_addr();
     int slot;
