@@ -61,4 +61,12 @@ eco-check: $(ECO_BUILD)/final/final.odb scripts/check_floorplan.tcl
 	LEVEL=kfp_top PIN_PLAN=eco IN=$(ECO_BUILD)/final/final.def ABSTRACT_LEFS="$(TOP_LEFS)" \
 	    $(OPENROAD) scripts/check_floorplan.tcl
 
+# The clock nets must keep the base's wires, and every clock pin its arrival
+# within 0.5 ps, both layouts extracted alike.
+.PHONY: eco-clock
+eco-clock: $(ECO_BUILD)/final/final.odb scripts/compare_clock_wires.py
+	python3 scripts/compare_clock_wires.py $(ECO_BASE)/final.def $(ECO_BUILD)/final/final.def \
+	    --base-arrivals $(ECO_BUILD)/io/base_arrivals.txt --eco-arrivals $(ECO_BUILD)/io/arrivals.txt \
+	    --tolerance-ps 0.5
+
 eco-final: $(ECO_BUILD)/final/kfp_top.gds $(ECO_BUILD)/final/kfp_top_eco_routed.png eco-check

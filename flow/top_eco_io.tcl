@@ -67,8 +67,9 @@ proc clock_tree_lines {} {
     return [lsort $lines]
 }
 
-# Clock arrival at every partition pin and own register, by corner
-proc clock_arrivals {} {
+# Clock arrival at every partition pin and own register, by corner, also
+# written to a file for the clock comparison
+proc clock_arrivals {file} {
     global corner_names
     set arrivals {}
     foreach corner $corner_names {
@@ -81,6 +82,11 @@ proc clock_arrivals {} {
             }
         }
     }
+    set channel [open $file w]
+    dict for {pin time} $arrivals {
+        puts $channel [format "%s %.3f" $pin $time]
+    }
+    close $channel
     return $arrivals
 }
 
@@ -100,7 +106,7 @@ set start_tree [clock_tree_lines]
 extract base
 report_stage base
 report_top_insertion $out/base_insertion.txt
-set start_arrivals [clock_arrivals]
+set start_arrivals [clock_arrivals $out/base_arrivals.txt]
 
 # ---------------------------------------------------------------------------
 # Clock tree held
@@ -480,7 +486,7 @@ foreach line [lsort -unique [concat $start_tree $end_tree]] {
         incr tree_changes
     }
 }
-set arrivals [clock_arrivals]
+set arrivals [clock_arrivals $out/arrivals.txt]
 set shift_most 0.0
 set shift_pin  ""
 dict for {pin time} $start_arrivals {

@@ -3,7 +3,9 @@
 # signoff.sh : every level to GDS, then sign-off and the project's checks
 # ---------------------------------------------------------------------------
 # Runs outside CI. Every step runs even when one before it failed, except
-# that a level's sign-off needs its layout. Logs go to build/signoff-all/.
+# that a level's sign-off needs its layout. Both revisions of the top are
+# built, the ECO from the base's routed database. Logs go to
+# build/signoff-all/.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,9 +41,16 @@ tile=$?
 step pred_layout make THREADS="$threads" pred-final pred-abstract
 pred=$?
 top=1
+eco=1
 if [ $tile -eq 0 ] && [ $pred -eq 0 ]; then
     step top_layout make THREADS="$threads" top-final
     top=$?
+fi
+if [ $top -eq 0 ]; then
+    step eco_layout make THREADS="$threads" eco-final
+    eco=$?
+    step eco_clock make eco-clock
+    step views make THREADS="$threads" views
 fi
 
 # ---------------------------------------------------------------------------
@@ -52,6 +61,7 @@ fi
 [ $pred -eq 0 ] && step signoff_kfp_pred signoff run signoff/kfp_pred.toml -j 4 --record &
 wait
 [ $top -eq 0 ]  && step signoff_kfp_top  signoff run signoff/kfp_top.toml -j 4 --record
+[ $eco -eq 0 ]  && step signoff_kfp_top_eco signoff run signoff/kfp_top_eco.toml -j 4 --record
 
 # ---------------------------------------------------------------------------
 # Project checks
