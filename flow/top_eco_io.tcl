@@ -303,11 +303,14 @@ legalize
 # arrival by up to 17 ps at SS. The clock nets go first in every route, so
 # that they give way last. Later routes take only the nets that repair
 # changed, and the nets named in any markers left, a few rounds at most.
-set route_minutes  15
-set repair_minutes 5
-set repair_rounds  3
+# Routes end after a count of iterations rather than a time, so that a run
+# repeats on a loaded machine. The router rests after a few starts without
+# gain unless it is given a time limit, so one hour stands as a far bound.
+set route_iterations  40
+set repair_iterations 12
+set repair_rounds     3
 
-proc route_markers {minutes} {
+proc route_markers {iterations} {
     global block signal_layers out
     set clock_nets {}
     foreach net [$block getNets] {
@@ -316,7 +319,7 @@ proc route_markers {minutes} {
         }
     }
     detailed_route -output_drc $out/drc.rpt -verbose 1 \
-        -first_nets $clock_nets -droute_time_limit [expr {60 * $minutes}] \
+        -first_nets $clock_nets -droute_end_iter $iterations -droute_time_limit 3600 \
         -bottom_routing_layer [lindex [split $signal_layers -] 0] \
         -top_routing_layer    [lindex [split $signal_layers -] 1]
     set channel [open $out/drc.rpt r]
@@ -338,7 +341,7 @@ proc destroy_wires {nets} {
 }
 
 proc reroute {nets} {
-    global block route_minutes repair_minutes repair_rounds
+    global block route_iterations repair_iterations repair_rounds
     if {$nets eq "all"} {
         set nets [lmap net [$block getNets] {
             if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
@@ -348,7 +351,7 @@ proc reroute {nets} {
     destroy_wires $nets
     puts "top_eco_io: [llength [lsort -unique $nets]] nets routed again"
     global_route -end_incremental
-    lassign [route_markers $route_minutes] markers names
+    lassign [route_markers $route_iterations] markers names
     for {set round 0} {$markers > 0 && $round < $repair_rounds} {incr round} {
         set nets {}
         foreach name $names {
@@ -361,7 +364,7 @@ proc reroute {nets} {
         global_route -start_incremental
         destroy_wires $nets
         global_route -end_incremental
-        lassign [route_markers $repair_minutes] markers names
+        lassign [route_markers $repair_iterations] markers names
     }
     if {$markers > 0} {
         error "top_eco_io: $markers routing markers left"
