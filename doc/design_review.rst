@@ -95,8 +95,9 @@ The findings on the plan are listed in the following table.
      - medium
      - Partition port delays of 70% of the period. One insertion target for
        all partition port registers (250 +/- 15 ps at SS).
-     - Flat timing script at SS and FF, not written yet. Clock insertion
-       report of each partition, not run yet because no clock tree is built.
+     - Flat timing of the whole design at SS and FF and the clock
+       insertion report across the hierarchy (``tools/run_flat_timing.sh``,
+       run R11).
    * - R8
      - About 530 wires of two return buses meet in one channel section.
      - medium
@@ -114,7 +115,7 @@ The findings on the plan are listed in the following table.
      - The power density was given as 2.2 W/mm2.
      - low
      - 180 mW over 700 x 140 um is 1.84 W/mm2, which sizes the bumps and grid.
-     - Sign-off power and IR-drop checks at each level, not run yet.
+     - Sign-off power and IR-drop checks at each level (runs R09 to R11).
 
 3 Review of the interface
 =========================
@@ -283,7 +284,8 @@ listed in the following table.
        analysis uses that tile's activity. The tile's grid is reinforced
        inside its outline if the share is exceeded.
      - Bench run ``workload`` (full priors in every track of tile 0). The
-       tile's power and IR-drop checks on that activity, not run yet.
+       tile's power and IR-drop checks on that activity in run R11: 31.4 mW
+       and 0.99% drop, inside the share, so the grid was not reinforced.
    * - R14
      - With a = 0.999, q = 0.05 and sigma = 0.5, a prior whose third row is
        (0.3, 1.4, 1.5) has every entry inside format F, but sigma^2 + P_33

@@ -50,7 +50,7 @@ if [ $top -eq 0 ]; then
     step eco_layout make THREADS="$threads" eco-final
     eco=$?
     step eco_clock make eco-clock
-    step views make THREADS="$threads" views
+    step views make -k THREADS="$threads" views
 fi
 
 # ---------------------------------------------------------------------------
