@@ -6,10 +6,16 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cases=$root/tests/cases/pred
-if [ "${1:-}" = "--cases" ]; then
-    cases=$(cd "$2" && pwd)
-fi
+rtl=rtl
 build=$root/build/pred/check
+while [ $# -gt 0 ]; do
+    case $1 in
+        --cases) cases=$(cd "$2" && pwd); shift 2 ;;
+        --rtl)   rtl=$(cd "$2" && pwd); shift 2 ;;
+        --build) build=$(mkdir -p "$2" && cd "$2" && pwd); shift 2 ;;
+        *)       echo "usage: $0 [--cases DIR] [--rtl DIR] [--build DIR]" >&2; exit 2 ;;
+    esac
+done
 rm -rf "$build"
 mkdir -p "$build"
 cd "$root"
@@ -18,7 +24,7 @@ cd "$root"
 python3 model/kfp_pred.py
 
 # ROM table against the formula
-python3 model/kfp_pred.py --rom-check rtl/kfp_pred_rom.sv
+python3 model/kfp_pred.py --rom-check "$rtl/kfp_pred_rom.sv"
 
 # Committed vectors must be what the model writes today
 python3 model/kfp_pred.py --vectors "$build/cases" > /dev/null
@@ -33,11 +39,11 @@ done
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --top-module kfp_pred_tb -Mdir "$build/obj" -o kfp_pred_tb \
     sim/fakeram_256x64.sv sim/fakeram7_64x256.sv \
-    rtl/kfp_sram_256x64.sv rtl/kfp_sram_64x256.sv \
-    rtl/kfp_mul_wide.sv rtl/kfp_mul16.sv \
-    rtl/kfp_pred_rom.sv rtl/kfp_pred_return.sv rtl/kfp_pred_transition.sv \
-    rtl/kfp_pred_basis.sv rtl/kfp_pred_mac.sv rtl/kfp_pred_outbuf.sv \
-    rtl/kfp_pred_output.sv rtl/kfp_pred_cfg.sv rtl/kfp_pred.sv \
+    "$rtl"/kfp_sram_256x64.sv "$rtl"/kfp_sram_64x256.sv \
+    "$rtl"/kfp_mul_wide.sv "$rtl"/kfp_mul16.sv \
+    "$rtl"/kfp_pred_rom.sv "$rtl"/kfp_pred_return.sv "$rtl"/kfp_pred_transition.sv \
+    "$rtl"/kfp_pred_basis.sv "$rtl"/kfp_pred_mac.sv "$rtl"/kfp_pred_outbuf.sv \
+    "$rtl"/kfp_pred_output.sv "$rtl"/kfp_pred_cfg.sv "$rtl"/kfp_pred.sv \
     tests/unit/pred/kfp_pred_tb.sv > "$build/verilator.log" 2>&1 \
     || { tail -20 "$build/verilator.log" >&2; echo "FAIL: testbench build" >&2; exit 1; }
 

@@ -113,12 +113,17 @@ module kfp_pred_tb;
   // away from the edge at which the design samples them.
   semaphore cfg_lock = new(1);
   logic     cfg_outstanding = 1'b0;
+  longint   cfg_raised = 0;
 
+  // Hold the request for two cycles after the acknowledge, as the top's port
+  // does. A slave that goes idle before the request falls answers twice only
+  // with this timing.
   task automatic cfg_access(input logic write, input logic [15:0] address,
                             input logic [31:0] wdata, output logic [31:0] rdata);
     cfg_lock.get(1);
     @(negedge clk);
     cfg_outstanding = 1'b1;
+    cfg_raised = cycle;
     cfg_req <= 1'b1;
     cfg_we <= write;
     cfg_addr <= address;
@@ -127,15 +132,18 @@ module kfp_pred_tb;
       @(negedge clk);
     end while (!cfg_ack);
     rdata = cfg_rdata;
+    repeat (2) @(negedge clk);
     cfg_req <= 1'b0;
     @(negedge clk);
     cfg_lock.put(1);
   endtask
 
-  // One acknowledge a request, never one without a request
+  // One acknowledge a request, never one without a request. The slave
+  // registers the request, so an acknowledge less than two cycles after the
+  // rise cannot belong to it.
   always @(posedge clk) begin
     if (cfg_ack) begin
-      if (!cfg_outstanding) begin
+      if (!cfg_outstanding || cycle - cfg_raised < 2) begin
         fail("cfg_ack without a request");
       end
       cfg_outstanding = 1'b0;
@@ -256,6 +264,27 @@ module kfp_pred_tb;
       if (u_dut.u_basis.cfg_request && u_dut.u_basis.beam_read) begin
         cfg_held_cycles++;
       end
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Horizon 2 products
+  // -------------------------------------------------------------------------
+  // Count them inside the transition unit. Extra products rewrite the same
+  // values while the lanes are still in horizon 1, so the ports never show them.
+  int horizon_two_writes = 0;
+
+  always @(posedge clk) begin
+    if (!u_dut.u_transition.rst_n) begin
+      horizon_two_writes = 0;
+    end else if (u_dut.u_transition.tag_valid[1] && u_dut.u_transition.tag_kind[1] == 2'd3) begin
+      horizon_two_writes++;
+    end else if (u_dut.u_transition.state == 3'd5 && !u_dut.u_transition.in_flight) begin
+      if (horizon_two_writes != 8) begin
+        fail($sformatf("%0d horizon 2 products for track %0d, expected 8", horizon_two_writes,
+                       u_dut.u_transition.job_track));
+      end
+      horizon_two_writes = 0;
     end
   end
 
