@@ -80,3 +80,10 @@ set place_density   0.35
 # Hold is repaired 16 ps past the check: the partitions' timing views read
 # hold at their inputs up to 5 ps better than flat timing does (run R10).
 set hold_margin     16
+
+# On extraction, as sign-off times it, the trim stage repairs hold to 10 ps,
+# which keeps the same 5 ps for the views and 5 ps in hand.
+set extracted_hold_margin 10
+
+# Ports that the functional constraints hold at 0, lifted for slew repair
+set mode_ports      {scan_en test_mode}

@@ -62,6 +62,83 @@ proc extract {tag} {
 }
 
 # ---------------------------------------------------------------------------
+# Shared logic behind the partitions
+# ---------------------------------------------------------------------------
+# Registers and partitions end the logic that a net leads to.
+proc is_register {inst} {
+    global register_masters
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {![dict exists $register_masters $name]} {
+        dict set register_masters $name [expr {[$master isBlock] \
+            || [get_property [get_cells [$inst getName]] is_sequential]}]
+    }
+    return [dict get $register_masters $name]
+}
+
+# Registers and partition pins that a net reaches, counted to two
+proc reach {net} {
+    global reach_count
+    set name [$net getName]
+    if {[info exists reach_count($name)]} {
+        return $reach_count($name)
+    }
+    set reach_count($name) 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+            incr count
+        } else {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    incr count [reach [$output getNet]]
+                }
+            }
+        }
+        if {$count > 1} break
+    }
+    set reach_count($name) [expr {min($count, 2)}]
+    return $reach_count($name)
+}
+
+# Nets from the partitions' outputs that lead to more than one register
+proc shared_nets {} {
+    global reach_count register_masters
+    array unset reach_count
+    set register_masters {}
+    set queue {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend queue [$iterm getNet]
+            }
+        }
+    }
+    set shared {}
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]] || [reach $net] < 2} continue
+        dict set seen [$net getName] 1
+        lappend shared $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_register $inst]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $shared
+}
+
+# ---------------------------------------------------------------------------
 # Trim procedures
 # ---------------------------------------------------------------------------
 # A pad goes between the leaf and the partition pin, on the short net
@@ -99,6 +176,41 @@ proc pad_out {pad} {
 proc pin_driver {name} {
     set block [ord::get_db_block]
     return [[[[[$block findInst $name] findITerm clk_core] getNet] getFirstOutput] getInst]
+}
+
+# Pads for each branch that leave the narrowest spread, with the fewest pads
+# on a tie. Every count up to one past the latest pin is tried, because a
+# branch rounded to its nearest count can come out as late as it was early
+# (8.3 to 15.3 ps in a last round).
+proc plan_pads {pins steps} {
+    set latest [tcl::mathfunc::max {*}[dict values $pins]]
+    set plans [list {}]
+    dict for {name time} $pins {
+        set most [expr {int(ceil(($latest - $time) / [dict get $steps $name]))}]
+        set next {}
+        foreach plan $plans {
+            for {set count 0} {$count <= $most} {incr count} {
+                lappend next [dict replace $plan $name $count]
+            }
+        }
+        set plans $next
+    }
+    set best {}
+    set best_spread Inf
+    set best_pads 0
+    foreach plan $plans {
+        set expected [dict map {name time} $pins {
+            expr {$time + [dict get $plan $name] * [dict get $steps $name]}
+        }]
+        set spread [expr {round([spread_of $expected] * 10) / 10.0}]
+        set pads [tcl::mathop::+ {*}[dict values $plan]]
+        if {$spread < $best_spread || ($spread == $best_spread && $pads < $best_pads)} {
+            set best $plan
+            set best_spread $spread
+            set best_pads $pads
+        }
+    }
+    return [list $best $best_spread]
 }
 
 # ---------------------------------------------------------------------------
@@ -153,11 +265,15 @@ for {set round 0} {$round <= $rounds} {incr round} {
             && $latest - $last_step > $second - $pin_tolerance} {
         dict set changes $last_name -1
     } elseif {$spread > $pin_tolerance} {
-        dict for {name time} $pins {
-            set step [expr {[dict exists $pad_steps $name] ? [dict get $pad_steps $name] : $pad_model}]
-            set count [expr {int(round(($latest - $time) / $step))}]
-            if {$count > 0} {
-                dict set changes $name $count
+        set steps [dict map {name time} $pins {
+            expr {[dict exists $pad_steps $name] ? [dict get $pad_steps $name] : $pad_model}
+        }]
+        lassign [plan_pads $pins $steps] plan expected
+        if {$expected < $spread - 0.5} {
+            dict for {name count} $plan {
+                if {$count > 0} {
+                    dict set changes $name $count
+                }
             }
         }
     }
@@ -221,16 +337,41 @@ for {set round 0} {$round <= $rounds} {incr round} {
     # Electrical repair on the extracted wires, in every round: a few long
     # nets were routed far longer than their global routes, and their slew
     # broke the limit (run R10), and a net routed again in one round can do
-    # the same. The router's timer reads the slew of a long net up to a
-    # quarter lower than sign-off does on the same extraction (268.7 against
-    # 345.3 ps on the test_mode net into tile 1 and the predictor), so the
-    # repair works to 75% of the slew limits.
+    # the same. The repair works to 75% of the slew limits.
     set slew_margin 25
     set masters {}
+    set places {}
     foreach inst [$block getInsts] {
         dict set masters [$inst getName] [[$inst getMaster] getName]
+        dict set places  [$inst getName] [$inst getLocation]
     }
+
+    # Under the mode's case analysis the timer gives the nets behind
+    # test_mode and scan_en no transition, while sign-off checks their slew
+    # in both modes (an inverted test_mode net read 182 ps at its far loads
+    # here and 353.5 ps in sign-off). The case is lifted for the repair.
+    unset_case_analysis [get_ports $mode_ports]
     repair_design -slew_margin $slew_margin
+    foreach port $mode_ports {
+        set_case_analysis 0 [get_ports $port]
+    }
+
+    # Hold on extraction, with the nets that lead from a partition to more
+    # than one register kept from the repair. Delay then goes onto each
+    # register's own branch, not onto an enable that 128 registers share.
+    set kept_nets {}
+    foreach net [shared_nets] {
+        if {![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend kept_nets $net
+        }
+    }
+    repair_timing -hold -hold_margin $extracted_hold_margin
+    foreach net $kept_nets {
+        $net setDoNotTouch 0
+    }
+    puts "top_eco: round $round, [llength $kept_nets] shared nets kept from hold repair"
+
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} continue
@@ -245,11 +386,7 @@ for {set round 0} {$round <= $rounds} {incr round} {
         break
     }
 
-    # Cells that legalizing moves have their nets routed again as well.
-    set places {}
-    foreach inst [$block getInsts] {
-        dict set places [$inst getName] [$inst getLocation]
-    }
+    # Cells that repair or legalizing moves have their nets routed again as well.
     detailed_placement
     foreach inst [$block getInsts] {
         set name [$inst getName]

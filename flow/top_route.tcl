@@ -52,7 +52,13 @@ route_globally $::env(OUT)/congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+
+# Hold is not repaired here. Against the partitions' clock pins, the global
+# route estimate puts the own registers' clock about 50 ps later at FF than
+# extraction does, so paths from a partition into top registers looked short.
+# Hold buffers then went onto the predictor's out_valid logic, which the
+# output slice's 128 data registers share as their enable. The trim stage
+# repairs hold on extraction.
 detailed_placement
 check_placement -verbose
 global_connect
