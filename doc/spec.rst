@@ -1129,6 +1129,21 @@ insertion, and leaves about 200 ps of margin. The top's SRS and prediction
 ports also have 377 ps outside the block, and the register port 3.2 ns of the
 8 ns register clock.
 
+After the I/O ECO the SRS processor takes 45% of the period outside the block
+and the beam-weight block 50% on the prediction outputs. In the functional
+mode the SRS ports, ``srs_tready`` included, therefore get 424 ps and the
+prediction outputs 472 ps, while ``pred_tready`` keeps 377 ps. Every other
+budget, the shift mode included, is as above. An SRS input then leaves 519 ps
+inside the block. The setup uncertainty (28 ps), the 5% derates between a
+launch at the mean arrival and the capture register (up to about 78 ps) and
+the register's setup time (about 17 ps) take about 123 ps of it, which leaves
+about 396 ps at SS for the pin, the input slice and the hold delay that the
+zero minimum delay needs. A prediction output leaves 471 ps inside, of which
+the uncertainty and derates take about 45 ps. The remaining 425 ps cover the
+slice register's clock-to-output (about 75 ps at SS) and the route of about
+150 um from the slice under the predictor's middle to the pins at the east
+end of the south edge's west third.
+
 11.3 Insertion targets
 ----------------------
 
@@ -1140,8 +1155,13 @@ registers at the partitions' leaf arrival and keeps its port registers within
 
 A partition's tree is built of SLVT buffers on M5 with a skew bound of 25 ps,
 and BUFx2 cells between the clock pin and the root bring its port registers
-to the target. Its SRAM clock pins are hung on the register tree after it is
-built, each on a buffer of its own beside the pin.
+to the target. One such stage adds about 17 ps, more than the window allows
+for a last step, so the stage that would pass 250 ps is tried in five smaller
+buffer types and the one that lands nearest is kept, or the stage is left
+out. Its SRAM clock pins are hung on the register tree after it is built,
+each on a buffer of its own beside the pin. The window at FF is taken as one
+band of the same 30 ps width that holds the port registers of both
+partitions, because what the top needs is that the partitions match.
 
 The top feeds the five partition pins from a trunk of its own. The trunk
 runs from ``clk_core`` down the west channel and along the south channel to a
@@ -1149,11 +1169,24 @@ hub at the middle of the die, with a repeater at most every 100 um. From the
 hub every branch has the length of the longest, so a branch to a nearer
 partition first runs away from it and turns, and wire and cells match at
 every corner. The top's own ``clk_core`` registers have a tree of their own
-below a root at the hub, behind a chain of delay buffers, so that their
-clock paths share the trunk with the partitions'. The trunk is built from the
-placement estimate and trimmed once more on the routed and extracted top,
-where a small buffer is put ahead of the leaf of each early branch and delay
-stages are added to or taken from the own tree's chain.
+below a root at the hub, fed by a branch of its own like the partitions',
+so that their clock paths share the trunk with the partitions' and are
+mostly wire at both corners. Fed through delay cells alone (run R10), they
+came 8.7 ps early at SS and 25.5 ps early at FF, because the partitions'
+branches are wire and hardly speed up at FF.
+
+The trunk is built from the placement estimate and trimmed on the routed
+top in rounds. Each round writes the layout, extracts it as sign-off does,
+measures every partition pin and puts a small buffer behind the leaf of each
+early branch, so that only the short nets after the leaf are routed again.
+The step of such a pad is learnt for each branch from the round before
+(about 16 ps), and the changed nets are routed incrementally before the next
+round. In run R10 a pad went ahead of the leaf, the whole branch was routed
+again on other layers, and pad and wire added 19 to 22 ps where the
+placement estimate had given 14 ps. The router's own extraction also spreads
+a wire's capacitance along it where sign-off's lumps it, which made one
+branch 21.1 ps against 32.0 ps, so the rounds measure on sign-off's
+extraction.
 
 12 Power
 ========
@@ -1203,15 +1236,15 @@ output, so the chains invert, and the shift simulation allows for that.
 The chain length follows from the 17 scan-port pairs and the flop count.
 Chains 0 to 15 must be balanced to within 1% (the longest over the shortest,
 less one) and hold at most 3,300 flops each, and chain 16 takes the
-``clk_reg`` flops. The design holds 51,413 scan flops, 51,325 of them on
-``clk_core``, which gives 3,208 a chain when dealt out evenly. Top chains 0 to
-15 hold 3,206 to 3,212 flops (0.19% apart) and chain 16 holds 88. Each top
-chain passes through one chain of every tile, so four flops added to the tile
-lengthen every top chain by one, and the tile can gain about 360 flops before
-chain 15 reaches 3,300. At 100 MHz a pattern shifts in 32.1 us, and in 33 us
-at the limit. The trace of the stitched netlists checks both rules at every
-level, and the shift simulation on the routed netlists passes through all 17
-chains in 6,426 cycles (run R10).
+``clk_reg`` flops. With the track record window the design holds 51,617
+scan flops, 51,529 of them on ``clk_core``, which gives 3,221 a chain when
+dealt out evenly. Top chains 0 to 15 hold 3,218 to 3,224 flops (0.19% apart)
+and chain 16 holds 88. Each top chain passes through one chain of every tile,
+so four flops added to the tile lengthen every top chain by one, and the tile
+can gain about 300 flops before a chain reaches 3,300. At 100 MHz a pattern
+shifts in 32.2 us, and in 33 us at the limit. The trace of the stitched
+netlists checks both rules at every level, and the shift simulation on the
+routed netlists passes through all 17 chains in 6,450 cycles (run R11).
 
 14 Derived sizes and margins
 ============================
@@ -1433,17 +1466,18 @@ FOLD   Tile cells   Flops     Whole design, 4 tiles, predictor and top
 
 FOLD 3 comes nearest the planned 129,000 cells and meets its own latency
 bounds (section 9), so ``FOLD`` is 3. The netlists of the design as built,
-with the clock gates of run R03 in the tile, are given in the following
-table. The top is counted without its partitions.
+with the clock gates of run R03 and the track record window of run R11 in the
+tile, are given in the following table. The top is counted without its
+partitions.
 
 =============== ============ ============ ============ ============ =====
 Level           Planned      Synthesized  Flops        Ceiling      Run
                 cells        cells
 =============== ============ ============ ============ ============ =====
-``kfp_tile``    25,000       47,050       11,137       50,000       R03
-``kfp_pred``    20,000       21,331       4,671        40,000       R04
-``kfp_top``     9,000 own    7,587        2,208        18,000       R05
-Total           129,000      217,118      51,427
+``kfp_tile``    25,000       47,574       11,188       50,000       R11
+``kfp_pred``    20,000       21,567       4,671        40,000       R11
+``kfp_top``     9,000 own    7,608        2,208        18,000       R11
+Total           129,000      219,471      51,631
 =============== ============ ============ ============ ============ =====
 
 The design is about 1.7 times its planned size, for the reasons given in
@@ -1465,67 +1499,83 @@ configuration bus to tiles 2 and 3 (-21.3 ps), were mended by the top's scan
 ends and its timing-driven placement at a lower density (run R10).
 
 Every level was then taken through its clock tree, routing and GDS, and the
-sign-off command was run on it in full, both modes at every corner. The
-results are given in the following table, with setup at SS and hold at FF
-from the sign-off command's extraction. The top's cells are its own, without
-the partitions, and the partitions are timed at the top by their views.
+sign-off command was run on it in full, both modes at every corner, by
+``make signoff`` on a clean checkout (run R11). The results are given in the
+following table, with setup at SS and hold at FF from the sign-off command's
+extraction. The top's cells are its own, without the partitions, and the
+partitions are timed at the top by their views.
 
-=============== ================= ========= ======== ========= ====== ===== ====== ===== =========
-Level           Die (um)          Cells     SLVT     Util.     WNS    TNS   Hold   DRC   Run
-=============== ================= ========= ======== ========= ====== ===== ====== ===== =========
-``kfp_tile``    169.02 x 146.34   56,120    3.4%     55.9%     +53.0  0     +3.6   0     R07, R09
-``kfp_pred``    104.76 x 146.34   29,089    6.9%     53.9%     +3.6   0     +1.3   0     R09
-``kfp_top``     852.768 x 170.10  15,829    6.1%     81.0%     +14.9  0     +10.3  0     R10
-=============== ================= ========= ======== ========= ====== ===== ====== ===== =========
+=============== ================= ========= ======== ========= ====== ===== ====== ===== ========
+Level           Die (um)          Cells     SLVT     Util.     WNS    TNS   Hold   DRC   Verdict
+=============== ================= ========= ======== ========= ====== ===== ====== ===== ========
+``kfp_tile``    169.02 x 146.34   57,057    3.1%     56.4%     +38.2  0     +8.5   0     PASS
+``kfp_pred``    104.76 x 146.34   28,867    3.5%     53.9%     +31.3  0     +8.7   0     PASS
+``kfp_top``     852.768 x 170.10  19,275    7.6%     81.3%     -6.1   -24.1 +10.6  0     FAIL
+=============== ================= ========= ======== ========= ====== ===== ====== ===== ========
 
 WNS, TNS and hold are in ps. The top's utilisation counts the partitions as
 macros. Global routing ended without overflow at every level, detailed
 routing with no violation, and the DRC deck found nothing beyond the classes
-that stock blocks break too. The whole design holds
-269,398 placed cells, 2.09 times the planned 129,000, of which 3.9% are
-SLVT.
+that stock blocks break too. The top misses setup on 7 endpoints from
+``u_pred/out_valid`` into the prediction output slice, and the slew limit on 2
+pins (section 17). The whole design holds 276,370 placed cells, 2.14 times the
+planned 129,000.
 
 Flat timing of the whole design (``tools/run_flat_timing.sh``), with every
 partition's routed netlist and extraction, is given in the following table
-(run R10). Its port budgets count from the mean arrival of all ``clk_core``
-registers, most of them inside the partitions, which lie about 9 ps later at
-SS than the top's own, so the top's port paths read some ps worse here than
-in the top's own sign-off run.
+(run R11). Its port budgets count from the mean arrival of every
+``clk_core`` register of the whole design, SRAMs and clock gates aside, and
+the run stops if a reference pin of the constraints lies more than 0.5 ps
+from that mean.
 
-====== ====== ============ ============ =============================================
+====== ====== ============ ============ ==========================================
 Mode   Corner Setup WNS    Hold WNS     Worst path
-====== ====== ============ ============ =============================================
-func   SS     -0.9 ps      +18.5 ps     ``pred_tready`` into the output slice (setup)
-func   FF     +202.6 ps    -5.8 ps      a scan end flop to ``scan_out[12]`` (hold)
-shift  SS     +548.5 ps    +18.5 ps
-shift  FF     +707.3 ps    -5.8 ps      as in func
-====== ====== ============ ============ =============================================
+====== ====== ============ ============ ==========================================
+func   SS     +4.4 ps      +24.6 ps     ``u_pred`` into the top (setup), inside
+                                        ``u_tile1`` (hold)
+func   FF     +244.9 ps    +8.0 ps      the top's own paths
+shift  SS     +644.0 ps    +24.6 ps     as in func
+shift  FF     +783.4 ps    +8.0 ps      the top's own paths
+====== ====== ============ ============ ==========================================
 
-No path that crosses a partition boundary misses in flat timing.
+Flat timing passes, and no path across a partition boundary misses. It reads
+the path from ``u_pred/out_valid`` at +4.4 ps, where the top's own run reads
+-6.1 ps. The top's run times the predictor by its timing view, which is
+written from the placement estimate of the predictor's wires, and flat
+timing by the predictor's own extraction.
 
 16.1 Clock insertion
 --------------------
 
 The insertion across the hierarchy, from the project's clock report on the
-sign-off extraction (run R10), is given in the following table (ps at SS).
+sign-off extraction (run R11), is given in the following table (ps). The
+window at FF holds the port registers of both partitions in one band of
+30 ps (section 11.3).
 
-========================================== ======== ======== ======== ============ =======
-Group                                      Least    Mean     Most     Target       Result
-========================================== ======== ======== ======== ============ =======
-Tile port registers, tile alone            249.0    257.7    267.7    250 +- 15    miss
-Tile, every register                       244.6    255.5    277.7    300 at most  met
-Predictor port registers, alone            239.0    245.4    247.8    250 +- 15    met
-Predictor, every register                  237.6    243.5    248.1    300 at most  met
-Partition clock pins, flat                 347.2    359.3    373.5    10 spread    miss
-Partition clock pins, top's own view       316.9    327.5    337.5    10 spread    miss
-Top's own ``clk_core`` registers, flat     592.7    603.7    626.1
-Top's registers less partitions' mean      -19.7    -8.7     +13.8    0
-========================================== ======== ======== ======== ============ =======
+========================================== ====== ======== ======== ======== ============ =======
+Group                                      Corner Least    Mean     Most     Target       Result
+========================================== ====== ======== ======== ======== ============ =======
+Tile port registers, tile alone            SS     231.1    241.7    260.5    250 +- 15    miss
+Tile, every register                       SS     231.0    239.6    263.0    300 at most  met
+Predictor port registers, alone            SS     235.5    241.6    244.4    250 +- 15    met
+Predictor, every register                  SS     234.2    239.9    244.7    300 at most  met
+Port registers of both partitions          FF     146.3    152.1    169.2    30 band      met
+Partition clock pins, flat                 SS     372.7    374.7    378.1    10 spread    met
+Partition clock pins, flat                 FF     272.4    276.4    283.2    10 spread    miss
+Top's own ``clk_core`` registers, flat     SS     630.5    634.9    640.7
+Top's registers less partitions' mean      SS     +16.9    +21.3    +27.1    0
+Top's registers less partitions' mean      FF     +18.0    +28.4    +41.8    0
+Top's port registers less own mean         SS     -3.8     +1.6     +5.8     +- 30        met
+Top's port registers less own mean         FF     -6.3     +2.4     +13.5    +- 30        met
+========================================== ====== ======== ======== ======== ============ =======
 
-The flat report takes each partition pin's arrival at its load inside the
-partition, with the partitions' extraction of the wire from the pin, and the
-top's own view takes it at the pin with the partitions' timing views. The two
-disagree by up to 20 ps.
+The tile's port registers spread over 29.4 ps in the frozen outline, against
+11.6 ps on a trial layout of the same RTL in a wider outline, so its window
+is missed at the low end by 3.9 ps. The trim rounds balance the partition
+pins at SS, and tile 2's pin then lies 6.8 ps above the mean at FF. The top's
+own registers lie 21.3 ps after the partitions' mean at SS, because their
+branch was sized on the placement estimate, and the top's port paths still
+meet in flat timing.
 
 17 Known limitations
 ====================
@@ -1536,30 +1586,40 @@ has been relaxed for any of them.
 =============================== ========================================== ==========================================
 Limitation                      Figure                                     Remedy or reason
 =============================== ========================================== ==========================================
-Size                            269,398 placed cells against the planned   none yet, because the working slots and
-                                129,000 (runs R07 to R10)                  the boundary pipeline serve the latency
+Size                            276,370 placed cells against the planned   none yet, because the working slots and
+                                129,000 (run R11)                          the boundary pipeline serve the latency
                                                                            bound and the clock (section 5.6)
 Innovation clip                 each part of e held at +-2, so an outlier  designed behaviour, and the reference
                                 moves the state by at most 2 p_i           filter applies it too (section 4.5)
-Tile port register insertion    249.0 to 267.7 ps at SS, 2.7 ps past the   a finer last stage of root delay and the
-                                window of 250 +- 15 ps (run R09)           port registers on fewer leaves
-Partition clock pins            20.6 ps apart at the pins in the top's     a second trim on the routed top, and
-                                own view, 26.3 ps in flat timing (run      trims of a few ps by the leaf's drive,
-                                R10)                                       since a pad and its new wire add 14 to
-                                                                           22 ps
-Predictor setup margin          +3.6 ps at SS (run R09)                    a path from ``ret0_valid`` that carries
-                                                                           three hold buffers on its input
-Flat port timing at the top     -0.9 ps setup, -5.8 ps hold, on top ports  the flat run counts port budgets from a
-                                only (run R10)                             reference inside the partitions
-Diagonal factor at the top      off-diagonal entries of L stay zero under  the plan asks for the full factor; the
-                                scalar a, q, sigma and one observation     unit testbenches load full factors
-                                per beam, so five tile mutants survive
+State range from full priors    a state result of GAIN2 can leave format   none yet; the validity bound keeps the
+                                F and saturate, 1,294 LSB from the         pivots in range but not the state
+                                reference on one track of seed 3 (section  (section 15.4)
+                                15.4, run R11)
+Mutants seen by the unit bench  two tile mutants (a load counter without   the sign-off command's mutation check
+only                            reset, a queue pop with a request at the   runs the top-level bench, which sees no
+                                head of the queue) survive the top-level   cycle that either changes; the score
+                                bench; the tile's unit bench catches both  passes at 93.3% (run R11)
+Top setup and slew              -6.1 ps on 7 endpoints from                the top's hold repair put 15 hold buffers
+                                ``u_pred/out_valid`` into the output       on the slice's shared enable path; the
+                                slice, and 353.5 ps of slew against 320    slew is on a net that the flow's timer
+                                ps on 2 pins, at SS (run R11)              reads lower than sign-off
+Tile port register insertion    231.1 to 260.5 ps at SS, 3.9 ps below the  the port registers spread over 29.4 ps in
+                                window of 250 +- 15 ps (run R11)           the frozen outline (section 16.1)
+Partition clock pins at FF      10.8 ps apart in flat timing against 10    the trim rounds balance the pins at SS
+                                ps, 5.4 ps at SS (run R11)                 only
+I/O ECO not routed              the moved prediction nets stall at about   routing only the changed nets left 1,000
+                                2,400 router markers in the south channel  to 2,500 markers, and a full signal
+                                beside the clock hub, so the ECO revision  reroute, which closed on an earlier base,
+                                has no layout (run R11)                    moved clock arrivals by 16.6 ps there
 =============================== ========================================== ==========================================
 
 18 RTL freeze
 =============
 
-The RTL is frozen at commit ``312535b`` ("Take the predictor's reset from its
-port in test mode"), the last change to ``rtl/``. The layouts of every level
-(runs R07, R09 and R10) are built from RTL equal to it. After it, an RTL change needs a reason from a
-report, a review or a failing test, and a record in ``runs/``.
+The RTL is frozen at commit ``af7170d`` ("Hold a record access's word in the
+load's word register"), the last change to ``rtl/``. It follows the freeze at
+``312535b`` by the track record window of the architecture, section 13,
+whose reason is design review finding R11 (run R11). The layouts and the
+sign-off of every level in run R11 are built from RTL equal to it. After it,
+an RTL change needs a reason from a report, a review or a failing test, and a
+record in ``runs/``.

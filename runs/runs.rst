@@ -37,6 +37,13 @@ R10     kfp_top, slice unheld      detailed      n/a             n/a        n/a 
 R10     kfp_top, first routed      routed, GDS   +19.1 (flow)    0          +13.4     0         2       145,056
 R10     kfp_top                    routed, GDS   +14.9           0          +10.3     0         0       145,056
 R10     whole design, flat         timing        -0.9            -0.9       -5.8      n/a       n/a     n/a
+R11     kfp_tile, wider outline    routed        +31.7           0          +5.9      0         0       25,082
+R11     kfp_tile                   sign-off      +38.2           0          +8.5      0         0       24,734
+R11     kfp_pred                   sign-off      +31.3           0          +8.7      0         0       15,331
+R11     kfp_top                    sign-off      -6.1            -24.1      +10.6     0         0       145,056
+R11     whole design, flat         timing        +4.4            0          +8.0      n/a       n/a     n/a
+R11     kfp_top, I/O ECO           detailed      n/a             n/a        n/a       n/a       about   145,056
+                                                                                                2,400
 ======  =========================  ============  ==============  =========  ========  ========  ======  ================
 
 2 Records
@@ -55,4 +62,6 @@ r07.rst       tile clock tree, routing, GDS and sign-off
 r08.rst       predictor clock tree, routing, GDS and sign-off
 r09.rst       second sign-off of both partitions
 r10.rst       top scan, clock trunk, routing, GDS and sign-off
+r11.rst       track record window, clock trees, margins, I/O ECO,
+              ``make signoff`` of every level
 ============  =====================================================

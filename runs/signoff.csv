@@ -1,38 +1,38 @@
 name,figure,value
 kfp_pred,bench_fold,3
 kfp_pred,bench_symbol_cycles,132547
-kfp_pred,bench_symbol_end_ns,190766
-kfp_pred,bench_symbol_start_ns,65642
+kfp_pred,bench_symbol_end_ns,354606
+kfp_pred,bench_symbol_start_ns,229482
 kfp_pred,bench_track_latency_cycles,1987
-kfp_pred,cell_area_um2,4231.98
+kfp_pred,cell_area_um2,4234.06
 kfp_pred,core_area_um2,15060.6
 kfp_pred,die_area_um2,15330.6
 kfp_pred,excepted_endpoints,0
 kfp_pred,exceptions,4
-kfp_pred,hold_slack_ns,0.001332
+kfp_pred,hold_slack_ns,0.008678
 kfp_pred,period_ns,0.943
-kfp_pred,power_mw,33.366
-kfp_pred,setup_slack_ns,0.003619
+kfp_pred,power_mw,31.7844
+kfp_pred,setup_slack_ns,0.031327
 kfp_pred,synth_cells,21567
 kfp_pred,timed_endpoints,20172
-kfp_pred,wire_length_um,166697
+kfp_pred,wire_length_um,167466
 kfp_tile,bench_fold,3
 kfp_tile,bench_symbol_cycles,132547
-kfp_tile,bench_symbol_end_ns,190766
-kfp_tile,bench_symbol_start_ns,65642
+kfp_tile,bench_symbol_end_ns,354606
+kfp_tile,bench_symbol_start_ns,229482
 kfp_tile,bench_track_latency_cycles,1987
-kfp_tile,cell_area_um2,9245.43
+kfp_tile,cell_area_um2,9357.34
 kfp_tile,core_area_um2,24395
 kfp_tile,die_area_um2,24734.4
 kfp_tile,excepted_endpoints,0
 kfp_tile,exceptions,4
-kfp_tile,hold_slack_ns,0.003561
+kfp_tile,hold_slack_ns,0.008535
 kfp_tile,period_ns,0.943
-kfp_tile,power_mw,33.2654
-kfp_tile,setup_slack_ns,0.053011
-kfp_tile,synth_cells,47046
-kfp_tile,timed_endpoints,46152
-kfp_tile,wire_length_um,452558
+kfp_tile,power_mw,31.4391
+kfp_tile,setup_slack_ns,0.038182
+kfp_tile,synth_cells,47574
+kfp_tile,timed_endpoints,46356
+kfp_tile,wire_length_um,497134
 kfp_top,bench_fold,3
 kfp_top,bench_symbol_cycles,132547
 kfp_top,bench_symbol_end_ns,190766
