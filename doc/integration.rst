@@ -171,8 +171,8 @@ Register port inputs and outputs       clk_reg  3,200     3,200     40% of 8 ns
 Each budget counts from the mean clock arrival at the top's own registers,
 not from the clock pin. The Liberty models hold the clock insertion in their
 arcs, so a chip timed with the models needs no latency of its own for the
-block. The top's own ``clk_core`` registers lie 634.9 ps after ``clk_core``
-at SS and 460.4 ps at FF in flat timing of run R11.
+block. The top's own ``clk_core`` registers lie about 634 ps after
+``clk_core`` at SS in flat timing of runs R11 and R12.
 
 The inputs are driven by ``BUFx4_ASAP7_75t_L`` and every output drives 10 fF.
 The clock uncertainty is 28 ps for setup and 8 ps for hold, and every delay
@@ -197,20 +197,22 @@ constraints.
 ------------------
 
 The slack of the base revision in the top's sign-off run and in flat timing
-is given in the following table (run R11). The ECO revision has no layout
+is given in the following table (run R12). The ECO revision has no layout
 yet (section 1).
 
 ========================================== ================ ================
 Figure                                     Top's own run    Flat timing
 ========================================== ================ ================
-Setup WNS, func, SS                        -6.1 ps          +4.4 ps
-Hold WNS, func, FF                         +10.6 ps         +8.0 ps
-Setup WNS, shift, SS                       +2,470.8 ps      +644.0 ps
+Setup WNS, func, SS                        +33.7 ps         +37.6 ps
+Hold WNS, func, FF                         +11.1 ps         -19.3 ps
+Setup WNS, shift, SS                       +2,467.7 ps      +659.8 ps
 ========================================== ================ ================
 
-The top's own run misses on 7 endpoints from ``u_pred/out_valid`` into the
-prediction output slice, which flat timing reads as met (specification,
-sections 16 and 17).
+Flat timing misses hold at FF on the SRS input paths, because it counts the
+budgets from the mean arrival of every register of the design, and the top's
+own registers lie 43.9 ps after that mean (specification, sections 16 and
+17). A chip that drives the SRS inputs with no minimum delay must take this
+into account.
 
 4 Clocks and resets
 ===================

@@ -1502,28 +1502,28 @@ Every level was then taken through its clock tree, routing and GDS, and the
 sign-off command was run on it in full, both modes at every corner, by
 ``make signoff`` on a clean checkout (run R11). The results are given in the
 following table, with setup at SS and hold at FF from the sign-off command's
-extraction. The top's cells are its own, without the partitions, and the
-partitions are timed at the top by their views.
+extraction. The top's row is that of run R12, after the fix of its two
+misses in R11 (setup -6.1 ps from ``u_pred/out_valid``, slew on 2 pins). The
+top's cells are its own, without the partitions, and the partitions are
+timed at the top by their views.
 
 =============== ================= ========= ======== ========= ====== ===== ====== ===== ========
 Level           Die (um)          Cells     SLVT     Util.     WNS    TNS   Hold   DRC   Verdict
 =============== ================= ========= ======== ========= ====== ===== ====== ===== ========
 ``kfp_tile``    169.02 x 146.34   57,057    3.1%     56.4%     +38.2  0     +8.5   0     PASS
 ``kfp_pred``    104.76 x 146.34   28,867    3.5%     53.9%     +31.3  0     +8.7   0     PASS
-``kfp_top``     852.768 x 170.10  19,275    7.6%     81.3%     -6.1   -24.1 +10.6  0     FAIL
+``kfp_top``     852.768 x 170.10  17,556    8.4%     81.2%     +33.7  0     +11.1  0     open
 =============== ================= ========= ======== ========= ====== ===== ====== ===== ========
 
 WNS, TNS and hold are in ps. The top's utilisation counts the partitions as
 macros. Global routing ended without overflow at every level, detailed
 routing with no violation, and the DRC deck found nothing beyond the classes
-that stock blocks break too. The top misses setup on 7 endpoints from
-``u_pred/out_valid`` into the prediction output slice, and the slew limit on 2
-pins (section 17). The whole design holds 276,370 placed cells, 2.14 times the
-planned 129,000.
+that stock blocks break too. The whole design holds 274,651 placed cells,
+2.13 times the planned 129,000.
 
 Flat timing of the whole design (``tools/run_flat_timing.sh``), with every
 partition's routed netlist and extraction, is given in the following table
-(run R11). Its port budgets count from the mean arrival of every
+(run R12). Its port budgets count from the mean arrival of every
 ``clk_core`` register of the whole design, SRAMs and clock gates aside, and
 the run stops if a reference pin of the constraints lies more than 0.5 ps
 from that mean.
@@ -1531,26 +1531,24 @@ from that mean.
 ====== ====== ============ ============ ==========================================
 Mode   Corner Setup WNS    Hold WNS     Worst path
 ====== ====== ============ ============ ==========================================
-func   SS     +4.4 ps      +24.6 ps     ``u_pred`` into the top (setup), inside
-                                        ``u_tile1`` (hold)
-func   FF     +244.9 ps    +8.0 ps      the top's own paths
-shift  SS     +644.0 ps    +24.6 ps     as in func
-shift  FF     +783.4 ps    +8.0 ps      the top's own paths
+func   SS     +37.6 ps     +4.3 ps      inside ``u_pred`` (setup), the top (hold)
+func   FF     +248.5 ps    -19.3 ps     ``srs_tdata[63]`` into the SRS slice (hold)
+shift  SS     +659.8 ps    +4.3 ps      the top's own paths
+shift  FF     +786.5 ps    -19.3 ps     as in func
 ====== ====== ============ ============ ==========================================
 
-Flat timing passes, and no path across a partition boundary misses. It reads
-the path from ``u_pred/out_valid`` at +4.4 ps, where the top's own run reads
--6.1 ps. The top's run times the predictor by its timing view, which is
-written from the placement estimate of the predictor's wires, and flat
-timing by the predictor's own extraction.
+Flat timing misses hold at FF on the top's SRS input paths (TNS -614.1 ps),
+because the top's own registers lie 43.9 ps after the design's mean arrival
+at FF (section 16.1). In run R11, before the top's fix, it passed with setup
++4.4 ps and hold +8.0 ps. No path across a partition boundary misses.
 
 16.1 Clock insertion
 --------------------
 
 The insertion across the hierarchy, from the project's clock report on the
-sign-off extraction (run R11), is given in the following table (ps). The
-window at FF holds the port registers of both partitions in one band of
-30 ps (section 11.3).
+sign-off extraction (partitions of run R11, top of run R12), is given in the
+following table (ps). The window at FF holds the port registers of both
+partitions in one band of 30 ps (section 11.3).
 
 ========================================== ====== ======== ======== ======== ============ =======
 Group                                      Corner Least    Mean     Most     Target       Result
@@ -1560,22 +1558,22 @@ Tile, every register                       SS     231.0    239.6    263.0    300
 Predictor port registers, alone            SS     235.5    241.6    244.4    250 +- 15    met
 Predictor, every register                  SS     234.2    239.9    244.7    300 at most  met
 Port registers of both partitions          FF     146.3    152.1    169.2    30 band      met
-Partition clock pins, flat                 SS     372.7    374.7    378.1    10 spread    met
-Partition clock pins, flat                 FF     272.4    276.4    283.2    10 spread    miss
-Top's own ``clk_core`` registers, flat     SS     630.5    634.9    640.7
-Top's registers less partitions' mean      SS     +16.9    +21.3    +27.1    0
-Top's registers less partitions' mean      FF     +18.0    +28.4    +41.8    0
-Top's port registers less own mean         SS     -3.8     +1.6     +5.8     +- 30        met
-Top's port registers less own mean         FF     -6.3     +2.4     +13.5    +- 30        met
+Partition clock pins, flat                 SS     349.4    353.3    358.0    10 spread    met
+Partition clock pins, flat                 FF     258.7    261.2    264.5    10 spread    met
+Top's registers less partitions' mean      SS     +35.9    +41.9    +48.0    0            miss
+Top's registers less partitions' mean      FF     +32.3    +43.9    +55.0    0            miss
+Top's port registers less own mean         SS     -4.7     +0.1     +5.4     +- 30        met
+Top's port registers less own mean         FF     -8.2     +1.2     +11.2    +- 30        met
 ========================================== ====== ======== ======== ======== ============ =======
 
 The tile's port registers spread over 29.4 ps in the frozen outline, against
 11.6 ps on a trial layout of the same RTL in a wider outline, so its window
-is missed at the low end by 3.9 ps. The trim rounds balance the partition
-pins at SS, and tile 2's pin then lies 6.8 ps above the mean at FF. The top's
-own registers lie 21.3 ps after the partitions' mean at SS, because their
-branch was sized on the placement estimate, and the top's port paths still
-meet in flat timing.
+is missed at the low end by 3.9 ps. The trim of run R12 chooses the pads for
+the narrowest spread of the partition pins, which brought them 21 ps earlier
+than in run R11, while the top's own registers stayed at 633.6 ps because
+their branch has no delay stage left to remove. They now lie about 42 ps
+after the partitions' registers, where the plan puts them at the partitions'
+leaf arrival, and the top's SRS input paths miss hold in flat timing.
 
 17 Known limitations
 ====================
@@ -1599,14 +1597,12 @@ Mutants seen by the unit bench  two tile mutants (a load counter without   the s
 only                            reset, a queue pop with a request at the   runs the top-level bench, which sees no
                                 head of the queue) survive the top-level   cycle that either changes; the score
                                 bench; the tile's unit bench catches both  passes at 93.3% (run R11)
-Top setup and slew              -6.1 ps on 7 endpoints from                the top's hold repair put 15 hold buffers
-                                ``u_pred/out_valid`` into the output       on the slice's shared enable path; the
-                                slice, and 353.5 ps of slew against 320    slew is on a net that the flow's timer
-                                ps on 2 pins, at SS (run R11)              reads lower than sign-off
+Flat hold at the top's inputs   -19.3 ps at FF on the SRS input paths      the top's own registers lie 43.9 ps after
+                                (TNS -614.1 ps), in flat timing (run R12)  the partitions' at FF; the trim narrows
+                                                                           the pins' spread but does not align the
+                                                                           own registers with the partitions' leaves
 Tile port register insertion    231.1 to 260.5 ps at SS, 3.9 ps below the  the port registers spread over 29.4 ps in
                                 window of 250 +- 15 ps (run R11)           the frozen outline (section 16.1)
-Partition clock pins at FF      10.8 ps apart in flat timing against 10    the trim rounds balance the pins at SS
-                                ps, 5.4 ps at SS (run R11)                 only
 I/O ECO not routed              the moved prediction nets stall at about   routing only the changed nets left 1,000
                                 2,400 router markers in the south channel  to 2,500 markers, and a full signal
                                 beside the clock hub, so the ECO revision  reroute, which closed on an earlier base,

@@ -185,6 +185,11 @@ wall times were these::
     PASS  signoff_kfp_tile     5249 s
     FAIL  signoff_kfp_top      (slack and electrical, below)
 
+The top's run was stopped in its DRC check, after every other check had
+ended, once its verdict was settled by the two failed checks and their fix
+was committed; the project's checks below were run by hand on the run's
+netlists and extraction.
+
 The figures of each level are given in the following table (setup at SS and
 hold at FF in ps, both modes, from the sign-off command's extraction).
 

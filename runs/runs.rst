@@ -42,6 +42,8 @@ R11     kfp_tile                   sign-off      +38.2           0          +8.5
 R11     kfp_pred                   sign-off      +31.3           0          +8.7      0         0       15,331
 R11     kfp_top                    sign-off      -6.1            -24.1      +10.6     0         0       145,056
 R11     whole design, flat         timing        +4.4            0          +8.0      n/a       n/a     n/a
+R12     kfp_top                    sign-off      +33.7           0          +11.1     0         0       145,056
+R12     whole design, flat         timing        +37.6           0          -19.3     n/a       n/a     n/a
 R11     kfp_top, I/O ECO           detailed      n/a             n/a        n/a       n/a       about   145,056
                                                                                                 2,400
 ======  =========================  ============  ==============  =========  ========  ========  ======  ================
@@ -64,4 +66,5 @@ r09.rst       second sign-off of both partitions
 r10.rst       top scan, clock trunk, routing, GDS and sign-off
 r11.rst       track record window, clock trees, margins, I/O ECO,
               ``make signoff`` of every level
+r12.rst       the top's hold repair on extraction, top sign-off again
 ============  =====================================================
