@@ -205,7 +205,7 @@ Figure                                     Top's own run    Flat timing
 ========================================== ================ ================
 Setup WNS, func, SS                        +33.7 ps         +37.6 ps
 Hold WNS, func, FF                         +11.1 ps         -19.3 ps
-Setup WNS, shift, SS                       +2,467.7 ps      +659.8 ps
+Setup WNS, shift, SS                       +659.9 ps        +659.8 ps
 ========================================== ================ ================
 
 Flat timing misses hold at FF on the SRS input paths, because it counts the

@@ -1512,7 +1512,7 @@ Level           Die (um)          Cells     SLVT     Util.     WNS    TNS   Hold
 =============== ================= ========= ======== ========= ====== ===== ====== ===== ========
 ``kfp_tile``    169.02 x 146.34   57,057    3.1%     56.4%     +38.2  0     +8.5   0     PASS
 ``kfp_pred``    104.76 x 146.34   28,867    3.5%     53.9%     +31.3  0     +8.7   0     PASS
-``kfp_top``     852.768 x 170.10  17,556    8.4%     81.2%     +33.7  0     +11.1  0     open
+``kfp_top``     852.768 x 170.10  17,556    8.4%     81.1%     +33.7  0     +11.1  0     PASS
 =============== ================= ========= ======== ========= ====== ===== ====== ===== ========
 
 WNS, TNS and hold are in ps. The top's utilisation counts the partitions as

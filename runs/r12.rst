@@ -48,7 +48,7 @@ sign-off command and the project's clock report).
 Figure                              R11          R12
 =================================== ============ ============
 Setup WNS, func, SS                 -6.1         +33.7
-Setup WNS, shift, SS                +2,470.8     +2,467.7
+Setup WNS, shift, SS                not read     +659.9
 Hold WNS, FF, both modes            +10.6        +11.1
 Slew, worst pin at SS (limit 320)   353.5        238
 Hold buffers in the top             5,795        4,077
@@ -59,12 +59,20 @@ Flat setup, func SS                 +4.4         +37.6
 Flat hold, FF                       +8.0         -19.3
 =================================== ============ ============
 
-Every check of the top's sign-off run but DRC had passed when this record
-was written, with DRC through 135 of its 310 windows::
+The top's sign-off run, with ``--record``, took 5,453 s and ended as
+follows::
 
     PASS  slack        42 of 42 items passed
     PASS  electrical   13 of 13 items passed
-    PASS  clocks, ir, lvs, routing, mutants, coverage, gatesim and the rest
+    PASS  drc          3 of 3 items passed, 5443 s
+            note: 175814 markers lie in 16 rules that stock blocks break too, and are not judged
+    PASS  levels       2 of 2 items passed
+    SIGNOFF PASS kfp_top: 28 passed; not applicable: lock, frozen, antenna,
+    rebuilt, faults, record
+
+Its figures: 17,556 own placed cells, 81.1% with the partitions as macros,
+IR drop 1.49%, 162.6 mW for the whole block, mutants 100% (control 80%),
+coverage 99.2% of lines and 98.9% of branches.
 
 
 Flat timing now misses hold at FF by up to 19.3 ps (TNS -614.1 ps) on the

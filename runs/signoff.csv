@@ -35,20 +35,20 @@ kfp_tile,timed_endpoints,46356
 kfp_tile,wire_length_um,497134
 kfp_top,bench_fold,3
 kfp_top,bench_symbol_cycles,132547
-kfp_top,bench_symbol_end_ns,190766
-kfp_top,bench_symbol_start_ns,65642
+kfp_top,bench_symbol_end_ns,354606
+kfp_top,bench_symbol_start_ns,229482
 kfp_top,bench_track_latency_cycles,1987
-kfp_top,cell_area_um2,2100.67
+kfp_top,cell_area_um2,2181.65
 kfp_top,core_area_um2,143952
 kfp_top,die_area_um2,145056
 kfp_top,excepted_endpoints,372
 kfp_top,exceptions,16
-kfp_top,hold_slack_ns,0.010289
+kfp_top,hold_slack_ns,0.01108
 kfp_top,max_delays_ns,0.943
 kfp_top,period_ns,0.943
-kfp_top,power_mw,171.542
-kfp_top,setup_slack_ns,0.014927
-kfp_top,synth_cells,7581
-kfp_top,timed_endpoints,12631
+kfp_top,power_mw,162.622
+kfp_top,setup_slack_ns,0.033692
+kfp_top,synth_cells,7603
+kfp_top,timed_endpoints,12647
 kfp_top,track_latency_over_cycles,-563
-kfp_top,wire_length_um,465521
+kfp_top,wire_length_um,469413
