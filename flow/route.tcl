@@ -21,6 +21,64 @@ set_global_routing_layer_adjustment M2-M6 0.25
 global_route -congestion_report_file $::env(OUT)/congestion.rpt -verbose
 
 # ---------------------------------------------------------------------------
+# Port register leaves
+# ---------------------------------------------------------------------------
+# The placement estimate misjudged single leaves of the tree by -12 to +4 ps
+# against sign-off's extraction, and the tile's port registers came out over
+# 29.4 ps (run R11). The global routes' estimate reads every leaf 17 +- 2 ps
+# late but keeps their order, so a leaf whose port registers lie more than
+# port_spread_goal ahead of the latest gets a pad in front of it here.
+set port_spread_goal 20.0
+set leaf_pad_master  BUFx2_ASAP7_75t_SL
+
+proc port_leaves {registers} {
+    set leaves {}
+    dict for {name pin} $registers {
+        set time [clock_arrival $pin SS]
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        dict lappend leaves [get_full_name [get_cells -of_objects $driver]] $time
+    }
+    return $leaves
+}
+
+set block [ord::get_db_block]
+set port_registers [port_register_pins]
+set pads 0
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -global_routing
+    set leaves [port_leaves $port_registers]
+    set latest [tcl::mathfunc::max {*}[concat {*}[dict values $leaves]]]
+    set earliest [tcl::mathfunc::min {*}[concat {*}[dict values $leaves]]]
+    puts [format "route: round %d, port registers %.1f to %.1f ps at SS on global routes" $round $earliest $latest]
+    set early {}
+    dict for {leaf times} $leaves {
+        if {[tcl::mathfunc::min {*}$times] < $latest - $port_spread_goal} {
+            lappend early $leaf
+        }
+    }
+    if {![llength $early]} break
+    foreach leaf $early {
+        set inst [$block findInst $leaf]
+        set input [$inst findITerm A]
+        set upper [$input getNet]
+        set net [odb::dbNet_create $block ${leaf}_pad_net_$round]
+        $net setSigType CLOCK
+        set pad [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_pad_master] ${leaf}_pad_$round]
+        $input disconnect
+        [$pad findITerm A] connect $upper
+        [$pad findITerm Y] connect $net
+        $input connect $net
+        lassign [$inst getLocation] x y
+        $pad setLocation $x $y
+        $pad setPlacementStatus PLACED
+        incr pads
+    }
+    puts "route: round $round, [llength $early] port register leaves padded"
+    global_route -congestion_report_file $::env(OUT)/congestion.rpt
+}
+puts "route: $pads leaf pads"
+
+# ---------------------------------------------------------------------------
 # Repair on global routes
 # ---------------------------------------------------------------------------
 estimate_parasitics -global_routing
