@@ -44,8 +44,12 @@ TOP_LEFS  := $(foreach box,$(BOXES_kfp_top),$(BUILD)/$(box)/abstract/$(box).lef)
 TOP_VIEWS := $(foreach box,$(BOXES_kfp_top),$(BUILD)/$(box)/abstract/$(box).SS.lib)
 TOP_CORNER_VIEWS := $(foreach box,$(BOXES_kfp_top),$(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(box)/abstract/$(box).$(corner).lib))
 TOP_CHAINS := $(foreach box,$(BOXES_kfp_top),$(BUILD)/$(box)/scan/chains.txt)
+TOP_TREES  := $(foreach box,$(BOXES_kfp_top),$(BUILD)/$(box)/route/insertion.txt)
+$(TOP_TREES): %/route/insertion.txt: %/route/route.odb
+	@test -f $@
+
 TOP_ENV    = LEVEL=kfp_top NETLIST=$(BUILD)/kfp_top/synth/kfp_top.v SDC=constraints/kfp_top.func.sdc \
-             ABSTRACT_LEFS="$(TOP_LEFS)" ABSTRACT_VIEWS="$(TOP_VIEWS)"
+             ABSTRACT_LEFS="$(TOP_LEFS)" ABSTRACT_VIEWS="$(TOP_VIEWS)" PARTITION_INSERTION="$(TOP_TREES)"
 
 # top_stage_rules STAGE INPUT-FILE OUTPUT-FILE [MORE-INPUTS]
 define top_stage_rules
@@ -65,7 +69,7 @@ $(eval $(call top_stage_rules,pdn,$(BUILD)/kfp_top/floorplan/floorplan.odb,pdn.o
 $(eval $(call top_stage_rules,scan,$(BUILD)/kfp_top/pdn/pdn.odb,scan.odb,$(TOP_CHAINS)))
 $(eval $(call top_stage_rules,place,$(BUILD)/kfp_top/scan/scan.odb,place.odb))
 $(eval $(call top_stage_rules,global_route,$(BUILD)/kfp_top/place/place.odb,channels.txt))
-$(eval $(call top_stage_rules,cts,$(BUILD)/kfp_top/place/place.odb,cts.odb,$(TOP_CORNER_VIEWS) flow/top_corners.tcl flow/top_clock.tcl flow/corners.tcl tools/layout.mk))
+$(eval $(call top_stage_rules,cts,$(BUILD)/kfp_top/place/place.odb,cts.odb,$(TOP_CORNER_VIEWS) $(TOP_TREES) flow/top_corners.tcl flow/top_clock.tcl flow/corners.tcl tools/layout.mk))
 
 # Picture of the placed top, with the abstracts for the partitions
 $(BUILD)/kfp_top/place/kfp_top_placed.png: $(BUILD)/kfp_top/place/place.odb flow/top_picture.tcl

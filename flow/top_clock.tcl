@@ -5,8 +5,22 @@
 set pad_master   BUFx2_ASAP7_75t_SL
 set delay_master BUFx2_ASAP7_75t_L
 
-# Every partition holds its port registers this far behind its clock pin.
-set leaf_insertion 250.0
+# Partition registers' mean arrival behind the clock pin, by partition and
+# corner, from each partition's report of its routed tree
+set leaf_insertion {}
+foreach file $::env(PARTITION_INSERTION) {
+    set partition [file tail [file dirname [file dirname $file]]]
+    set channel [open $file r]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(\S+)\s+all_registers\s+(\d+)\s+\S+\s+(\S+)} $line -> corner count mean]} {
+            dict set leaf_insertion $partition $corner [list $count $mean]
+        }
+    }
+    close $channel
+    if {![dict exists $leaf_insertion $partition SS] || ![dict exists $leaf_insertion $partition FF]} {
+        error "top_clock: no SS and FF rows of all_registers in $file"
+    }
+}
 
 # Against the partition pins, the placement estimate reads the own
 # registers this much later than sign-off's extraction of the routed wires
@@ -82,24 +96,58 @@ proc balance_partition_pins {estimate tag} {
     return [spread_of [partition_arrivals SS]]
 }
 
+# Mean arrival of every partition register at one corner, weighted by the
+# partitions' register counts
+proc partition_leaf_arrival {corner} {
+    global leaf_insertion
+    set weight 0
+    set sum 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![[$inst getMaster] isBlock] || [$inst findITerm clk_core] eq "NULL"} continue
+        if {![dict exists $leaf_insertion $master]} {
+            error "top_clock: no tree report of $master"
+        }
+        lassign [dict get $leaf_insertion $master $corner] count mean
+        set pin [top_arrival [get_pins [$inst getName]/clk_core] $corner clk_core]
+        set sum [expr {$sum + $count * ($pin + $mean)}]
+        incr weight $count
+    }
+    if {$weight == 0} {
+        error "top_clock: no partition with a tree report"
+    }
+    return [expr {$sum / $weight}]
+}
+
+# Own registers less the partitions' registers, the mean of SS and FF. The
+# partitions' clock is mostly wire and the own tree mostly cells, which
+# scale apart from SS to FF (run R12: 41.9 ps late at SS, 43.9 ps at FF), so
+# both corners count.
+proc own_offset {} {
+    set registers [own_register_pins clk_core]
+    set sum 0.0
+    foreach corner {SS FF} {
+        lassign [top_spread $registers $corner clk_core] - - mean -
+        set sum [expr {$sum + $mean - [partition_leaf_arrival $corner]}]
+    }
+    return [expr {$sum / 2.0}]
+}
+
 # Delay buffers between the hub and the own tree's root are added or taken
 # out until the own clk_core registers lie within half a stage of the
-# partitions' leaf arrival at SS, as the routed wires will give it.
+# partitions' leaf arrival, as the routed wires will give it.
 proc place_own_registers {estimate tag} {
-    global delay_master leaf_insertion own_estimate_excess
+    global delay_master own_estimate_excess
     set block [ord::get_db_block]
     set root [$block findInst clk_own_root]
-    set registers [own_register_pins clk_core]
-    set pins [partition_arrivals SS]
-    set target [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins] + $leaf_insertion + $own_estimate_excess}]
-    set step 17.0
+    set step 14.0
     for {set round 0} {$round < 24} {incr round} {
-        lassign [top_spread $registers SS clk_core] - - mean -
-        puts [format "top_clock: %s round %d, own registers at %.1f ps, target %.1f ps" $tag $round $mean $target]
+        set offset [expr {[own_offset] - $own_estimate_excess}]
+        puts [format "top_clock: %s round %d, own registers %+.1f ps from the partitions' registers" $tag $round $offset]
         set driver [[[[$root findITerm A] getNet] getFirstOutput] getInst]
-        if {$mean < $target - $step / 2} {
+        if {$offset < -$step / 2} {
             buffer_ahead $root $delay_master clk_own_delay_$tag$round
-        } elseif {$mean > $target + $step / 2 && [string match clk_own_delay_* [$driver getName]]} {
+        } elseif {$offset > $step / 2 && [string match clk_own_delay_* [$driver getName]]} {
             set input [[$driver findITerm A] getNet]
             set output [[$driver findITerm Y] getNet]
             unset_dont_touch [get_cells [list [$root getName] [$driver getName]]]
@@ -109,10 +157,9 @@ proc place_own_registers {estimate tag} {
             [$root findITerm A] connect $input
             set_dont_touch [get_cells [$root getName]]
         } else {
-            return [expr {$mean - $target}]
+            return $offset
         }
         {*}$estimate
     }
-    lassign [top_spread $registers SS clk_core] - - mean -
-    return [expr {$mean - $target}]
+    return [expr {[own_offset] - $own_estimate_excess}]
 }

@@ -83,13 +83,17 @@ set branch_stages [expr {max(1, int(ceil(double($branch_length) / $repeater_pitc
 
 # branch NAME END_X END_Y: repeaters from the hub along the south channel to
 # a leaf buffer at the end, which drives the net returned
-proc branch {name end_x end_y} {
+proc branch {name end_x end_y {stages -1}} {
     global hub_net hub_x trunk_y branch_length branch_stages trunk_master leaf_master
+    if {$stages < 0} {
+        set stages $branch_stages
+    }
+    set length [expr {double($branch_length) * $stages / $branch_stages}]
     set toward [expr {$end_x >= $hub_x ? 1 : -1}]
-    set turn [expr {($branch_length - abs($end_x - $hub_x)) / 2.0}]
+    set turn [expr {($length - abs($end_x - $hub_x)) / 2.0}]
     set net $hub_net
-    for {set stage 0} {$stage < $branch_stages} {incr stage} {
-        set along [expr {double($branch_length) * $stage / $branch_stages}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set along [expr {$length * $stage / $stages}]
         if {$along <= $turn} {
             set x [expr {$hub_x - $toward * $along}]
         } else {
@@ -142,7 +146,70 @@ dict for {name iterm} $partition_iterms {
     $iterm connect [branch $name $pin_x [expr {$pin_y - [dbu 2.0]}]]
 }
 
+# ---------------------------------------------------------------------------
+# Trunk buffers on fixed sites
+# ---------------------------------------------------------------------------
+# Legalizing spread the six buffers planned at the hub up to 37 um along the
+# channel, which made the branch to u_tile2 60 um longer than the others and
+# about 20 ps late at SS and FF alike. Pads, which are cells, cannot even
+# that out at both corners. The trunk's buffers therefore go onto the
+# nearest free sites, a row apart where two fall on one spot, and stay there.
+proc fix_trunk_sites {} {
+    set block [ord::get_db_block]
+    set rows {}
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x y
+        dict set rows $y [list $x [$row getOrient] [[$row getSite] getWidth] [[$row getSite] getHeight]]
+    }
+    set heights [lsort -integer [dict keys $rows]]
+    set taken {}
+    set loose {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^clk_(trunk|\S+)_buffer_\d+$|^clk_own_root$} $name]} continue
+        if {[$inst getPlacementStatus] eq "FIRM"} {
+            set box [$inst getBBox]
+            lappend taken [list [$box yMin] [$box xMin] [$box xMax]]
+        } else {
+            lappend loose $inst
+        }
+    }
+    foreach inst $loose {
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set index 0
+        foreach height $heights {
+            if {$height <= $y} {
+                set index [lsearch -exact $heights $height]
+            }
+        }
+        for {set try 0} {$try < 24} {incr try} {
+            set row_index [expr {$index + ($try % 2 ? ($try + 1) / 2 : -$try / 2)}]
+            set row_y [lindex $heights $row_index]
+            lassign [dict get $rows $row_y] origin orient site_width -
+            set site_x [expr {$origin + round(double($x - $origin) / $site_width) * $site_width}]
+            set free 1
+            foreach other $taken {
+                lassign $other other_y low high
+                if {$other_y == $row_y && $site_x < $high && $site_x + $width > $low} {
+                    set free 0
+                    break
+                }
+            }
+            if {$free} break
+        }
+        if {!$free} {
+            error "top_cts: no free site for [$inst getName]"
+        }
+        $inst setOrient $orient
+        $inst setLocation $site_x $row_y
+        $inst setPlacementStatus FIRM
+        lappend taken [list $row_y $site_x [expr {$site_x + $width}]]
+    }
+}
+
 # Legal places before the pins are measured
+fix_trunk_sites
 detailed_placement
 
 # ---------------------------------------------------------------------------
@@ -154,6 +221,50 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_partition_pins {estimate_parasitics -placement} tree
+
+# ---------------------------------------------------------------------------
+# Own branch length
+# ---------------------------------------------------------------------------
+# The own tree takes longer than a partition's, so with a full-length branch
+# the own registers came 42 ps after the partitions' registers at SS and 44
+# ps at FF, with no delay stage left to take out (run R12). The branch loses
+# whole stages until the own registers come no later than half a delay
+# stage, and delay buffers then bring them in.
+proc rebuild_own_branch {stages} {
+    global hub_x trunk_y
+    set block [ord::get_db_block]
+    set root [$block findInst clk_own_root]
+    set doomed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match clk_own_buffer_* $name] || $name eq "clk_own_leaf"} {
+            lappend doomed $inst
+        }
+    }
+    unset_dont_touch [get_cells [list clk_own_root {*}[lmap inst $doomed {$inst getName}]]]
+    set nets [lmap inst $doomed {[$inst findITerm Y] getNet}]
+    foreach inst $doomed {
+        odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+        odb::dbNet_destroy $net
+    }
+    set feed [branch own $hub_x [expr {$trunk_y + [dbu 1.0]}] $stages]
+    [$root findITerm A] connect $feed
+    set_dont_touch [get_cells clk_own_root]
+}
+
+set own_stages $branch_stages
+while {$own_stages > 0} {
+    set offset [expr {[own_offset] - $own_estimate_excess}]
+    puts [format "top_cts: own branch of %d stages, own registers %+.1f ps from the partitions' registers" $own_stages $offset]
+    if {$offset <= 7.0} break
+    incr own_stages -1
+    rebuild_own_branch $own_stages
+    fix_trunk_sites
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # ---------------------------------------------------------------------------
 # Own registers at the partitions' leaf arrival

@@ -178,18 +178,21 @@ proc pin_driver {name} {
     return [[[[[$block findInst $name] findITerm clk_core] getNet] getFirstOutput] getInst]
 }
 
-# Pads for each branch that leave the narrowest spread, with the fewest pads
-# on a tie. Every count up to one past the latest pin is tried, because a
-# branch rounded to its nearest count can come out as late as it was early
-# (8.3 to 15.3 ps in a last round).
-proc plan_pads {pins steps} {
-    set latest [tcl::mathfunc::max {*}[dict values $pins]]
+# Pads for each branch that leave the narrowest spread, the wider of SS and
+# FF, with the fewest pads on a tie. A pad is a cell and shrinks more from SS
+# to FF than a branch's wire, so padding early branches to a late one that is
+# mostly wire opened the pins to 15.2 ps at FF while they met at SS. Every
+# count from one pad out (where the branch has one of this stage's) to one
+# past the latest pin is tried.
+proc plan_pads {pins steps removable} {
+    set latest [tcl::mathfunc::max {*}[dict values [dict get $pins SS]]]
     set plans [list {}]
-    dict for {name time} $pins {
-        set most [expr {int(ceil(($latest - $time) / [dict get $steps $name]))}]
+    dict for {name time} [dict get $pins SS] {
+        set most [expr {int(ceil(($latest - $time) / [dict get $steps SS $name]))}]
+        set least [expr {[dict exists $removable $name] ? -1 : 0}]
         set next {}
         foreach plan $plans {
-            for {set count 0} {$count <= $most} {incr count} {
+            for {set count $least} {$count <= $most} {incr count} {
                 lappend next [dict replace $plan $name $count]
             }
         }
@@ -199,11 +202,15 @@ proc plan_pads {pins steps} {
     set best_spread Inf
     set best_pads 0
     foreach plan $plans {
-        set expected [dict map {name time} $pins {
-            expr {$time + [dict get $plan $name] * [dict get $steps $name]}
-        }]
-        set spread [expr {round([spread_of $expected] * 10) / 10.0}]
-        set pads [tcl::mathop::+ {*}[dict values $plan]]
+        set spread 0.0
+        foreach corner {SS FF} {
+            set expected [dict map {name time} [dict get $pins $corner] {
+                expr {$time + [dict get $plan $name] * [dict get $steps $corner $name]}
+            }]
+            set spread [expr {max($spread, [spread_of $expected])}]
+        }
+        set spread [expr {round($spread * 10) / 10.0}]
+        set pads [tcl::mathop::+ {*}[lmap count [dict values $plan] {expr {abs($count)}}]]
         if {$spread < $best_spread || ($spread == $best_spread && $pads < $best_pads)} {
             set best $plan
             set best_spread $spread
@@ -216,62 +223,71 @@ proc plan_pads {pins steps} {
 # ---------------------------------------------------------------------------
 # Trim rounds
 # ---------------------------------------------------------------------------
-# Each round measures the pins and the own registers at SS on sign-off's
-# extraction, adds pads to early branches (or takes one from a branch that
-# came out latest), routes the changed nets again and extracts afresh. A
-# pad's step is learnt per branch from the round before. Behind the leaf, a
-# pad added 16 ps at SS on every branch measured.
+# Each round measures the pins and the own registers at SS and FF on
+# sign-off's extraction, adds pads to early branches (or takes one out),
+# routes the changed nets again and extracts afresh. A pad's step is learnt
+# per branch and corner from the round before. Behind the leaf, a pad added
+# 16 ps at SS on every branch measured.
 set pin_tolerance 4.0
-set pad_model     16.0
-set delay_step    17.0
+set pad_model     {SS 16.0 FF 10.0}
+set delay_step    14.0
 set rounds        4
-set pad_steps     {}
+set pad_steps     {SS {} FF {}}
 set before        {}
 set added_pads    {}
 set report [open $out/trims.txt w]
-puts $report [format "%-6s %-8s %9s %6s %9s %s" round branch ss_ps pads step_ps action]
+puts $report [format "%-6s %-8s %9s %9s %6s %9s %9s %s" round branch ss_ps ff_ps pads ss_step ff_step action]
+
+proc pad_step {corner name} {
+    global pad_steps pad_model
+    if {[dict exists $pad_steps $corner $name]} {
+        return [dict get $pad_steps $corner $name]
+    }
+    return [dict get $pad_model $corner]
+}
 
 for {set round 0} {$round <= $rounds} {incr round} {
     extract round$round
-    set pins [partition_arrivals SS]
+    set pins [dict create SS [partition_arrivals SS] FF [partition_arrivals FF]]
 
     # Steps measured from the last round's pads
     dict for {name count} $added_pads {
-        if {$count != 0 && [dict exists $before $name]} {
-            set step [expr {([dict get $pins $name] - [dict get $before $name]) / $count}]
-            if {$step > 5.0} {
-                dict set pad_steps $name $step
+        if {$count == 0 || ![dict exists $before SS $name]} continue
+        foreach corner {SS FF} {
+            set step [expr {([dict get $pins $corner $name] - [dict get $before $corner $name]) / $count}]
+            if {$step > 3.0} {
+                dict set pad_steps $corner $name $step
             }
         }
     }
     set before $pins
     set added_pads {}
 
-    set latest [tcl::mathfunc::max {*}[dict values $pins]]
-    set spread [spread_of $pins]
+    set spread [expr {max([spread_of [dict get $pins SS]], [spread_of [dict get $pins FF]])}]
     set registers [own_register_pins clk_core]
     lassign [top_spread $registers SS clk_core] - - own_mean -
-    set pin_mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
-    set own_target [expr {$pin_mean + $leaf_insertion}]
-    puts [format "top_eco: round %d, pins %s, spread %.1f ps, own registers %.1f ps against %.1f ps" $round \
-        [join [lmap {name time} $pins {format "%s %.1f" $name $time}] ", "] $spread $own_mean $own_target]
+    set own_from_leaves [own_offset]
+    puts [format "top_eco: round %d, pins at SS %s, spread %.1f ps at SS and %.1f ps at FF, own registers at %.1f ps, %+.1f ps from the partitions' registers" \
+        $round [join [lmap {name time} [dict get $pins SS] {format "%s %.1f" $name $time}] ", "] \
+        [spread_of [dict get $pins SS]] [spread_of [dict get $pins FF]] $own_mean $own_from_leaves]
 
     # Pads by branch
     set changes {}
-    set last_name [lindex [lsort -real -stride 2 -index 1 -decreasing $pins] 0]
-    set second [lindex [lsort -real -decreasing [dict values $pins]] 1]
-    set last_step [expr {[dict exists $pad_steps $last_name] ? [dict get $pad_steps $last_name] : $pad_model}]
-    if {$spread > $pin_tolerance && [string match clk_*_pad_eco* [[pin_driver $last_name] getName]] \
-            && $latest - $last_step > $second - $pin_tolerance} {
-        dict set changes $last_name -1
-    } elseif {$spread > $pin_tolerance} {
-        set steps [dict map {name time} $pins {
-            expr {[dict exists $pad_steps $name] ? [dict get $pad_steps $name] : $pad_model}
-        }]
-        lassign [plan_pads $pins $steps] plan expected
+    if {$spread > $pin_tolerance} {
+        set steps [dict create]
+        set removable [dict create]
+        dict for {name time} [dict get $pins SS] {
+            foreach corner {SS FF} {
+                dict set steps $corner $name [pad_step $corner $name]
+            }
+            if {[string match clk_*_pad_eco* [[pin_driver $name] getName]]} {
+                dict set removable $name 1
+            }
+        }
+        lassign [plan_pads $pins $steps $removable] plan expected
         if {$expected < $spread - 0.5} {
             dict for {name count} $plan {
-                if {$count > 0} {
+                if {$count != 0} {
                     dict set changes $name $count
                 }
             }
@@ -281,15 +297,16 @@ for {set round 0} {$round <= $rounds} {incr round} {
     # Own delay, when out by more than half a stage. A stage taken out or put
     # in moves hold on the paths between the top and the partitions by about
     # 10 ps at FF, which the 16 ps of hold margin of the route stage covers.
-    set stages [expr {int(round(($own_target - $own_mean) / $delay_step))}]
+    set stages [expr {int(round(-$own_from_leaves / $delay_step))}]
 
-    dict for {name time} $pins {
-        set step [expr {[dict exists $pad_steps $name] ? [dict get $pad_steps $name] : $pad_model}]
+    dict for {name time} [dict get $pins SS] {
         set change [expr {[dict exists $changes $name] ? [dict get $changes $name] : 0}]
-        puts $report [format "%-6d %-8s %9.1f %6d %9.1f %+d pads" $round $name $time \
-            [llength [get_cells -quiet clk_${name}_pad_*]] $step $change]
+        puts $report [format "%-6d %-8s %9.1f %9.1f %6d %9.1f %9.1f %+d pads" $round $name $time \
+            [dict get $pins FF $name] [llength [get_cells -quiet clk_${name}_pad_*]] \
+            [pad_step SS $name] [pad_step FF $name] $change]
     }
-    puts $report [format "%-6d %-8s %9.1f %6s %9.1f %+d stages, target %.1f ps" $round own $own_mean - $delay_step $stages $own_target]
+    puts $report [format "%-6d %-8s %9.1f %9s %6s %9.1f %9s %+d stages, %+.1f ps from the partitions' registers" \
+        $round own $own_mean - - $delay_step - $stages $own_from_leaves]
     if {$round == $rounds} {
         break
     }
