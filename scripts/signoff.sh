@@ -34,34 +34,39 @@ step() {
 }
 
 # ---------------------------------------------------------------------------
-# Layout
+# Partitions
 # ---------------------------------------------------------------------------
+# Each partition's sign-off starts once its layout is done and runs beside
+# the top's layout. The top's levels check reads the partitions' runs.
 step tile_layout make THREADS="$threads" tile-final tile-abstract
 tile=$?
 step pred_layout make THREADS="$threads" pred-final pred-abstract
 pred=$?
+[ $tile -eq 0 ] && step signoff_kfp_tile signoff run signoff/kfp_tile.toml -j 4 --record &
+tile_run=$!
+[ $pred -eq 0 ] && step signoff_kfp_pred signoff run signoff/kfp_pred.toml -j 4 --record &
+pred_run=$!
+
+# ---------------------------------------------------------------------------
+# Top, both revisions
+# ---------------------------------------------------------------------------
 top=1
 eco=1
 if [ $tile -eq 0 ] && [ $pred -eq 0 ]; then
-    step top_layout make THREADS="$threads" top-final
+    step top_layout make THREADS=4 top-final
     top=$?
 fi
 if [ $top -eq 0 ]; then
-    step eco_layout make THREADS="$threads" eco-final
+    step eco_layout make THREADS=4 eco-final
     eco=$?
     step eco_clock make eco-clock
-    step views make -k THREADS="$threads" views
+    step views make -k THREADS=4 views
 fi
+wait $tile_run $pred_run
 
-# ---------------------------------------------------------------------------
-# Sign-off, partitions first: the top's levels check reads their runs
-# ---------------------------------------------------------------------------
-# The partitions' runs go side by side, then the top's.
-[ $tile -eq 0 ] && step signoff_kfp_tile signoff run signoff/kfp_tile.toml -j 4 --record &
-[ $pred -eq 0 ] && step signoff_kfp_pred signoff run signoff/kfp_pred.toml -j 4 --record &
+[ $top -eq 0 ] && step signoff_kfp_top signoff run signoff/kfp_top.toml -j 4 --record &
+[ $eco -eq 0 ] && step signoff_kfp_top_eco signoff run signoff/kfp_top_eco.toml -j 4 --record &
 wait
-[ $top -eq 0 ]  && step signoff_kfp_top  signoff run signoff/kfp_top.toml -j 4 --record
-[ $eco -eq 0 ]  && step signoff_kfp_top_eco signoff run signoff/kfp_top_eco.toml -j 4 --record
 
 # ---------------------------------------------------------------------------
 # Project checks
