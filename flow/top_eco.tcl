@@ -141,6 +141,18 @@ proc shared_nets {} {
 # ---------------------------------------------------------------------------
 # Trim procedures
 # ---------------------------------------------------------------------------
+# Signal nets with two pins or more and no wire
+proc unwired_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 # A pad goes between the leaf and the partition pin, on the short net
 # there. Put ahead of the leaf, it made the long branch net route again, and
 # the router took one around a detour of 131 um with 69 vias, mostly on M4
@@ -398,6 +410,11 @@ for {set round 0} {$round <= $rounds} {incr round} {
             }
         }
     }
+
+    # Repair takes the wires off every net it tries, also where it then
+    # keeps nothing, so a round without a new cell left 245 nets unrouted
+    # (a trial of run R13).
+    lappend touched {*}[unwired_nets]
     if {![llength $touched]} {
         global_route -end_incremental
         break
@@ -428,6 +445,11 @@ for {set round 0} {$round <= $rounds} {incr round} {
         -top_routing_layer    [lindex [split $signal_layers -] 1]
 }
 close $report
+
+set unwired [unwired_nets]
+if {[llength $unwired]} {
+    error "top_eco: [llength $unwired] nets without wires, such as [[lindex $unwired 0] getName]"
+}
 
 # ---------------------------------------------------------------------------
 # Fill
