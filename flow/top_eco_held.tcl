@@ -1,0 +1,842 @@
+# ---------------------------------------------------------------------------
+# top_eco_held.tcl : I/O ECO routed around held special nets
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] top_corners.tcl]
+
+set out  $::env(OUT)
+set step $::env(ECO_STEP)
+
+# ---------------------------------------------------------------------------
+# Sessions
+# ---------------------------------------------------------------------------
+# The route runs in a session of its own on a DEF whose held nets are special
+# nets, so the router's own session reads the layout from DEF too.
+proc read_layout {} {
+    read_physical
+    foreach lef $::env(ABSTRACT_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(IN)
+}
+
+proc read_timed {} {
+    global platform signal_layers clock_layers
+    read_top_corners
+    if {[file extension $::env(IN)] eq ".odb"} {
+        read_db $::env(IN)
+    } else {
+        read_layout
+    }
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC)
+    source $platform/setRC.tcl
+    set_propagated_clock [all_clocks]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc extract {tag} {
+    global platform out corner_names
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/$tag.spef
+    foreach corner $corner_names {
+        read_spef -corner $corner $out/$tag.spef
+    }
+}
+
+proc worst {corner delay} {
+    set paths [find_timing_paths -path_delay $delay -scene $corner -group_path_count 1]
+    if {[llength $paths] == 0} {
+        error "top_eco_held: no $delay path at $corner"
+    }
+    return [tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]]
+}
+
+# Worst slack at each corner, then the port paths of the change in full
+proc report_stage {tag} {
+    global out corner_names
+    set ports [get_ports {pred_* srs_*}]
+    set report [open $out/$tag.rpt w]
+    foreach corner $corner_names {
+        puts $report [format "%-3s setup %7.1f ps  hold %7.1f ps" $corner [worst $corner max] [worst $corner min]]
+    }
+    close $report
+    foreach corner $corner_names {
+        foreach delay {max min} {
+            report_checks -path_delay $delay -scene $corner -from $ports -group_path_count 5 -format end >> $out/$tag.rpt
+            report_checks -path_delay $delay -scene $corner -to $ports -group_path_count 5 -format end >> $out/$tag.rpt
+        }
+    }
+    report_checks -path_delay max -scene SS -through $ports -fields {fanout cap slew} -digits 1 >> $out/$tag.rpt
+}
+
+# Clock nets with their drivers, places and sinks, one line each
+proc clock_tree_lines {} {
+    set lines {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins [format "%s/%s:%s@%s" [$inst getName] [[$iterm getMTerm] getName] \
+                [[$inst getMaster] getName] [join [$inst getLocation] ,]]
+        }
+        lappend lines "[$net getName] [lsort $pins]"
+    }
+    return [lsort $lines]
+}
+
+# Clock arrival at every partition pin and own register, by corner, also
+# written to a file for the clock comparison
+proc clock_arrivals {file} {
+    global corner_names
+    set arrivals {}
+    foreach corner $corner_names {
+        dict for {name pin} [partition_clock_pins] {
+            dict set arrivals $corner/$name [top_arrival $pin $corner clk_core]
+        }
+        foreach clock {clk_core clk_reg} {
+            dict for {name pin} [own_register_pins $clock] {
+                dict set arrivals $corner/$name [top_arrival $pin $corner $clock]
+            }
+        }
+    }
+    set channel [open $file w]
+    dict for {pin time} $arrivals {
+        puts $channel [format "%s %.3f" $pin $time]
+    }
+    close $channel
+    return $arrivals
+}
+
+# Cells of the base with their masters and places, kept in a file for the
+# later sessions
+proc write_base_cells {file} {
+    set channel [open $file w]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match FILLER* $master]} continue
+        puts $channel "[$inst getName] $master [join [$inst getLocation]]"
+    }
+    close $channel
+}
+
+proc read_base_cells {file} {
+    global start_master start_place
+    set start_master {}
+    set start_place  {}
+    set channel [open $file r]
+    while {[gets $channel line] >= 0} {
+        lassign [split $line " "] name master x y
+        dict set start_master $name $master
+        dict set start_place  $name [list $x $y]
+    }
+    close $channel
+    if {[dict size $start_master] == 0} {
+        error "top_eco_held: no cell in $file"
+    }
+}
+
+proc read_lines {file} {
+    set channel [open $file r]
+    set lines [split [string trimright [read $channel] "\n"] "\n"]
+    close $channel
+    return $lines
+}
+
+# The clock nets and every cell on them, sinks included, are held, so that
+# the tree keeps its cells and its load.
+proc hold_clock_tree {} {
+    set held 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        $net setDoNotTouch 1
+        incr held
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isBlock]} {
+                $inst setDoNotTouch 1
+                incr held
+            }
+        }
+    }
+    puts "top_eco_held: $held clock nets and cells held"
+}
+
+proc release_clock_tree {} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        $net setDoNotTouch 0
+        foreach iterm [$net getITerms] {
+            [$iterm getInst] setDoNotTouch 0
+        }
+    }
+}
+
+# Every cell that the change leaves alone is locked while the legalizer runs,
+# so only moved, new and resized cells take new sites.
+proc legalize {} {
+    global start_master start_place
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start_master $name]} continue
+        if {[dict get $start_master $name] ne [[$inst getMaster] getName]} continue
+        if {[dict get $start_place $name] ne [$inst getLocation]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+proc nets_of {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+
+# Nets of the cells that differ from a snapshot lose their wires and are
+# listed for the router. A clock net among them stops the stage, because
+# every clock wire must stay as the base has it.
+proc release_nets {nets file} {
+    set names {}
+    foreach net $nets {
+        if {[$net getSigType] eq "CLOCK"} {
+            error "top_eco_held: clock net [$net getName] would be routed again, through [join [lmap iterm [$net getITerms] {[$iterm getInst] getName}]]"
+        }
+        dict set names [$net getName] $net
+    }
+    set channel [open $file w]
+    foreach name [lsort [dict keys $names]] {
+        set net [dict get $names $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts $channel $name
+    }
+    close $channel
+    puts "top_eco_held: [dict size $names] nets to route, listed in $file"
+}
+
+# Outlines of changed cells, for the nets around them to be freed
+proc write_outlines {cells file} {
+    set channel [open $file w]
+    foreach inst $cells {
+        set box [$inst getBBox]
+        puts $channel "[$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+    close $channel
+}
+
+proc changed_cells {masters places} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match FILLER* [[$inst getMaster] getName]]} continue
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName] &&
+            [dict get $places $name] eq [$inst getLocation]} continue
+        lappend cells $inst
+    }
+    return $cells
+}
+
+# Point at a distance along a path of x y corners, or the path's length for
+# a negative distance
+proc path_point {points distance} {
+    set length 0
+    for {set i 0} {$i + 3 < [llength $points]} {incr i 2} {
+        lassign [lrange $points $i [expr {$i + 3}]] x0 y0 x1 y1
+        set step [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        if {$distance >= 0 && $step > 0 && $length + $step >= $distance} {
+            set share [expr {double($distance - $length) / $step}]
+            return [list [expr {round($x0 + $share * ($x1 - $x0))}] [expr {round($y0 + $share * ($y1 - $y0))}]]
+        }
+        set length [expr {$length + $step}]
+    }
+    return $length
+}
+
+proc marker_count {files} {
+    set count 0
+    foreach file $files {
+        if {![file exists $file]} {
+            error "top_eco_held: no marker report $file"
+        }
+        set channel [open $file r]
+        incr count [regexp -all -line {^\s*violation type} [read $channel]]
+        close $channel
+    }
+    return $count
+}
+
+# ---------------------------------------------------------------------------
+# Steps
+# ---------------------------------------------------------------------------
+if {$step ni {prepare route repair finish}} {
+    error "top_eco_held: unknown step $step"
+}
+
+# ---------------------------------------------------------------------------
+# Pin move and chains on the base
+# ---------------------------------------------------------------------------
+if {$step eq "prepare"} {
+    read_timed
+    set block [ord::get_db_block]
+
+    write_base_cells $out/base_cells.txt
+    read_base_cells  $out/base_cells.txt
+    set channel [open $out/base_clock_tree.txt w]
+    puts $channel [join [clock_tree_lines] \n]
+    close $channel
+
+    extract base
+    report_stage base
+    report_top_insertion $out/base_insertion.txt
+    clock_arrivals $out/base_arrivals.txt
+
+    hold_clock_tree
+
+    # Every clock pin must sit on a clock net, or its wires would be routed again.
+    foreach inst [$block getInsts] {
+        foreach pin {CLK clk_core clk_reg} {
+            set iterm [$inst findITerm $pin]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+                error "top_eco_held: [$inst getName]/$pin on [[$iterm getNet] getName], which is no clock net"
+            }
+        }
+    }
+
+    # Pin move
+    remove_fillers
+
+    set moved_ports {}
+    foreach bterm [$block getBTerms] {
+        if {[string match pred_* [$bterm getName]]} {
+            lappend moved_ports $bterm
+        }
+    }
+    if {[llength $moved_ports] == 0} {
+        error "top_eco_held: no pred_* port"
+    }
+
+    # The pins keep their layer, size and spacing and are shifted west by whole
+    # tracks, so that the row ends at the east end of the south edge's west third.
+    set span_end 0
+    set pin_layer ""
+    foreach bterm $moved_ports {
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set span_end [expr {max($span_end, [$box xMax])}]
+        lappend pin_layer [[$box getTechLayer] getName]
+    }
+    set pin_layer [lsort -unique $pin_layer]
+    if {[llength $pin_layer] != 1} {
+        error "top_eco_held: pred_* pins on several layers: $pin_layer"
+    }
+    set track_pitch [lindex [[$block findTrackGrid [[[ord::get_db] getTech] findLayer $pin_layer]] getGridPatternX 0] 2]
+    set third_end [expr {[[$block getDieArea] xMin] + [[$block getDieArea] dx] / 3}]
+    set shift [expr {int(ceil(double($span_end - $third_end) / $track_pitch)) * $track_pitch}]
+    puts [format "top_eco_held: %d pins on %s shifted west by %.3f um" [llength $moved_ports] $pin_layer [um $shift]]
+
+    foreach bterm $moved_ports {
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        place_pin -pin_name [$bterm getName] -layer $pin_layer -placed_status \
+            -location [list [um [expr {([$box xMin] + [$box xMax]) / 2 - $shift}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+            -pin_size [list [um [$box getDX]] [um [$box getDY]]]
+    }
+
+
+    # Port chains follow their pins
+    # Between the prediction slice and each pin stand the buffers that repair put
+    # along the old route: repeaters in the channel, an output buffer beside the
+    # pin, and the hold chain of pred_tready. Left there, each net would run
+    # east from the slice and back west past it. Every buffer of such a chain
+    # east of the slice's region is mirrored about the predictor's middle, where
+    # the slice sits, so it keeps its distance from the slice on the new side.
+    proc is_buffer {inst} {
+        set inputs 0
+        set outputs 0
+        foreach mterm [[$inst getMaster] getMTerms] {
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            switch [$mterm getIoType] {
+                INPUT  { incr inputs }
+                OUTPUT { incr outputs }
+            }
+        }
+        return [expr {$inputs == 1 && $outputs == 1 && ![[$inst getMaster] isBlock]}]
+    }
+
+    set slice_box [lindex [[$block findRegion u_pred_out] getBoundaries] 0]
+    set predictor [$block findInst u_pred]
+    set axis [expr {[[$predictor getBBox] xMin] + [[$predictor getBBox] getDX] / 2}]
+
+    set chain_cells {}
+    foreach bterm $moved_ports {
+        set net [$bterm getNet]
+        while {$net ne "NULL" && [llength [$net getITerms]] <= 2} {
+            set next NULL
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![is_buffer $inst] || [dict exists $chain_cells [$inst getName]]} continue
+                dict set chain_cells [$inst getName] $inst
+                set other [expr {[$iterm isInputSignal] ? "Y" : "A"}]
+                set next [[$inst findITerm $other] getNet]
+            }
+            set net $next
+        }
+    }
+    set mirrored 0
+    dict for {name inst} $chain_cells {
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        if {$x + $width <= [$slice_box xMax]} continue
+        $inst setLocation [expr {2 * $axis - $x - $width}] $y
+        incr mirrored
+    }
+    puts "top_eco_held: [dict size $chain_cells] chain cells, $mirrored mirrored about x = [format %.3f [um $axis]] um"
+
+    # A chain net that spans more than repeater_span gets a repeater halfway.
+    # The hop from pred_tready's hold chain to the slice spans about 115 um and
+    # cost 70 ps of wire at SS, 25 ps more than setup had left.
+    set repeater_span   80.0
+    set repeater_master BUFx4f_ASAP7_75t_SL
+    set repeaters 0
+    set chain_nets {}
+    dict for {name inst} $chain_cells {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                dict set chain_nets [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    }
+    dict for {name net} $chain_nets {
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [$iterm getAvgXY] found x y
+            if {$found} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] != 2 || [llength [$net getBTerms]] > 0} continue
+        set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        if {$span <= $repeater_span} continue
+        set middle [list [um [expr {([lindex $xs 0] + [lindex $xs 1]) / 2}]] [um [expr {([lindex $ys 0] + [lindex $ys 1]) / 2}]]]
+        insert_buffer -buffer_cell $repeater_master -net [get_nets $name] -location $middle \
+            -buffer_name eco_repeater$repeaters -net_name eco_repeater${repeaters}_net
+        incr repeaters
+    }
+    puts "top_eco_held: $repeaters repeaters on chain nets over $repeater_span um"
+
+    # Read-back buses through the north channel
+    # Only where DETOUR_TILES names tiles. On the base of run R12 the south
+    # channel had no room under the predictor's west half for the
+    # moved chains beside the read-back buses of tiles 2 and 3, which cross it
+    # at x = 408 um on about 60 tracks. The buffers between the two gaps
+    # beside the predictor are spread along a path up the east gap, west along
+    # the north channel and down the west gap, and become repeaters, hold
+    # buffers included. Those paths had 209 ps of setup slack or more at SS,
+    # and hold is no concern on a path that gains some 300 um of wire. Where
+    # no buffer is left east of the gap, the first one sits beside the tile's
+    # pin, which the tile drives weakly.
+    set detour_tiles  [expr {[info exists ::env(DETOUR_TILES)] ? $::env(DETOUR_TILES) : {}}]
+    set detour_pins   cfg_rdata*
+    set detour_master [[ord::get_db] findMaster $repeater_master]
+    set detour_span   130.0
+    set predictor_box [$predictor getBBox]
+    set east_gap  [expr {([$predictor_box xMax] + [[[$block findInst u_tile2] getBBox] xMin]) / 2}]
+    set west_gap  [expr {([[[$block findInst u_tile1] getBBox] xMax] + [$predictor_box xMin]) / 2}]
+    set south_y   [dbu 5.4]
+    set north_y   [expr {([$predictor_box yMax] + [[$block getCoreArea] yMax]) / 2}]
+
+    set detours 0
+    set detour_buffers 0
+    set detour_repeaters 0
+    set detour_nets {}
+    foreach tile $detour_tiles {
+        foreach pin_term [[$block findInst $tile] getITerms] {
+            if {![string match $detour_pins [[$pin_term getMTerm] getName]] || [$pin_term getNet] eq "NULL"} continue
+            set buffers {}
+            set net [$pin_term getNet]
+            while {1} {
+                set loads {}
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal]} {
+                        lappend loads $iterm
+                    }
+                }
+                if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} break
+                set inst [[lindex $loads 0] getInst]
+                lappend buffers $inst
+                set net [[$inst findITerm Y] getNet]
+            }
+            if {[llength $buffers] == 0 || [llength $loads] == 0} continue
+            # Buffers east of the east gap and west of the west gap stay.
+            set east {}
+            set west {}
+            foreach inst $buffers {
+                if {[lindex [$inst getLocation] 0] < $east_gap} break
+                lappend east $inst
+            }
+            foreach inst [lreverse [lrange $buffers [llength $east] end]] {
+                if {[lindex [$inst getLocation] 0] > $west_gap} break
+                set west [linsert $west 0 $inst]
+            }
+            set middle [lrange $buffers [llength $east] end-[llength $west]]
+
+            if {[llength $east] > 0} {
+                if {[string match BUF* [[[lindex $east end] getMaster] getName]]} {
+                    [lindex $east end] swapMaster $detour_master
+                }
+                set start_net [[[lindex $east end] findITerm Y] getNet]
+                lassign [[[lindex $east end] findITerm Y] getAvgXY] found start_x start_y
+                set first 0
+            } else {
+                set start_net [$pin_term getNet]
+                lassign [$pin_term getAvgXY] found start_x start_y
+                set first [expr {abs($start_y - $south_y)}]
+            }
+            if {[llength $west] > 0} {
+                lassign [[[lindex $west 0] findITerm A] getAvgXY] found end_x end_y
+            } else {
+                lassign [[lindex $loads 0] getAvgXY] found end_x end_y
+            }
+            set points [list $start_x $start_y $start_x $south_y $east_gap $south_y $east_gap $north_y \
+                $west_gap $north_y $west_gap $south_y $end_x $south_y $end_x $end_y]
+            set length [path_point $points -1]
+            set count  [llength $middle]
+            set stages 0
+            for {set i 0} {$i < $count} {incr i} {
+                set inst [lindex $middle $i]
+                if {[string match BUF* [[$inst getMaster] getName]]} {
+                    $inst swapMaster $detour_master
+                }
+                if {$first > 0} {
+                    set along [expr {$first + ($length - $first) * $i / $count}]
+                } else {
+                    set along [expr {$length * ($i + 1) / ($count + 1)}]
+                }
+                lassign [path_point $points $along] x y
+                $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+                lappend stages $along
+            }
+            lappend stages $length
+
+            # Each leg longer than detour_span is split by new repeaters on the
+            # path, so that they land in a channel and not over a block.
+            for {set i 0} {$i <= $count} {incr i} {
+                set net [expr {$i == 0 ? $start_net : [[[lindex $middle [expr {$i - 1}]] findITerm Y] getNet]}]
+                set begin [lindex $stages $i]
+                set leg   [expr {[lindex $stages [expr {$i + 1}]] - $begin}]
+                set parts [expr {int(ceil(double($leg) / [dbu $detour_span]))}]
+                for {set part 1} {$part < $parts} {incr part} {
+                    lassign [path_point $points [expr {$begin + $leg * $part / $parts}]] x y
+                    set name eco_detour${detour_repeaters}_
+                    insert_buffer -buffer_cell $repeater_master -net [get_nets [$net getName]] \
+                        -location [list [um $x] [um $y]] -buffer_name $name -net_name ${name}net
+                    set buffer NULL
+                    foreach iterm [$net getITerms] {
+                        if {[string match $name* [[$iterm getInst] getName]]} {
+                            set buffer [$iterm getInst]
+                        }
+                    }
+                    if {$buffer eq "NULL"} {
+                        error "top_eco_held: repeater $name not found on [$net getName]"
+                    }
+                    set net [[$buffer findITerm Y] getNet]
+                    incr detour_repeaters
+                }
+            }
+            set net [$pin_term getNet]
+            while {$net ne "NULL"} {
+                lappend detour_nets [$net getName]
+                set next NULL
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isInputSignal] && [is_buffer [$iterm getInst]] && [llength [$net getITerms]] == 2} {
+                        set next [[[$iterm getInst] findITerm Y] getNet]
+                    }
+                }
+                set net $next
+            }
+            incr detours
+            incr detour_buffers $count
+        }
+    }
+    puts "top_eco_held: $detour_buffers buffers of $detours read-back chains moved to the north channel, $detour_repeaters repeaters added"
+    set channel [open $out/detour.nets w]
+    puts $channel [join $detour_nets \n]
+    close $channel
+
+    legalize
+
+    # Nets to route
+    set nets {}
+    set cells [changed_cells $start_master $start_place]
+    foreach inst $cells {
+        lappend nets {*}[nets_of $inst]
+    }
+    write_outlines $cells $out/moved.cells
+    foreach bterm $moved_ports {
+        lappend nets [$bterm getNet]
+    }
+    release_nets $nets $out/moved.nets
+    release_clock_tree
+    write_def $out/moved.def
+# ---------------------------------------------------------------------------
+# Route between held nets
+# ---------------------------------------------------------------------------
+} elseif {$step eq "route"} {
+    read_layout
+    set block [ord::get_db_block]
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+
+    # Routes end after a count of iterations rather than a time, so that a run
+    # repeats on a loaded machine. The nets named in markers that are left are
+    # routed again a few rounds at most.
+    set route_iterations  40
+    set repair_iterations 12
+    set repair_rounds     3
+    set drc $::env(DRC)
+
+    proc route_markers {iterations} {
+        global signal_layers drc
+        detailed_route -output_drc $drc -verbose 1 \
+            -droute_end_iter $iterations -droute_time_limit 3600 \
+            -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+            -top_routing_layer    [lindex [split $signal_layers -] 1]
+        set channel [open $drc r]
+        set text [read $channel]
+        close $channel
+        set names {}
+        foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+            lappend names $name
+        }
+        return [list [regexp -all -line {^\s*violation type} $text] [lsort -unique $names]]
+    }
+
+    set routed 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] eq "NULL"} {
+            incr routed
+        }
+    }
+    puts "top_eco_held: $routed nets to route between held nets"
+
+    global_route -allow_congestion -congestion_report_file $out/[file rootname [file tail $drc]].congestion.rpt -verbose
+    lassign [route_markers $route_iterations] markers names
+    for {set round 0} {$markers > 0 && $round < $repair_rounds} {incr round} {
+        set nets {}
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend nets $net
+            }
+        }
+        if {[llength $nets] == 0} break
+        puts "top_eco_held: $markers markers left, [llength $nets] of their nets routed again"
+        global_route -start_incremental
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        lassign [route_markers $repair_iterations] markers names
+    }
+    write_def $::env(ROUTED)
+    puts "top_eco_held: $markers routing markers left"
+    if {$markers > 0} {
+        error "top_eco_held: $markers routing markers left"
+    }
+# ---------------------------------------------------------------------------
+# Repair on extraction
+# ---------------------------------------------------------------------------
+} elseif {$step eq "repair"} {
+    read_timed
+    set block [ord::get_db_block]
+    read_base_cells $out/base_cells.txt
+
+    extract moved
+    report_stage moved
+
+    # Only ends near a miss are repaired, by sizing and buffers. Clock changes,
+    # register copies and rebuilt logic are barred, because the tree, the
+    # registers and the logic stay as the base has them. The setup margin,
+    # which hold repair keeps too, covers the second route, which now takes
+    # only the repaired nets. A margin of 10 ps cost 1,100 more resized cells
+    # than 5 ps and broke the change budget.
+    set setup_margin 5
+
+    # Slew is repaired 5% inside the limit, because the second route took three
+    # repeaters of the moved outputs up to 3 ps past it.
+    set slew_margin 5
+
+    set before_master {}
+    set before_place  {}
+    foreach inst [$block getInsts] {
+        dict set before_master [$inst getName] [[$inst getMaster] getName]
+        dict set before_place  [$inst getName] [$inst getLocation]
+    }
+
+    # Slew and wire length are repaired on the changed nets only. The rest
+    # met the limits in the base, and every cell counts against the change.
+    hold_clock_tree
+    set changed {}
+    foreach name [read_lines $out/moved.nets] {
+        dict set changed $name 1
+    }
+
+    # The read-back detours meet setup on extraction with some 40 ps to
+    # spare. Repair is kept off them, because its estimate of their wires
+    # over the blocks is far off and led it to resize 2,000 cells elsewhere.
+    set detour_objects {}
+    foreach name [read_lines $out/detour.nets] {
+        set net [$block findNet $name]
+        dict unset changed $name
+        lappend detour_objects $net
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+                lappend detour_objects [$iterm getInst]
+            }
+        }
+    }
+    foreach object $detour_objects {
+        $object setDoNotTouch 1
+    }
+    set frozen_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL} || [$net isDoNotTouch] || [dict exists $changed [$net getName]]} continue
+        $net setDoNotTouch 1
+        lappend frozen_nets $net
+    }
+    repair_design -slew_margin $slew_margin
+    foreach net $frozen_nets {
+        $net setDoNotTouch 0
+    }
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_remap -copy_registers off -skip_placing_again
+    repair_timing -hold -hold_margin 0 -setup_margin $setup_margin -copy_registers off -skip_placing_again
+    foreach object $detour_objects {
+        $object setDoNotTouch 0
+    }
+    legalize
+
+    set nets {}
+    set cells [changed_cells $before_master $before_place]
+    foreach inst $cells {
+        lappend nets {*}[nets_of $inst]
+    }
+
+    # Repair also drops the wires of nets whose cells it tried and then put
+    # back as they were.
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend nets $net
+        }
+    }
+    write_outlines $cells $out/repaired.cells
+    release_nets $nets $out/repaired.nets
+    release_clock_tree
+    write_def $out/repaired.def
+# ---------------------------------------------------------------------------
+# Fill, checkpoint and change against the base
+# ---------------------------------------------------------------------------
+} elseif {$step eq "finish"} {
+    read_timed
+    set block [ord::get_db_block]
+    read_base_cells $out/base_cells.txt
+
+    # Fill
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+    check_placement -verbose
+    global_connect
+
+    # Checkpoint, written before extraction, which drops the router's patches
+    write_db  $out/io.odb
+    write_def $out/io.def
+
+    # Timing on extracted wires
+    extract io
+    report_stage timing
+    report_top_insertion $out/insertion.txt
+    set violations [marker_count $::env(DRC)]
+
+    # Change against the base
+    set added 0
+    set resized 0
+    set moved 0
+    set removed 0
+    set present {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match FILLER* [$master getName]]} continue
+        set name [$inst getName]
+        dict set present $name 1
+        if {![dict exists $start_master $name]} {
+            incr added
+        } elseif {[dict get $start_master $name] ne [$master getName]} {
+            incr resized
+        } elseif {[dict get $start_place $name] ne [$inst getLocation]} {
+            incr moved
+        }
+    }
+    foreach name [dict keys $start_master] {
+        if {![dict exists $present $name]} {
+            incr removed
+        }
+    }
+
+
+    # Clock tree: the same nets, drivers, places and sinks, and the same arrivals
+    set start_tree [read_lines $out/base_clock_tree.txt]
+    set start_arrivals {}
+    foreach line [read_lines $out/base_arrivals.txt] {
+        dict set start_arrivals {*}[split $line " "]
+    }
+    set end_tree [clock_tree_lines]
+    set tree_changes 0
+    foreach line [lsort -unique [concat $start_tree $end_tree]] {
+        if {($line in $start_tree) != ($line in $end_tree)} {
+            incr tree_changes
+        }
+    }
+    set arrivals [clock_arrivals $out/arrivals.txt]
+    set shift_most 0.0
+    set shift_pin  ""
+    dict for {pin time} $start_arrivals {
+        if {![dict exists $arrivals $pin]} {
+            error "top_eco_held: no arrival at $pin after the change"
+        }
+        set difference [expr {abs([dict get $arrivals $pin] - $time)}]
+        if {$difference >= $shift_most} {
+            set shift_most $difference
+            set shift_pin  $pin
+        }
+    }
+
+
+    set channel [open $out/summary.txt w]
+    puts $channel [format "%-18s %s"   level $level]
+    foreach corner $corner_names {
+        puts $channel [format "%-18s %.1f" wns_${corner}_ps  [worst $corner max]]
+        puts $channel [format "%-18s %.1f" hold_${corner}_ps [worst $corner min]]
+    }
+    puts $channel [format "%-18s %d"   drc             $violations]
+    puts $channel [format "%-18s %d"   cells_added     $added]
+    puts $channel [format "%-18s %d"   cells_resized   $resized]
+    puts $channel [format "%-18s %d"   cells_moved     $moved]
+    puts $channel [format "%-18s %d"   cells_removed   $removed]
+    puts $channel [format "%-18s %d"   clock_net_lines [llength $start_tree]]
+    puts $channel [format "%-18s %d"   clock_changes   $tree_changes]
+    puts $channel [format "%-18s %d"   clock_pins      [dict size $start_arrivals]]
+    puts $channel [format "%-18s %.2f %s" arrival_shift_ps $shift_most $shift_pin]
+    close $channel
+}
