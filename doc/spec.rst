@@ -1158,8 +1158,13 @@ and BUFx2 cells between the clock pin and the root bring its port registers
 to the target. One such stage adds about 17 ps, more than the window allows
 for a last step, so the stage that would pass 250 ps is tried in five smaller
 buffer types and the one that lands nearest is kept, or the stage is left
-out. Its SRAM clock pins are hung on the register tree after it is built,
-each on a buffer of its own beside the pin. The window at FF is taken as one
+out. After global routing a pad goes in front of each leaf whose port
+registers lie more than 20 ps ahead of the latest port register. The global
+routes' estimate reads every leaf about 17 ps late but keeps their order,
+while the placement estimate misjudged single leaves by -12 to +4 ps, which
+spread the tile's port registers over 29.4 ps (run R11). Its SRAM clock pins
+are hung on the register tree after it is built, each on a buffer of its own
+beside the pin. The window at FF is taken as one
 band of the same 30 ps width that holds the port registers of both
 partitions, because what the top needs is that the partitions match.
 
@@ -1168,20 +1173,35 @@ runs from ``clk_core`` down the west channel and along the south channel to a
 hub at the middle of the die, with a repeater at most every 100 um. From the
 hub every branch has the length of the longest, so a branch to a nearer
 partition first runs away from it and turns, and wire and cells match at
-every corner. The top's own ``clk_core`` registers have a tree of their own
-below a root at the hub, fed by a branch of its own like the partitions',
-so that their clock paths share the trunk with the partitions' and are
-mostly wire at both corners. Fed through delay cells alone (run R10), they
-came 8.7 ps early at SS and 25.5 ps early at FF, because the partitions'
-branches are wire and hardly speed up at FF.
+every corner. The trunk's buffers are placed on free sites and fixed before
+any legalizing, because the legalizer had spread the six buffers planned at
+the hub over 37 um, which made one branch 60 um longer than the others and
+about 20 ps late at both corners (a trial layout for run R13).
+
+The top's own ``clk_core`` registers have a tree of their own below a root
+at the hub, fed by a branch of its own like the partitions', so that their
+clock paths share the trunk with the partitions' and are mostly wire at both
+corners. Fed through delay cells alone (run R10), they came 8.7 ps early at
+SS and 25.5 ps early at FF, because the partitions' branches are wire and
+hardly speed up at FF. Their target is the mean arrival of every partition
+register, that is each partition pin's arrival plus the mean insertion of
+the partition's registers from the partition's own tree report, weighted by
+the partitions' register counts. The offset from it is judged as the mean of
+SS and FF. The own tree takes longer than a partition's, so the own branch
+loses whole stages until the own registers are no later than half a delay
+stage, and delay buffers at its root then bring them in. With a full-length
+branch and no stage to take out, they came 41.9 ps (SS) and 43.9 ps (FF)
+after the partitions' registers in run R12.
 
 The trunk is built from the placement estimate and trimmed on the routed
 top in rounds. Each round writes the layout, extracts it as sign-off does,
 measures every partition pin and puts a small buffer behind the leaf of each
 early branch, so that only the short nets after the leaf are routed again.
-The step of such a pad is learnt for each branch from the round before
-(about 16 ps), and the changed nets are routed incrementally before the next
-round. In run R10 a pad went ahead of the leaf, the whole branch was routed
+The pads are chosen for the narrower of the SS and FF spreads, because a pad
+is a cell and shrinks from about 16 ps at SS to about 10 ps at FF while a
+branch's wire hardly does. The step of a pad is learnt for each branch and
+corner from the round before, and the changed nets are routed incrementally
+before the next round. In run R10 a pad went ahead of the leaf, the whole branch was routed
 again on other layers, and pad and wire added 19 to 22 ps where the
 placement estimate had given 14 ps. The router's own extraction also spreads
 a wire's capacitance along it where sign-off's lumps it, which made one

@@ -114,4 +114,8 @@ eco-clock: $(ECO_BUILD)/final/final.odb scripts/compare_clock_wires.py
 	    --base-arrivals $(ECO_BUILD)/io/base_arrivals.txt --eco-arrivals $(ECO_BUILD)/io/arrivals.txt \
 	    --tolerance-ps 0.5
 
-eco-final: $(ECO_BUILD)/final/kfp_top.gds $(ECO_BUILD)/final/kfp_top_eco_routed.png eco-check
+doc/img/kfp_top_eco_routed.png: $(ECO_BUILD)/final/kfp_top_eco_routed.png
+	mkdir -p doc/img
+	cp $< $@
+
+eco-final: $(ECO_BUILD)/final/kfp_top.gds doc/img/kfp_top_eco_routed.png eco-check

@@ -21,34 +21,54 @@ kfp_tile,bench_symbol_cycles,132547
 kfp_tile,bench_symbol_end_ns,354606
 kfp_tile,bench_symbol_start_ns,229482
 kfp_tile,bench_track_latency_cycles,1987
-kfp_tile,cell_area_um2,9357.34
+kfp_tile,cell_area_um2,9342.24
 kfp_tile,core_area_um2,24395
 kfp_tile,die_area_um2,24734.4
 kfp_tile,excepted_endpoints,0
 kfp_tile,exceptions,4
-kfp_tile,hold_slack_ns,0.008535
+kfp_tile,hold_slack_ns,0.008504
 kfp_tile,period_ns,0.943
-kfp_tile,power_mw,31.4391
-kfp_tile,setup_slack_ns,0.038182
+kfp_tile,power_mw,31.4482
+kfp_tile,setup_slack_ns,0.033783
 kfp_tile,synth_cells,47574
 kfp_tile,timed_endpoints,46356
-kfp_tile,wire_length_um,497134
+kfp_tile,wire_length_um,497046
 kfp_top,bench_fold,3
 kfp_top,bench_symbol_cycles,132547
 kfp_top,bench_symbol_end_ns,354606
 kfp_top,bench_symbol_start_ns,229482
 kfp_top,bench_track_latency_cycles,1987
-kfp_top,cell_area_um2,2181.65
+kfp_top,cell_area_um2,1932.99
 kfp_top,core_area_um2,143952
 kfp_top,die_area_um2,145056
 kfp_top,excepted_endpoints,372
 kfp_top,exceptions,16
-kfp_top,hold_slack_ns,0.01108
+kfp_top,hold_slack_ns,0.01319
 kfp_top,max_delays_ns,0.943
 kfp_top,period_ns,0.943
-kfp_top,power_mw,162.622
-kfp_top,setup_slack_ns,0.033692
+kfp_top,power_mw,162.569
+kfp_top,setup_slack_ns,0.076628
 kfp_top,synth_cells,7603
 kfp_top,timed_endpoints,12647
 kfp_top,track_latency_over_cycles,-563
-kfp_top,wire_length_um,469413
+kfp_top,wire_length_um,457281
+kfp_top_eco,bench_fold,3
+kfp_top_eco,bench_symbol_cycles,132547
+kfp_top_eco,bench_symbol_end_ns,354606
+kfp_top_eco,bench_symbol_start_ns,229482
+kfp_top_eco,bench_track_latency_cycles,1987
+kfp_top_eco,cell_area_um2,1943.72
+kfp_top_eco,core_area_um2,143952
+kfp_top_eco,die_area_um2,145056
+kfp_top_eco,eco_changed_cells,386
+kfp_top_eco,excepted_endpoints,372
+kfp_top_eco,exceptions,16
+kfp_top_eco,hold_slack_ns,0.014299
+kfp_top_eco,max_delays_ns,0.943
+kfp_top_eco,period_ns,0.943
+kfp_top_eco,power_mw,162.61
+kfp_top_eco,setup_slack_ns,0.012137
+kfp_top_eco,synth_cells,7603
+kfp_top_eco,timed_endpoints,12647
+kfp_top_eco,track_latency_over_cycles,-563
+kfp_top_eco,wire_length_um,467327
