@@ -31,7 +31,12 @@ foreach command {set_input_delay set_output_delay} {
         uplevel 1 [list COMMAND_unwatched {*}$args]
     }]
 }
-read_constraints $root/constraints/kfp_top.$mode.sdc
+# The ECO revision names its own functional constraints in FUNC_SDC.
+set sdc $root/constraints/kfp_top.$mode.sdc
+if {$mode eq "func" && [info exists ::env(FUNC_SDC)]} {
+    set sdc $root/$::env(FUNC_SDC)
+}
+read_constraints $sdc
 
 # ---------------------------------------------------------------------------
 # Reference of the port budgets
