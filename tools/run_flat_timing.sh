@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 # Usage: tools/run_flat_timing.sh timing|clock
 #   inputs TOP_RUN, TILE_RUN, PRED_RUN (sign-off run folders, default build/signoff/LEVEL)
+#   FUNC_SDC names the top's functional constraints of another revision
 #   output OUT; FLAT_JOBS sessions at once of FLAT_THREADS threads each
 # Exit 0 clean, 2 a listed miss only, 1 a run that could not finish.
 
