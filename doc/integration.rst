@@ -20,9 +20,10 @@ Two revisions are defined. The base revision keeps the pin plan of the
 specification. The ECO revision moves the prediction output pins and widens
 two port budgets, as the requirements' ECO section asks, on the base's
 routed database, and must keep the base's clock tree, partitions and every
-interface latency. The ECO's routing has not closed on the final base
-(specification, section 17), so the ECO revision has no layout yet, and only
-the base's views are built.
+interface latency. Both revisions are laid out and give SIGNOFF PASS (run
+R13), and the views of both are built. The ECO revision still misses the
+project's flat timing by 46.5 ps on the prediction outputs, and its routing
+moved 62 of 178 clock wires (specification, section 17).
 
 The design is not signed off. The open items are listed in the
 specification, section 17, and in the sign-off pending list.
@@ -196,23 +197,21 @@ constraints.
 3.4 Measured slack
 ------------------
 
-The slack of the base revision in the top's sign-off run and in flat timing
-is given in the following table (run R12). The ECO revision has no layout
-yet (section 1).
+The slack of both revisions in the top's sign-off runs and in flat timing
+is given in the following table (run R13).
 
-========================================== ================ ================
-Figure                                     Top's own run    Flat timing
-========================================== ================ ================
-Setup WNS, func, SS                        +33.7 ps         +37.6 ps
-Hold WNS, func, FF                         +11.1 ps         -19.3 ps
-Setup WNS, shift, SS                       +659.9 ps        +659.8 ps
-========================================== ================ ================
+========================================== ========== ========== ========== ==========
+Figure                                     Base, top  Base, flat ECO, top   ECO, flat
+========================================== ========== ========== ========== ==========
+Setup WNS, func, SS                        +76.6 ps   +33.4 ps   +12.1 ps   -46.5 ps
+Hold WNS, func, FF                         +13.2 ps   +8.5 ps    +14.3 ps   +8.5 ps
+Setup WNS, shift, SS                       +658.6 ps  +658.5 ps  +633.2 ps  +633.1 ps
+========================================== ========== ========== ========== ==========
 
-Flat timing misses hold at FF on the SRS input paths, because it counts the
-budgets from the mean arrival of every register of the design, and the top's
-own registers lie 43.9 ps after that mean (specification, sections 16 and
-17). A chip that drives the SRS inputs with no minimum delay must take this
-into account.
+The ECO revision misses flat setup on 29 prediction outputs, because flat
+timing counts the budgets from a partition register while the top's own
+view takes an own register and credits the own tree that it shares with
+the launching register (specification, section 17).
 
 4 Clocks and resets
 ===================
@@ -453,5 +452,4 @@ in the specification, section 17. The views add these:
   between the clocks, so their reset arcs may be tighter than the SDC.
 * The top's netlist instantiates the partitions as cells, so a flat netlist
   takes the partitions' netlists beside it.
-* The ECO's views are built only where its final database exists, which is
-  not yet the case (section 1).
+* The ECO's views are built only where its final database exists.

@@ -1520,80 +1520,69 @@ ends and its timing-driven placement at a lower density (run R10).
 
 Every level was then taken through its clock tree, routing and GDS, and the
 sign-off command was run on it in full, both modes at every corner, by
-``make signoff`` on a clean checkout (run R11). The results are given in the
+``make signoff`` on a clean checkout (run R13). The results are given in the
 following table, with setup at SS and hold at FF from the sign-off command's
-extraction. The top's row is that of run R12, after the fix of its two
-misses in R11 (setup -6.1 ps from ``u_pred/out_valid``, slew on 2 pins). The
-top's cells are its own, without the partitions, and the partitions are
-timed at the top by their views.
+extraction. The top's cells are its own, without the partitions, and the
+partitions are timed at the top by their views.
 
-=============== ================= ========= ======== ========= ====== ===== ====== ===== ========
-Level           Die (um)          Cells     SLVT     Util.     WNS    TNS   Hold   DRC   Verdict
-=============== ================= ========= ======== ========= ====== ===== ====== ===== ========
-``kfp_tile``    169.02 x 146.34   57,057    3.1%     56.4%     +38.2  0     +8.5   0     PASS
-``kfp_pred``    104.76 x 146.34   28,867    3.5%     53.9%     +31.3  0     +8.7   0     PASS
-``kfp_top``     852.768 x 170.10  17,556    8.4%     81.1%     +33.7  0     +11.1  0     PASS
-=============== ================= ========= ======== ========= ====== ===== ====== ===== ========
+=============== ================= ========= ========= ====== ===== ====== ===== ========
+Level           Die (um)          Cells     Util.     WNS    TNS   Hold   DRC   Verdict
+=============== ================= ========= ========= ====== ===== ====== ===== ========
+``kfp_tile``    169.02 x 146.34   57,123    56.3%     +33.8  0     +8.5   0     PASS
+``kfp_pred``    104.76 x 146.34   28,867    53.9%     +31.3  0     +8.7   0     PASS
+``kfp_top``     852.768 x 170.10  13,712    80.9%     +76.6  0     +13.2  0     PASS
+ECO revision    852.768 x 170.10  13,816    80.9%     +12.1  0     +14.3  0     PASS
+=============== ================= ========= ========= ====== ===== ====== ===== ========
 
 WNS, TNS and hold are in ps. The top's utilisation counts the partitions as
 macros. Global routing ended without overflow at every level, detailed
 routing with no violation, and the DRC deck found nothing beyond the classes
-that stock blocks break too. The whole design holds 274,651 placed cells,
-2.13 times the planned 129,000.
+that stock blocks break too. The whole design holds 271,071 placed cells,
+2.10 times the planned 129,000.
 
 Flat timing of the whole design (``tools/run_flat_timing.sh``), with every
 partition's routed netlist and extraction, is given in the following table
-(run R12). Its port budgets count from the mean arrival of every
-``clk_core`` register of the whole design, SRAMs and clock gates aside, and
-the run stops if a reference pin of the constraints lies more than 0.5 ps
-from that mean.
+(run R13). Its port budgets count from the mean arrival of every
+``clk_core`` register of the whole design, SRAMs and clock gates aside.
 
-====== ====== ============ ============ ==========================================
-Mode   Corner Setup WNS    Hold WNS     Worst path
-====== ====== ============ ============ ==========================================
-func   SS     +37.6 ps     +4.3 ps      inside ``u_pred`` (setup), the top (hold)
-func   FF     +248.5 ps    -19.3 ps     ``srs_tdata[63]`` into the SRS slice (hold)
-shift  SS     +659.8 ps    +4.3 ps      the top's own paths
-shift  FF     +786.5 ps    -19.3 ps     as in func
-====== ====== ============ ============ ==========================================
+====== ====== ============ ============ ============ ============
+Mode   Corner Base setup   Base hold    ECO setup    ECO hold
+====== ====== ============ ============ ============ ============
+func   SS     +33.4 ps     +25.2 ps     -46.5 ps     +25.2 ps
+func   FF     +250.3 ps    +8.5 ps      +162.2 ps    +8.5 ps
+shift  SS     +658.5 ps    +25.2 ps     +633.1 ps    +25.2 ps
+shift  FF     +793.5 ps    +8.5 ps      +778.5 ps    +8.5 ps
+====== ====== ============ ============ ============ ============
 
-Flat timing misses hold at FF on the top's SRS input paths (TNS -614.1 ps),
-because the top's own registers lie 43.9 ps after the design's mean arrival
-at FF (section 16.1). In run R11, before the top's fix, it passed with setup
-+4.4 ps and hold +8.0 ps. No path across a partition boundary misses.
+The ECO revision misses on 29 prediction outputs (TNS -502.7 ps), whose
+launching registers lie late in the own tree. The top's own view takes an
+own register as reference and credits the own tree that both share, flat
+timing a partition register (section 17).
 
 16.1 Clock insertion
 --------------------
 
 The insertion across the hierarchy, from the project's clock report on the
-sign-off extraction (partitions of run R11, top of run R12), is given in the
-following table (ps). The window at FF holds the port registers of both
-partitions in one band of 30 ps (section 11.3).
+sign-off extraction of run R13, is given in the following table (ps).
 
 ========================================== ====== ======== ======== ======== ============ =======
 Group                                      Corner Least    Mean     Most     Target       Result
 ========================================== ====== ======== ======== ======== ============ =======
-Tile port registers, tile alone            SS     231.1    241.7    260.5    250 +- 15    miss
-Tile, every register                       SS     231.0    239.6    263.0    300 at most  met
+Tile port registers, tile alone            SS     239.0    248.8    256.9    250 +- 15    met
+Tile, every register                       SS     229.8    239.0    259.7    300 at most  met
 Predictor port registers, alone            SS     235.5    241.6    244.4    250 +- 15    met
 Predictor, every register                  SS     234.2    239.9    244.7    300 at most  met
-Port registers of both partitions          FF     146.3    152.1    169.2    30 band      met
-Partition clock pins, flat                 SS     349.4    353.3    358.0    10 spread    met
-Partition clock pins, flat                 FF     258.7    261.2    264.5    10 spread    met
-Top's registers less partitions' mean      SS     +35.9    +41.9    +48.0    0            miss
-Top's registers less partitions' mean      FF     +32.3    +43.9    +55.0    0            miss
-Top's port registers less own mean         SS     -4.7     +0.1     +5.4     +- 30        met
-Top's port registers less own mean         FF     -8.2     +1.2     +11.2    +- 30        met
+Port registers of both partitions          FF     146.3    152.9    166.4    30 band      met
+Partition clock pins, flat                 SS     320.2    324.9    327.9    10 spread    met
+Partition clock pins, flat                 FF     239.4    244.1    246.8    10 spread    met
+Top's registers less partitions' mean      SS     +3.0     +9.6     +24.4    0            near
+Top's registers less partitions' mean      FF     -9.3     -2.1     +10.4    0            near
+Top's port registers less own mean         SS     -4.8     +2.3     +14.8    +- 30        met
+Top's port registers less own mean         FF     -6.3     +2.6     +12.5    +- 30        met
 ========================================== ====== ======== ======== ======== ============ =======
 
-The tile's port registers spread over 29.4 ps in the frozen outline, against
-11.6 ps on a trial layout of the same RTL in a wider outline, so its window
-is missed at the low end by 3.9 ps. The trim of run R12 chooses the pads for
-the narrowest spread of the partition pins, which brought them 21 ps earlier
-than in run R11, while the top's own registers stayed at 633.6 ps because
-their branch has no delay stage left to remove. They now lie about 42 ps
-after the partitions' registers, where the plan puts them at the partitions'
-leaf arrival, and the top's SRS input paths miss hold in flat timing.
+In the ECO revision the partition pins lie 15.0 ps apart at SS (320.2 ps
+before, 328.7 to 343.7 ps after), because its routing moved clock wires.
 
 17 Known limitations
 ====================
@@ -1617,16 +1606,14 @@ Mutants seen by the unit bench  two tile mutants (a load counter without   the s
 only                            reset, a queue pop with a request at the   runs the top-level bench, which sees no
                                 head of the queue) survive the top-level   cycle that either changes; the score
                                 bench; the tile's unit bench catches both  passes at 93.3% (run R11)
-Flat hold at the top's inputs   -19.3 ps at FF on the SRS input paths      the top's own registers lie 43.9 ps after
-                                (TNS -614.1 ps), in flat timing (run R12)  the partitions' at FF; the trim narrows
-                                                                           the pins' spread but does not align the
-                                                                           own registers with the partitions' leaves
-Tile port register insertion    231.1 to 260.5 ps at SS, 3.9 ps below the  the port registers spread over 29.4 ps in
-                                window of 250 +- 15 ps (run R11)           the frozen outline (section 16.1)
-I/O ECO not routed              the moved prediction nets stall at about   routing only the changed nets left 1,000
-                                2,400 router markers in the south channel  to 2,500 markers, and a full signal
-                                beside the clock hub, so the ECO revision  reroute, which closed on an earlier base,
-                                has no layout (run R11)                    moved clock arrivals by 16.6 ps there
+Flat timing of the ECO          setup -46.5 ps at SS on 29 prediction      the full reroute moves clock arrivals, and
+                                outputs (TNS -502.7 ps), partition pins    the top's own view credits the own tree
+                                15.0 ps apart at SS (run R13)              that launch and reference share; a trial
+                                                                           repair 60 ps inside the budget reached
+                                                                           -11.3 ps
+ECO clock wires                 62 of 178 clock nets routed again,         routing with the clock wires held as
+                                arrivals moved by up to 20.7 ps (run R13)  special nets keeps them but moves
+                                                                           arrivals by 45.1 ps through coupling
 =============================== ========================================== ==========================================
 
 18 RTL freeze

@@ -46,6 +46,12 @@ R12     kfp_top                    sign-off      +33.7           0          +11.
 R12     whole design, flat         timing        +37.6           0          -19.3     n/a       n/a     n/a
 R11     kfp_top, I/O ECO           detailed      n/a             n/a        n/a       n/a       about   145,056
                                                                                                 2,400
+R13     kfp_tile                   sign-off      +33.8           0          +8.5      0         0       24,734
+R13     kfp_pred                   sign-off      +31.3           0          +8.7      0         0       15,331
+R13     kfp_top                    sign-off      +76.6           0          +13.2     0         0       145,056
+R13     kfp_top, I/O ECO           sign-off      +12.1           0          +14.3     0         0       145,056
+R13     whole design, flat         timing        +33.4           0          +8.5      n/a       n/a     n/a
+R13     I/O ECO, flat              timing        -46.5           -502.7     +8.5      n/a       n/a     n/a
 ======  =========================  ============  ==============  =========  ========  ========  ======  ================
 
 2 Records
@@ -67,4 +73,5 @@ r10.rst       top scan, clock trunk, routing, GDS and sign-off
 r11.rst       track record window, clock trees, margins, I/O ECO,
               ``make signoff`` of every level
 r12.rst       the top's hold repair on extraction, top sign-off again
+r13.rst       clock plan at both corners, make signoff of both revisions
 ============  =====================================================
