@@ -10,6 +10,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
+# SIGNOFF_FLAGS passes options to every sign-off run, for example --release
+# for the release bars, under which an open item fails.
+read -r -a flags <<< "${SIGNOFF_FLAGS:-}"
 logs=build/signoff-all
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -42,9 +45,9 @@ step tile_layout make THREADS="$threads" tile-final tile-abstract
 tile=$?
 step pred_layout make THREADS="$threads" pred-final pred-abstract
 pred=$?
-[ $tile -eq 0 ] && step signoff_kfp_tile signoff run signoff/kfp_tile.toml -j 4 --record &
+[ $tile -eq 0 ] && step signoff_kfp_tile signoff run signoff/kfp_tile.toml -j 4 --record "${flags[@]}" &
 tile_run=$!
-[ $pred -eq 0 ] && step signoff_kfp_pred signoff run signoff/kfp_pred.toml -j 4 --record &
+[ $pred -eq 0 ] && step signoff_kfp_pred signoff run signoff/kfp_pred.toml -j 4 --record "${flags[@]}" &
 pred_run=$!
 
 # ---------------------------------------------------------------------------
@@ -64,8 +67,8 @@ if [ $top -eq 0 ]; then
 fi
 wait $tile_run $pred_run
 
-[ $top -eq 0 ] && step signoff_kfp_top signoff run signoff/kfp_top.toml -j 4 --record &
-[ $eco -eq 0 ] && step signoff_kfp_top_eco signoff run signoff/kfp_top_eco.toml -j 4 --record &
+[ $top -eq 0 ] && step signoff_kfp_top signoff run signoff/kfp_top.toml -j 4 --record "${flags[@]}" &
+[ $eco -eq 0 ] && step signoff_kfp_top_eco signoff run signoff/kfp_top_eco.toml -j 4 --record "${flags[@]}" &
 wait
 
 # ---------------------------------------------------------------------------
