@@ -12,7 +12,13 @@ cd "$(dirname "$0")/.."
 threads=${THREADS:-8}
 # SIGNOFF_FLAGS passes options to every sign-off run, for example --release
 # for the release bars, under which an open item fails.
+# A release run compares its figures with runs/signoff.csv and may not
+# write them, so --record is left out then.
 read -r -a flags <<< "${SIGNOFF_FLAGS:-}"
+record=--record
+for flag in "${flags[@]}"; do
+    [ "$flag" = --release ] && record=
+done
 logs=build/signoff-all
 rm -rf "$logs"
 mkdir -p "$logs"
@@ -45,9 +51,9 @@ step tile_layout make THREADS="$threads" tile-final tile-abstract
 tile=$?
 step pred_layout make THREADS="$threads" pred-final pred-abstract
 pred=$?
-[ $tile -eq 0 ] && step signoff_kfp_tile signoff run signoff/kfp_tile.toml -j 4 --record "${flags[@]}" &
+[ $tile -eq 0 ] && step signoff_kfp_tile signoff run signoff/kfp_tile.toml -j 4 $record "${flags[@]}" &
 tile_run=$!
-[ $pred -eq 0 ] && step signoff_kfp_pred signoff run signoff/kfp_pred.toml -j 4 --record "${flags[@]}" &
+[ $pred -eq 0 ] && step signoff_kfp_pred signoff run signoff/kfp_pred.toml -j 4 $record "${flags[@]}" &
 pred_run=$!
 
 # ---------------------------------------------------------------------------
@@ -67,8 +73,8 @@ if [ $top -eq 0 ]; then
 fi
 wait $tile_run $pred_run
 
-[ $top -eq 0 ] && step signoff_kfp_top signoff run signoff/kfp_top.toml -j 4 --record "${flags[@]}" &
-[ $eco -eq 0 ] && step signoff_kfp_top_eco signoff run signoff/kfp_top_eco.toml -j 4 --record "${flags[@]}" &
+[ $top -eq 0 ] && step signoff_kfp_top signoff run signoff/kfp_top.toml -j 4 $record "${flags[@]}" &
+[ $eco -eq 0 ] && step signoff_kfp_top_eco signoff run signoff/kfp_top_eco.toml -j 4 $record "${flags[@]}" &
 wait
 
 # ---------------------------------------------------------------------------
