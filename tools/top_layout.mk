@@ -4,3 +4,7 @@
 
 # Repair settings of the router's own, sourced by the top's route stage
 TOP_ROUTE_HOOK := tools/top_route_hook.tcl
+
+# Repair settings of the router's own, sourced by the I/O ECO before its
+# repair of the moved outputs
+ECO_REPAIR_HOOK := tools/eco_repair_hook.tcl
