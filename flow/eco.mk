@@ -7,7 +7,12 @@
 ECO_BASE  ?= $(BUILD)/kfp_top/final
 ECO_BUILD ?= $(BUILD)/kfp_top_eco
 ECO_SDC   := constraints/kfp_top_eco.func.sdc
-ECO_ENV    = LEVEL=kfp_top SDC=$(ECO_SDC) ABSTRACT_LEFS="$(TOP_LEFS)" ABSTRACT_VIEWS="$(TOP_VIEWS)"
+ECO_ENV    = LEVEL=kfp_top SDC=$(ECO_SDC) ABSTRACT_LEFS="$(TOP_LEFS)" ABSTRACT_VIEWS="$(TOP_VIEWS)" \
+             ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) REPAIR_HOOK=$(ECO_REPAIR_HOOK)
+
+# The moved outputs are repaired ECO_PORT_MARGIN ps inside their budget
+# (flow/top_eco_io.tcl says why).
+ECO_PORT_MARGIN ?= 120
 
 .PHONY: eco-io eco-final eco-gds eco-check
 
@@ -16,10 +21,10 @@ ECO_ENV    = LEVEL=kfp_top SDC=$(ECO_SDC) ABSTRACT_LEFS="$(TOP_LEFS)" ABSTRACT_V
 # ---------------------------------------------------------------------------
 $(ECO_BUILD)/io/inputs.stamp: $(ECO_BASE)/final.odb $(TOP_ROUTE_VIEWS) FORCE
 	@mkdir -p $(ECO_BUILD)/io
-	@echo "$(ECO_ROUTE) $(ECO_DETOUR) $(ECO_MARGIN) $(ECO_HOLD)" | cmp -s - $(ECO_BUILD)/io/route.mode \
-	    || echo "$(ECO_ROUTE) $(ECO_DETOUR) $(ECO_MARGIN) $(ECO_HOLD)" > $(ECO_BUILD)/io/route.mode
+	@echo "$(ECO_ROUTE) $(ECO_DETOUR) $(ECO_MARGIN) $(ECO_HOLD) $(ECO_PORT_MARGIN)" | cmp -s - $(ECO_BUILD)/io/route.mode \
+	    || echo "$(ECO_ROUTE) $(ECO_DETOUR) $(ECO_MARGIN) $(ECO_HOLD) $(ECO_PORT_MARGIN)" > $(ECO_BUILD)/io/route.mode
 	@$(STAMP) $@ $(ECO_BASE)/final.odb $(TOP_ROUTE_VIEWS) $(ECO_SDC) flow/top_eco_io.tcl flow/top_eco_held.tcl \
-	    scripts/eco_def_nets.py flow/kfp_top.tcl flow/top_corners.tcl flow/corners.tcl $(FLOW_COMMON) \
+	    scripts/eco_def_nets.py $(ECO_REPAIR_HOOK) flow/kfp_top.tcl flow/top_corners.tcl flow/corners.tcl $(FLOW_COMMON) \
 	    $(ECO_BUILD)/io/route.mode
 
 # ECO_ROUTE = held takes the second way of routing: each route runs in a

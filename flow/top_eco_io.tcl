@@ -407,11 +407,33 @@ foreach inst [$block getInsts] {
     dict set before_place  [$inst getName] [$inst getLocation]
 }
 
+# The moved outputs are repaired port_margin ps inside their budget. Flat
+# timing takes its port reference inside a partition, whose clock path
+# leaves the launching register's at the hub, while the top's own view takes
+# an own register, credits the own branch that both share (69 ps of clock
+# reconvergence at SS on pred_tvalid in run R14) and lies 9 ps later than
+# the mean of the whole design. An output that met the own view by 24.7 ps
+# missed flat timing by 15.5 ps, a loss of 40 ps. The budget of 472 ps that
+# the ECO's SDC gives is restored after the repair.
+set port_margin $::env(ECO_PORT_MARGIN)
+set moved_outputs [get_ports -filter "direction == output" pred_*]
+set core_reference [at_mean_arrival clk_core]
+set_output_delay {*}$core_reference -max [expr {472 + $port_margin}] $moved_outputs
+puts "top_eco_io: [llength $moved_outputs] moved outputs repaired $port_margin ps inside their budget"
+
+# The router's own repair settings (REPAIR_HOOK): with its default price of
+# area, setup repair stopped 95 ps short of that target after sizing alone,
+# and the change is bounded by its count of cells, not by area.
+if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+    source $::env(REPAIR_HOOK)
+}
+
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_remap -copy_registers off -skip_placing_again
 repair_timing -hold -hold_margin 0 -setup_margin $setup_margin -copy_registers off -skip_placing_again
 legalize
+set_output_delay {*}$core_reference -max 472 $moved_outputs
 
 set touched {}
 foreach inst [$block getInsts] {
