@@ -83,6 +83,10 @@ wait
 step scan_shift   bash tools/run_scan_shift.sh --stage final kfp_tile kfp_pred kfp_top
 step flat_timing  bash tools/run_flat_timing.sh timing
 step clock_report bash tools/run_flat_timing.sh clock
+step eco_flat_timing env OUT=build/flat-eco TOP_RUN=build/signoff/kfp_top_eco \
+    FUNC_SDC=constraints/kfp_top_eco.func.sdc bash tools/run_flat_timing.sh timing
+step eco_clock_report env OUT=build/flat-eco TOP_RUN=build/signoff/kfp_top_eco \
+    bash tools/run_flat_timing.sh clock
 step fourstate    bash tools/run_fourstate.sh
 step tile_latency bash scripts/tile_latency.sh
 step targets      python3 scripts/check_targets.py
