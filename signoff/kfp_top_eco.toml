@@ -27,12 +27,12 @@ keep   = ["ports", "clock_tree", "logic", "outline"]
 reason = "the ECO moves the prediction pins and repairs by buffers, sizes and moves only; the clock tree, the registers, the port list and the outline stay as the base has them"
 
 # Cells added, resized and moved: at most 3% of the predictor's 28,867 and
-# the top's own 17,556 placed cells in the base of runs R11 and R12 (46,423,
-# taps and fill aside)
+# the top's own 13,712 placed cells in the base of runs R13 and R14 (42,579,
+# taps and fill aside, counted in the routed DEFs)
 [[goal]]
 figure = "eco_changed_cells"
 value  = "cells_added + cells_resized + cells_moved"
-max    = 1392
+max    = 1277
 
 # ---------------------------------------------------------------------------
 # Modes
