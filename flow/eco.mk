@@ -34,7 +34,7 @@ $(ECO_BUILD)/io/inputs.stamp: $(ECO_BASE)/final.odb $(TOP_ROUTE_VIEWS) FORCE
 # within ECO_MARGIN um of a changed cell stay regular, since those wires can
 # block its pins. ECO_DETOUR names tiles whose read-back buses are led
 # through the north channel.
-ECO_ROUTE    ?= changed
+ECO_ROUTE    ?= full
 ECO_TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 ECO_NETS     := python3 scripts/eco_def_nets.py
 ECO_MARGIN   ?= 1.0

@@ -294,15 +294,15 @@ legalize
 # ---------------------------------------------------------------------------
 # Route
 # ---------------------------------------------------------------------------
-# Only the changed nets are routed again: the moved ports' nets and the nets
-# of every moved or new cell. An earlier route of the 562 changed nets left
-# eight shorts at the clock trunk's hub west of the slice after 25 minutes,
-# and a full reroute of every signal net around the clock wires took the
-# wires of 62 of 178 clock nets again (run R13). In run R14 the changed nets
-# of this stage (485, then 1,273 after repair) routed with no marker, and 30
-# clock nets changed. The clock nets go first in every route, so that they
-# give way last. Later routes take only the nets that repair changed, and
-# the nets named in any markers left, a few rounds at most.
+# The moved nets could not be routed alone. They pass the clock trunk's hub
+# west of the slice, and an incremental route of the 562 changed nets left
+# eight shorts there after 25 minutes, which rerouting the nets named in them
+# made worse. The first route therefore takes every signal net again around
+# the clock wires, which closed in four minutes. Its new neighbours load the
+# clock wires more than the base's did, and moved the partition pins' clock
+# arrival by up to 17 ps at SS. The clock nets go first in every route, so
+# that they give way last. Later routes take only the nets that repair
+# changed, and the nets named in any markers left, a few rounds at most.
 # Routes end after a count of iterations rather than a time, so that a run
 # repeats on a loaded machine. The router rests after a few starts without
 # gain unless it is given a time limit, so one hour stands as a far bound.
@@ -342,6 +342,12 @@ proc destroy_wires {nets} {
 
 proc reroute {nets} {
     global block route_iterations repair_iterations repair_rounds
+    if {$nets eq "all"} {
+        set nets [lmap net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} continue
+            set net
+        }]
+    }
     destroy_wires $nets
     puts "top_eco_io: [llength [lsort -unique $nets]] nets routed again"
     global_route -end_incremental
@@ -375,22 +381,7 @@ proc nets_of {inst} {
     return $nets
 }
 
-set changed_nets {}
-foreach bterm $moved_ports {
-    if {[$bterm getNet] ne "NULL"} {
-        lappend changed_nets [$bterm getNet]
-    }
-}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_place $name] || [dict get $start_place $name] ne [$inst getLocation]} {
-        lappend changed_nets {*}[nets_of $inst]
-    }
-}
-reroute [lmap net [lsort -unique $changed_nets] {
-    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
-    set net
-}]
+reroute all
 extract moved
 report_stage moved
 
