@@ -1531,11 +1531,12 @@ Level           Die (um)          Cells     Util.     WNS    TNS   Hold   DRC   
 ``kfp_tile``    169.02 x 146.34   57,123    56.3%     +33.8  0     +8.5   0     PASS
 ``kfp_pred``    104.76 x 146.34   28,867    53.9%     +31.3  0     +8.7   0     PASS
 ``kfp_top``     852.768 x 170.10  13,712    80.9%     +76.6  0     +13.2  0     PASS
-ECO revision    852.768 x 170.10  13,816    80.9%     +12.1  0     +14.3  0     PASS
+ECO revision    852.768 x 170.10  n/a       n/a       +41.3  0     +14.1  0     PASS
 =============== ================= ========= ========= ====== ===== ====== ===== ========
 
-WNS, TNS and hold are in ps. The top's utilisation counts the partitions as
-macros. Global routing ended without overflow at every level, detailed
+WNS, TNS and hold are in ps; the ECO row is that of run R14, whose cell
+count and utilisation were not read out for this table. The top's
+utilisation counts the partitions as macros. Global routing ended without overflow at every level, detailed
 routing with no violation, and the DRC deck found nothing beyond the classes
 that stock blocks break too. The whole design holds 271,071 placed cells,
 2.10 times the planned 129,000.
@@ -1548,16 +1549,18 @@ partition's routed netlist and extraction, is given in the following table
 ====== ====== ============ ============ ============ ============
 Mode   Corner Base setup   Base hold    ECO setup    ECO hold
 ====== ====== ============ ============ ============ ============
-func   SS     +33.4 ps     +25.2 ps     -46.5 ps     +25.2 ps
-func   FF     +250.3 ps    +8.5 ps      +162.2 ps    +8.5 ps
-shift  SS     +658.5 ps    +25.2 ps     +633.1 ps    +25.2 ps
+func   SS     +33.4 ps     +25.2 ps     +32.2 ps     +25.2 ps
+func   FF     +250.3 ps    +8.5 ps      +163.5 ps    +8.5 ps
+shift  SS     +658.5 ps    +25.2 ps     +633.0 ps    +25.2 ps
 shift  FF     +793.5 ps    +8.5 ps      +778.5 ps    +8.5 ps
 ====== ====== ============ ============ ============ ============
 
-The ECO revision misses on 29 prediction outputs (TNS -502.7 ps), whose
-launching registers lie late in the own tree. The top's own view takes an
-own register as reference and credits the own tree that both share, flat
-timing a partition register (section 17).
+The ECO columns are those of the ECO of run R14 (trial m120a). Its
+repair takes the moved outputs 120 ps inside their budget, because the
+top's own view takes an own register as reference and credits the own tree
+that it shares with the launching register, while flat timing takes a
+partition register: the ECO of run R13 met the own view and missed flat
+setup at SS by 46.5 ps on 29 prediction outputs.
 
 16.1 Clock insertion
 --------------------
@@ -1581,8 +1584,8 @@ Top's port registers less own mean         SS     -4.8     +2.3     +14.8    +- 
 Top's port registers less own mean         FF     -6.3     +2.6     +12.5    +- 30        met
 ========================================== ====== ======== ======== ======== ============ =======
 
-In the ECO revision the partition pins lie 15.0 ps apart at SS (320.2 ps
-before, 328.7 to 343.7 ps after), because its routing moved clock wires.
+In the ECO revision the partition pins lie 15.4 ps apart at SS (333.3 to
+348.7 ps, run R14), because its routing moved clock wires.
 
 17 Known limitations
 ====================
@@ -1606,14 +1609,11 @@ Mutants seen by the unit bench  two tile mutants (a load counter without   the s
 only                            reset, a queue pop with a request at the   runs the top-level bench, which sees no
                                 head of the queue) survive the top-level   cycle that either changes; the score
                                 bench; the tile's unit bench catches both  passes at 93.3% (run R11)
-Flat timing of the ECO          setup -46.5 ps at SS on 29 prediction      the full reroute moves clock arrivals, and
-                                outputs (TNS -502.7 ps), partition pins    the top's own view credits the own tree
-                                15.0 ps apart at SS (run R13)              that launch and reference share; a trial
-                                                                           repair 60 ps inside the budget reached
-                                                                           -11.3 ps
-ECO clock wires                 62 of 178 clock nets routed again,         routing with the clock wires held as
-                                arrivals moved by up to 20.7 ps (run R13)  special nets keeps them but moves
-                                                                           arrivals by 45.1 ps through coupling
+ECO clock wires                 64 of 178 clock nets routed again,         routing the changed nets only moved 30
+                                arrivals moved by up to 27.0 ps, partition and 21.2 ps but changed 1,322 cells
+                                pins 15.4 ps apart at SS (run R14)         against 1,277 (run R14); clock wires
+                                                                           held as special nets moved arrivals by
+                                                                           45.1 ps through coupling (run R13)
 =============================== ========================================== ==========================================
 
 18 RTL freeze

@@ -52,6 +52,11 @@ R13     kfp_top                    sign-off      +76.6           0          +13.
 R13     kfp_top, I/O ECO           sign-off      +12.1           0          +14.3     0         0       145,056
 R13     whole design, flat         timing        +33.4           0          +8.5      n/a       n/a     n/a
 R13     I/O ECO, flat              timing        -46.5           -502.7     +8.5      n/a       n/a     n/a
+R14     kfp_tile, release          sign-off      +33.8           0          +8.5      0         0       24,734
+R14     kfp_pred, release          sign-off      +31.3           0          +8.7      0         0       15,331
+R14     kfp_top, release           sign-off      +76.6           0          +13.2     0         0       145,056
+R14     I/O ECO, trial m120a       sign-off      +41.3           0          +14.1     0         0       145,056
+R14     I/O ECO m120a, flat        timing        +32.2           0          +8.5      n/a       n/a     n/a
 ======  =========================  ============  ==============  =========  ========  ========  ======  ================
 
 2 Records
@@ -74,4 +79,5 @@ r11.rst       track record window, clock trees, margins, I/O ECO,
               ``make signoff`` of every level
 r12.rst       the top's hold repair on extraction, top sign-off again
 r13.rst       clock plan at both corners, make signoff of both revisions
+r14.rst       release run of the base, flat timing of the ECO
 ============  =====================================================
