@@ -99,8 +99,9 @@ m120a, whole, at commit ``d523cfc``: SIGNOFF PASS, 30 checks passed (antenna,
 rebuilt and faults not applicable), setup +41.3 ps at SS, hold +14.1 ps at
 FF, 1,225 changed cells, power 162.64 mW, the bench's figures unchanged
 (132,547 cycles a symbol, latency 1,987). That run was judged against the
-goal of 1,392 cells; a whole run at commit ``d779c66``, against 1,277, was
-started for the record.
+goal of 1,392 cells. The whole recorded run at commit ``d779c66``, against
+1,277, gave the same: SIGNOFF PASS, 30 checks passed, setup +41.3 ps, hold
++14.1 ps, 1,225 changed cells; ``runs/signoff.csv`` holds its figures.
 
 Not done in this run: a release run of the changed ECO, and the hand-off
 views' check after the ECO was changed. Release 1.0 is not tagged.
