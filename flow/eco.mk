@@ -27,19 +27,30 @@ $(ECO_BUILD)/io/inputs.stamp: $(ECO_BASE)/final.odb $(TOP_ROUTE_VIEWS) FORCE
 	    scripts/eco_def_nets.py $(ECO_REPAIR_HOOK) flow/kfp_top.tcl flow/top_corners.tcl flow/corners.tcl $(FLOW_COMMON) \
 	    $(ECO_BUILD)/io/route.mode
 
-# ECO_ROUTE = held takes the second way of routing: each route runs in a
-# session of its own on a DEF in which every other net is a special net, so
-# that the router cannot move the clock wires, and the routed nets' wiring is
-# then spliced into the patched DEF. Signal nets with wires on M1 to M3
-# within ECO_MARGIN um of a changed cell stay regular, since those wires can
-# block its pins. ECO_DETOUR names tiles whose read-back buses are led
-# through the north channel.
-ECO_ROUTE    ?= full
+# Each route of the ECO runs in a session of its own on a DEF in which every
+# other net is a special net, so that the router cannot move the clock wires,
+# and the routed nets' wiring is then spliced into the patched DEF. Signal
+# nets with wires on M1 to M3 within ECO_MARGIN um of a changed cell stay
+# regular, since those wires can block its pins, but nets on a partition's
+# pins stay held. ECO_ROUTE = full routes every signal net again around the
+# clock nets instead, which moved the wires of 64 of 178 clock nets (run R14).
+ECO_ROUTE    ?= held
 ECO_TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 ECO_NETS     := python3 scripts/eco_def_nets.py
 ECO_MARGIN   ?= 1.0
-ECO_HOLD     ?=
 ECO_DETOUR   ?=
+
+# Held clock wires on M4 to M7 keep the tracks beside them free of new wires.
+# As special nets they lose the tree's double spacing, and new neighbours at
+# the least spacing moved clock arrivals by up to 45.9 ps (run R15). Around
+# the hub (ECO_HUB, um) the clock wires that reach it keep no such track and
+# every signal net may be routed again, because the moved chains cross the
+# hub there and the route did not close otherwise.
+ECO_HUB      ?= 396 0 424 18
+ECO_HUB_FREE ?= 398 0 422 14
+ECO_HOLD     ?= --halo-tracks 1 --halo-layers M4,M5,M6,M7 --halo-nets '.*' \
+                --held-on u_tile0,u_tile1,u_tile2,u_tile3,u_pred \
+                --halo-skip $(ECO_HUB) --halo-skip-whole --free-box $(ECO_HUB_FREE)
 ECO_HELD_ENV  = $(ECO_ENV) DETOUR_TILES="$(ECO_DETOUR)"
 
 define eco_route

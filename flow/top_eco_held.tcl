@@ -268,12 +268,17 @@ proc path_point {points distance} {
 proc marker_count {files} {
     set count 0
     foreach file $files {
-        if {![file exists $file]} {
-            error "top_eco_held: no marker report $file"
+        # The route step counts the markers that involve a routed net.
+        if {![file exists $file] || ![file exists $file.count]} {
+            error "top_eco_held: no marker report $file or count $file.count"
         }
-        set channel [open $file r]
-        incr count [regexp -all -line {^\s*violation type} [read $channel]]
+        set channel [open $file.count r]
+        set text [string trim [read $channel]]
         close $channel
+        if {![string is integer -strict $text]} {
+            error "top_eco_held: unparsed marker count in $file.count"
+        }
+        incr count $text
     }
     return $count
 }
@@ -613,14 +618,35 @@ if {$step eq "prepare"} {
             -droute_end_iter $iterations -droute_time_limit 3600 \
             -bottom_routing_layer [lindex [split $signal_layers -] 0] \
             -top_routing_layer    [lindex [split $signal_layers -] 1]
+        # A marker between held nets and obstructions alone, such as a held
+        # clock wire inside its own keep-out, is no fault of the route: the
+        # held wires are the base's, and the keep-outs are not written out.
+        # Every other marker counts.
+        set block [ord::get_db_block]
         set channel [open $drc r]
         set text [read $channel]
         close $channel
+        set markers 0
+        set held 0
         set names {}
-        foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-            lappend names $name
+        foreach chunk [lrange [split [regsub -all -line {^\s*violation type} $text \x01] \x01] 1 end] {
+            set nets [lmap {- name} [regexp -all -inline {net:(\S+)} $chunk] {set name}]
+            set regular [lmap name $nets {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net isSpecial]} continue
+                set name
+            }]
+            if {[llength $nets] > 0 && [llength $regular] == 0 && ![regexp {inst:|pin:|bterm:} $chunk]} {
+                incr held
+                continue
+            }
+            incr markers
+            lappend names {*}$regular
         }
-        return [list [regexp -all -line {^\s*violation type} $text] [lsort -unique $names]]
+        if {$held > 0} {
+            puts "top_eco_held: $held markers between held wires and keep-outs not counted"
+        }
+        return [list $markers [lsort -unique $names]]
     }
 
     set routed 0
@@ -653,6 +679,9 @@ if {$step eq "prepare"} {
         lassign [route_markers $repair_iterations] markers names
     }
     write_def $::env(ROUTED)
+    set channel [open $drc.count w]
+    puts $channel $markers
+    close $channel
     puts "top_eco_held: $markers routing markers left"
     if {$markers > 0} {
         error "top_eco_held: $markers routing markers left"
@@ -722,12 +751,24 @@ if {$step eq "prepare"} {
     foreach net $frozen_nets {
         $net setDoNotTouch 0
     }
+    # The moved outputs are repaired port_margin ps inside their budget, as
+    # in flow/top_eco_io.tcl, which says why, and the budget of 472 ps is
+    # restored after the repair.
+    set port_margin [expr {[info exists ::env(ECO_PORT_MARGIN)] ? $::env(ECO_PORT_MARGIN) : 0}]
+    set moved_outputs [get_ports -filter "direction == output" pred_*]
+    set core_reference [at_mean_arrival clk_core]
+    set_output_delay {*}$core_reference -max [expr {472 + $port_margin}] $moved_outputs
+    puts "top_eco_held: [llength $moved_outputs] moved outputs repaired $port_margin ps inside their budget"
+    if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+        source $::env(REPAIR_HOOK)
+    }
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_remap -copy_registers off -skip_placing_again
     repair_timing -hold -hold_margin 0 -setup_margin $setup_margin -copy_registers off -skip_placing_again
     foreach object $detour_objects {
         $object setDoNotTouch 0
     }
     legalize
+    set_output_delay {*}$core_reference -max 472 $moved_outputs
 
     set nets {}
     set cells [changed_cells $before_master $before_place]
@@ -757,6 +798,10 @@ if {$step eq "prepare"} {
     # Fill
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     check_placement -verbose
+
+    # A DEF holds no supply rules, so fill and new cells are tied here.
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
     global_connect
 
     # Checkpoint, written before extraction, which drops the router's patches

@@ -199,6 +199,27 @@ class Boxes:
         return False
 
 
+def subtract(box, holes):
+    """Parts of a rectangle outside every hole."""
+    parts = [box]
+    for hx1, hy1, hx2, hy2 in holes:
+        kept = []
+        for x1, y1, x2, y2 in parts:
+            if hx1 >= x2 or hx2 <= x1 or hy1 >= y2 or hy2 <= y1:
+                kept.append((x1, y1, x2, y2))
+                continue
+            if x1 < hx1:
+                kept.append((x1, y1, hx1, y2))
+            if hx2 < x2:
+                kept.append((hx2, y1, x2, y2))
+            if y1 < hy1:
+                kept.append((max(x1, hx1), y1, min(x2, hx2), hy1))
+            if hy2 < y2:
+                kept.append((max(x1, hx1), hy2, min(x2, hx2), y2))
+        parts = kept
+    return parts
+
+
 def read_outlines(path, margin):
     boxes = []
     with open(path) as handle:
@@ -228,6 +249,9 @@ def hold(args):
         outlines += read_outlines(path, round(args.margin * 1000))
     free_around = Boxes(outlines) if outlines else None
     free_layers = set(args.free_layers.split(",")) if args.free_layers else None
+    # Nets on these instances' pins stay held, since a keep-out beside a
+    # clock wire can bar the way back to a block's edge pin.
+    fixed_instances = set(args.held_on.split(",")) if args.held_on else set()
 
     nets_start, nets_body, nets_end, nets_tail, _ = section(text, "NETS")
     nets = statements(text[nets_body:nets_end])
@@ -239,7 +263,7 @@ def hold(args):
     # no new wire adds coupling to them.
     halo_layers = set(args.halo_layers.split(",")) if args.halo_layers else set()
     pitches = routing_layers(args.tech_lef, "PITCH") if args.halo_tracks else {}
-    skip = Boxes([tuple(round(value * 1000) for value in box) for box in args.halo_skip]) if args.halo_skip else None
+    skip_boxes = [tuple(round(value * 1000) for value in box) for box in args.halo_skip or []]
     blockages = []
 
     regular = []
@@ -256,10 +280,15 @@ def hold(args):
         clock = "+ USE CLOCK" in statement
         if clock and args.halo_tracks and re.fullmatch(args.halo_nets, name):
             for layer, x1, y1, x2, y2 in rects:
-                if layer in halo_layers and not (skip and skip.touches((x1, y1, x2, y2))):
-                    halo = args.halo_tracks * pitches[layer] - pitches[layer] // 4
-                    blockages.append(f"    - LAYER {layer} RECT ( {x1 - halo} {y1 - halo} ) ( {x2 + halo} {y2 + halo} ) ;\n")
-        if not clock and any((free_box and free_box.touches(rect[1:])) or
+                if layer not in halo_layers:
+                    continue
+                halo = args.halo_tracks * pitches[layer] - pitches[layer] // 4
+                if args.halo_skip_whole and any(subtract((x1, y1, x2, y2), [box]) != [(x1, y1, x2, y2)] for box in skip_boxes):
+                    continue
+                for box in subtract((x1 - halo, y1 - halo, x2 + halo, y2 + halo), skip_boxes):
+                    blockages.append(f"    - LAYER {layer} RECT ( {box[0]} {box[1]} ) ( {box[2]} {box[3]} ) ;\n")
+        if not clock and not (fixed_instances and fixed_instances & set(re.findall(r"\( (\S+) \S+ \)", statement.partition("+")[0]))) \
+                and any((free_box and free_box.touches(rect[1:])) or
                              (free_around and (free_layers is None or rect[0] in free_layers)
                               and free_around.touches(rect[1:])) for rect in rects):
             regular.append(statement)
@@ -330,6 +359,8 @@ def main():
     command.add_argument("--margin", type=float, default=1.0)
     command.add_argument("--free-layers")
     command.add_argument("--released")
+    command.add_argument("--held-on")
+    command.add_argument("--halo-skip-whole", action="store_true")
     command.add_argument("--halo-tracks", type=int, default=0)
     command.add_argument("--halo-layers")
     command.add_argument("--halo-nets", default=".*")
