@@ -57,18 +57,18 @@ kfp_top_eco,bench_symbol_cycles,132547
 kfp_top_eco,bench_symbol_end_ns,354606
 kfp_top_eco,bench_symbol_start_ns,229482
 kfp_top_eco,bench_track_latency_cycles,1987
-kfp_top_eco,cell_area_um2,2007.43
+kfp_top_eco,cell_area_um2,2053.59
 kfp_top_eco,core_area_um2,143952
 kfp_top_eco,die_area_um2,145056
-kfp_top_eco,eco_changed_cells,1225
+kfp_top_eco,eco_changed_cells,1218
 kfp_top_eco,excepted_endpoints,372
 kfp_top_eco,exceptions,16
-kfp_top_eco,hold_slack_ns,0.014106
+kfp_top_eco,hold_slack_ns,0.004587
 kfp_top_eco,max_delays_ns,0.943
 kfp_top_eco,period_ns,0.943
-kfp_top_eco,power_mw,162.645
-kfp_top_eco,setup_slack_ns,0.041335
+kfp_top_eco,power_mw,162.634
+kfp_top_eco,setup_slack_ns,0.038311
 kfp_top_eco,synth_cells,7603
 kfp_top_eco,timed_endpoints,12647
 kfp_top_eco,track_latency_over_cycles,-563
-kfp_top_eco,wire_length_um,468406
+kfp_top_eco,wire_length_um,467763
