@@ -20,13 +20,16 @@ Two revisions are defined. The base revision keeps the pin plan of the
 specification. The ECO revision moves the prediction output pins and widens
 two port budgets, as the requirements' ECO section asks, on the base's
 routed database, and must keep the base's clock tree, partitions and every
-interface latency. Both revisions are laid out and give SIGNOFF PASS (run
-R14), and the views of both are built. Flat timing of the ECO revision is
-met (+32.2 ps setup at SS), but its routing moved 64 of 178 clock wires and
-clock arrivals by up to 27.0 ps (specification, section 17).
+interface latency. Both revisions are laid out and give SIGNOFF PASS under
+the release bars (run R16), and the views of both are built. The ECO keeps
+every clock cell and wire of the base, and flat timing of the ECO revision
+is met (+10.6 ps setup at SS, +2.1 ps hold at FF), with the partition clock
+pins 5.1 ps apart. New wires beside the held clock wires still move clock
+arrivals by coupling, by up to 15.95 ps at the top's output slice and 4.9 ps
+at the partition pins (specification, section 17).
 
-The design is not signed off. The open items are listed in the
-specification, section 17, and in the sign-off pending list.
+The open items are listed in the specification, section 17, and in the
+sign-off pending list.
 
 2 Hand-off views
 ================
@@ -198,23 +201,23 @@ constraints.
 ------------------
 
 The slack of both revisions in the top's sign-off runs and in flat timing
-is given in the following table (base: runs R13 and R14, which gave the
-same figures; ECO: run R14, trial m120a, the ECO of this revision).
+is given in the following table (base: runs R13 to R16, which gave the
+same figures; ECO: the held route of run R15, rebuilt alike in run R16).
 
 ========================================== ========== ========== ========== ==========
 Figure                                     Base, top  Base, flat ECO, top   ECO, flat
 ========================================== ========== ========== ========== ==========
-Setup WNS, func, SS                        +76.6 ps   +33.4 ps   +41.3 ps   +32.2 ps
-Hold WNS, func, FF                         +13.2 ps   +8.5 ps    +14.1 ps   +8.5 ps
-Setup WNS, shift, SS                       +658.6 ps  +658.5 ps  n/a        +633.0 ps
+Setup WNS, func, SS                        +76.6 ps   +33.4 ps   +38.3 ps   +10.6 ps
+Hold WNS, func, FF                         +13.2 ps   +8.5 ps    +4.6 ps    +2.1 ps
+Setup WNS, shift, SS                       +658.6 ps  +658.5 ps  +658.6 ps  +658.5 ps
 ========================================== ========== ========== ========== ==========
 
 The ECO repairs the moved outputs 120 ps inside their budget, because flat
 timing counts the budgets from a partition register while the top's own
 view takes an own register and credits the own tree that it shares with
 the launching register: an output that met the own view by 24.7 ps missed
-flat timing by 15.5 ps (run R14). The ECO's own shift figure at SS was not
-read out of its report for this table.
+flat timing by 15.5 ps (run R14). The ECO's worst hold at FF is a path from
+the predictor into the top's output slice.
 
 4 Clocks and resets
 ===================

@@ -1531,11 +1531,11 @@ Level           Die (um)          Cells     Util.     WNS    TNS   Hold   DRC   
 ``kfp_tile``    169.02 x 146.34   57,123    56.3%     +33.8  0     +8.5   0     PASS
 ``kfp_pred``    104.76 x 146.34   28,867    53.9%     +31.3  0     +8.7   0     PASS
 ``kfp_top``     852.768 x 170.10  13,712    80.9%     +76.6  0     +13.2  0     PASS
-ECO revision    852.768 x 170.10  n/a       n/a       +41.3  0     +14.1  0     PASS
+ECO revision    852.768 x 170.10  n/a       n/a       +38.3  0     +4.6   0     PASS
 =============== ================= ========= ========= ====== ===== ====== ===== ========
 
-WNS, TNS and hold are in ps; the ECO row is that of run R14, whose cell
-count and utilisation were not read out for this table. The top's
+WNS, TNS and hold are in ps; the ECO row is that of the held route of run
+R15, whose cell count and utilisation were not read out for this table. The top's
 utilisation counts the partitions as macros. Global routing ended without overflow at every level, detailed
 routing with no violation, and the DRC deck found nothing beyond the classes
 that stock blocks break too. The whole design holds 271,071 placed cells,
@@ -1549,14 +1549,14 @@ partition's routed netlist and extraction, is given in the following table
 ====== ====== ============ ============ ============ ============
 Mode   Corner Base setup   Base hold    ECO setup    ECO hold
 ====== ====== ============ ============ ============ ============
-func   SS     +33.4 ps     +25.2 ps     +32.2 ps     +25.2 ps
-func   FF     +250.3 ps    +8.5 ps      +163.5 ps    +8.5 ps
-shift  SS     +658.5 ps    +25.2 ps     +633.0 ps    +25.2 ps
-shift  FF     +793.5 ps    +8.5 ps      +778.5 ps    +8.5 ps
+func   SS     +33.4 ps     +25.2 ps     +10.6 ps     +25.2 ps
+func   FF     +250.3 ps    +8.5 ps      +149.4 ps    +2.1 ps
+shift  SS     +658.5 ps    +25.2 ps     +658.5 ps    +25.2 ps
+shift  FF     +793.5 ps    +8.5 ps      +793.5 ps    +2.1 ps
 ====== ====== ============ ============ ============ ============
 
-The ECO columns are those of the ECO of run R14 (trial m120a). Its
-repair takes the moved outputs 120 ps inside their budget, because the
+The ECO columns are those of the held route of run R15 (trial S), which
+keeps every clock wire of the base. Its repair takes the moved outputs 120 ps inside their budget, because the
 top's own view takes an own register as reference and credits the own tree
 that it shares with the launching register, while flat timing takes a
 partition register: the ECO of run R13 met the own view and missed flat
@@ -1584,8 +1584,10 @@ Top's port registers less own mean         SS     -4.8     +2.3     +14.8    +- 
 Top's port registers less own mean         FF     -6.3     +2.6     +12.5    +- 30        met
 ========================================== ====== ======== ======== ======== ============ =======
 
-In the ECO revision the partition pins lie 15.4 ps apart at SS (333.3 to
-348.7 ps, run R14), because its routing moved clock wires.
+In the ECO revision the partition pins lie 5.1 ps apart at SS (319.1 to
+324.2 ps) and 5.0 ps at FF (run R15). The ECO keeps every clock wire, but
+the coupling of its new wires moves the pins by up to 4.9 ps and the top's
+output slice registers by up to 15.95 ps at SS, against the base.
 
 17 Known limitations
 ====================
@@ -1609,11 +1611,12 @@ Mutants seen by the unit bench  two tile mutants (a load counter without   the s
 only                            reset, a queue pop with a request at the   runs the top-level bench, which sees no
                                 head of the queue) survive the top-level   cycle that either changes; the score
                                 bench; the tile's unit bench catches both  passes at 93.3% (run R11)
-ECO clock wires                 64 of 178 clock nets routed again,         routing the changed nets only moved 30
-                                arrivals moved by up to 27.0 ps, partition and 21.2 ps but changed 1,322 cells
-                                pins 15.4 ps apart at SS (run R14)         against 1,277 (run R14); clock wires
-                                                                           held as special nets moved arrivals by
-                                                                           45.1 ps through coupling (run R13)
+ECO clock arrivals              every clock wire kept, but new wires       keep-outs of one track beside held clock
+                                beside them move arrivals by up to         wires on M4 to M7 took the shift from
+                                15.95 ps at SS (output slice) and 4.9 ps   45.9 to 15.95 ps; the clock wires that
+                                at the partition pins, against the         reach the hub keep none, since keep-outs
+                                project's 0.5 ps (run R15)                 there left 43 to 106 routing markers
+                                                                           (run R15)
 =============================== ========================================== ==========================================
 
 18 RTL freeze

@@ -57,6 +57,17 @@ R14     kfp_pred, release          sign-off      +31.3           0          +8.7
 R14     kfp_top, release           sign-off      +76.6           0          +13.2     0         0       145,056
 R14     I/O ECO, trial m120a       sign-off      +41.3           0          +14.1     0         0       145,056
 R14     I/O ECO m120a, flat        timing        +32.2           0          +8.5      n/a       n/a     n/a
+R15     kfp_tile, release          sign-off      +33.8           0          +8.5      0         0       24,734
+R15     kfp_pred, release          sign-off      +31.3           0          +8.7      0         0       15,331
+R15     kfp_top, release           sign-off      +76.6           0          +13.2     0         0       145,056
+R15     I/O ECO held, trial A      router        -15.5           n/a        +7.6      n/a       0       145,056
+R15     I/O ECO held, trial J/S    sign-off      +38.3           0          +4.6      0         0       145,056
+R15     I/O ECO held S, flat       timing        +10.6           0          +2.1      n/a       n/a     n/a
+R16     kfp_tile, release          sign-off      +33.8           0          +8.5      0         0       24,734
+R16     kfp_pred, release          sign-off      +31.3           0          +8.7      0         0       15,331
+R16     kfp_top, release           sign-off      +76.6           0          +13.2     0         0       145,056
+R16     I/O ECO held, release      sign-off      +38.3           0          +4.6      0         0       145,056
+R16     I/O ECO held, flat         timing        +10.6           0          +2.1      n/a       n/a     n/a
 ======  =========================  ============  ==============  =========  ========  ========  ======  ================
 
 2 Records
@@ -80,4 +91,6 @@ r11.rst       track record window, clock trees, margins, I/O ECO,
 r12.rst       the top's hold repair on extraction, top sign-off again
 r13.rst       clock plan at both corners, make signoff of both revisions
 r14.rst       release run of the base, flat timing of the ECO
+r15.rst       release run again, held routes of the ECO
+r16.rst       release run of both revisions, release 1.0
 ============  =====================================================
