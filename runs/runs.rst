@@ -93,4 +93,5 @@ r13.rst       clock plan at both corners, make signoff of both revisions
 r14.rst       release run of the base, flat timing of the ECO
 r15.rst       release run again, held routes of the ECO
 r16.rst       release run of both revisions, release 1.0
+r17.rst       diagnosis of the ECO's clock arrival shifts
 ============  =====================================================
