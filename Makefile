@@ -162,6 +162,23 @@ include flow/eco.mk
 include flow/views.mk
 
 # ---------------------------------------------------------------------------
+# Model accuracy from full priors (outside CI)
+# ---------------------------------------------------------------------------
+# Seed 3 misses the state and prediction tolerances, a known limitation, so
+# this target fails until the state range is fixed. Every seed runs before
+# the verdict.
+ACCURACY_SEEDS := 1 2 3
+
+.PHONY: accuracy
+accuracy:
+	@failed=; \
+	for seed in $(ACCURACY_SEEDS); do \
+	    python3 model/check_model.py --priors full --seed $$seed || failed="$$failed $$seed"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "accuracy: FAIL at seed$$failed"; exit 1; fi; \
+	echo "accuracy: pass at seeds $(ACCURACY_SEEDS)"
+
+# ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
 .PHONY: ci

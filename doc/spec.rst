@@ -1455,7 +1455,9 @@ after that update, and 251 and 50 LSB behind after the next two. The
 validity bound keeps every pivot below saturation but does not keep the
 state within +-2, because a full factor gives gain entries of up to about 1.9
 where section 15.3 assumes about 1. This is listed in section 17. Continuous
-integration runs seed 1.
+integration runs seed 1. ``make accuracy`` runs the check from full priors
+alone for seeds 1 to 3, outside continuous integration and ``make signoff``,
+and fails on seed 3 with the figures above.
 
 In the directed case the reference gives P = 2I after the time update (within
 4.4e-16) and 0.666666666667 for the observed beam after its observation. The
@@ -1604,9 +1606,10 @@ Size                            276,370 placed cells against the planned   none 
 Innovation clip                 each part of e held at +-2, so an outlier  designed behaviour, and the reference
                                 moves the state by at most 2 p_i           filter applies it too (section 4.5)
 State range from full priors    a state result of GAIN2 can leave format   none yet; the validity bound keeps the
-                                F and saturate, 1,294 LSB from the         pivots in range but not the state
-                                reference on one track of seed 3 (section  (section 15.4)
-                                15.4, run R11)
+                                F and saturate. Seed 3 gives 1,294.32 /    pivots in range but not the state
+                                4.69 LSB (max / RMS) against 32 / 4 LSB    (section 15.4)
+                                (section 15.4, run R11), and ``make
+                                accuracy`` fails on it
 Mutants seen by the unit bench  two tile mutants (a load counter without   the sign-off command's mutation check
 only                            reset, a queue pop with a request at the   runs the top-level bench, which sees no
                                 head of the queue) survive the top-level   cycle that either changes; the score

@@ -269,6 +269,8 @@ def main():
     parser.add_argument("--tracks", type=int, default=64)
     parser.add_argument("--symbols", type=int, default=200)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--priors", choices=("identity", "full", "both"), default="both",
+                        help="start the random tracks from L = I, from full priors, or both")
     parser.add_argument("--inject-fault", action="store_true",
                         help="flip one state bit of track 0 half way through")
     args = parser.parse_args()
@@ -276,7 +278,8 @@ def main():
     results = run_covariance_case()
     results += run_zero_case()
 
-    for full in (False, True):
+    starts = {"identity": (False,), "full": (True,), "both": (False, True)}[args.priors]
+    for full in starts:
         state_err, cov_err, pred_err, agreement, limited, worst_bound, first = run_random(
             args.tracks, args.symbols, args.seed, args.inject_fault, full)
         start = "full priors" if full else "L = I"
