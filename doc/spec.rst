@@ -1600,8 +1600,8 @@ has been relaxed for any of them.
 =============================== ========================================== ==========================================
 Limitation                      Figure                                     Remedy or reason
 =============================== ========================================== ==========================================
-Size                            276,370 placed cells against the planned   none yet, because the working slots and
-                                129,000 (run R11)                          the boundary pipeline serve the latency
+Size                            271,071 placed cells against the planned   none yet, because the working slots and
+                                129,000 (run R13)                          the boundary pipeline serve the latency
                                                                            bound and the clock (section 5.6)
 Innovation clip                 each part of e held at +-2, so an outlier  designed behaviour, and the reference
                                 moves the state by at most 2 p_i           filter applies it too (section 4.5)
