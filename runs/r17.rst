@@ -262,3 +262,37 @@ coupling fell by 35.36 fF. The partitions' own clock nets are not in the
 top's SPEF and were not read. The geometry is taken from the DEF wires at
 default widths and is a guide to where a coupling sits, not an
 extraction. Neither remedy above was tried.
+
+Change count
+============
+
+The sign-off command counted 1,218 changed cells in run R16 and the ECO's
+own summary 945. Both come from the same cells. The ECO's summary counts a
+cell once, as added, else resized, else moved. The sign-off figures
+``cells_resized`` and ``cells_moved`` overlap, and the goal adds them, so a
+cell that was resized and moved counts twice. The components of the two
+routed DEFs, fill aside, give the following counts.
+
+=============================== ============ =========== ==================
+Change                          ECO summary  Sign-off    DEF comparison
+=============================== ============ =========== ==================
+Added                           481          481         481
+Removed                         0            0           0
+Resized                         454          454         454
+Moved, master kept              10           283         10
+Resized and moved                                        273
+Counted                         945          1,218       945 cells
+=============================== ============ =========== ==================
+
+Of the 273 cells that were both resized and moved, 250 moved west with the
+pins in the pin-move step (135 of the 139 output buffers, 82 ``rebuffer``
+and 33 ``load_slew`` cells, 74 to 314 um) and were then resized by the
+repair, and 23 were resized by the repair and shifted 0.054 to 3.4 um by
+the legalizer. No tap, clock buffer or partition changed.
+
+The limit's base is counted in the same units: 28,867 standard cells of
+the predictor and 13,712 of the top, taps, fill and partitions aside, which
+are the sign-off command's ``placed_cells`` figures of run R16. The top's
+count includes its 24 fixed clock buffers. 3% of 42,579 is 1,277. The sum
+that the goal judges is an upper bound on the distinct cells changed, so
+the goal errs on the safe side.
