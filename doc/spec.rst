@@ -1533,11 +1533,16 @@ Level           Die (um)          Cells     Util.     WNS    TNS   Hold   DRC   
 ``kfp_tile``    169.02 x 146.34   57,123    56.3%     +33.8  0     +8.5   0     PASS
 ``kfp_pred``    104.76 x 146.34   28,867    53.9%     +31.3  0     +8.7   0     PASS
 ``kfp_top``     852.768 x 170.10  13,712    80.9%     +76.6  0     +13.2  0     PASS
-ECO revision    852.768 x 170.10  n/a       n/a       +38.3  0     +4.6   0     PASS
+ECO revision    852.768 x 170.10  14,193    n/a       +38.3  0     +4.6   0     PASS
 =============== ================= ========= ========= ====== ===== ====== ===== ========
 
 WNS, TNS and hold are in ps; the ECO row is that of the held route of run
-R15, whose cell count and utilisation were not read out for this table. The top's
+R16, whose utilisation was not read out for this table. The ECO adds 481
+cells, resizes 454 and moves 10 more, 945 distinct cells. The sign-off
+command's goal adds its resized and moved counts, in which 273 cells that
+were resized and moved count twice, and gives 1,218 against the limit of
+1,277, 3% of the predictor's and the top's 42,579 standard cells, counted
+alike with taps, fill and partitions aside (run R17). The top's
 utilisation counts the partitions as macros. Global routing ended without overflow at every level, detailed
 routing with no violation, and the DRC deck found nothing beyond the classes
 that stock blocks break too. The whole design holds 271,071 placed cells,
@@ -1618,8 +1623,15 @@ ECO clock arrivals              every clock wire kept, but new wires       keep-
                                 beside them move arrivals by up to         wires on M4 to M7 took the shift from
                                 15.95 ps at SS (output slice) and 4.9 ps   45.9 to 15.95 ps; the clock wires that
                                 at the partition pins, against the         reach the hub keep none, since keep-outs
-                                project's 0.5 ps (run R15)                 there left 43 to 106 routing markers
-                                                                           (run R15)
+                                project's 0.5 ps (runs R15, R16)           there left 43 to 106 routing markers
+                                                                           (run R15). The repair's buffer nets at
+                                                                           the hub and signal nets routed again
+                                                                           beside the branches cause it (run R17).
+                                                                           A corridor that isolates the port nets
+                                                                           in the south channel left the channel's
+                                                                           other nets no room (run R18), so a base
+                                                                           designed for the ECO must first move
+                                                                           traffic out of the south channel
 =============================== ========================================== ==========================================
 
 18 RTL freeze

@@ -68,6 +68,14 @@ R16     kfp_pred, release          sign-off      +31.3           0          +8.7
 R16     kfp_top, release           sign-off      +76.6           0          +13.2     0         0       145,056
 R16     I/O ECO held, release      sign-off      +38.3           0          +4.6      0         0       145,056
 R16     I/O ECO held, flat         timing        +10.6           0          +2.1      n/a       n/a     n/a
+R18     kfp_top, corridor B        trim stage    -119.6 (flow)   -1,255.9   -3.0      1         1,495   145,056
+R18     kfp_top, corridor D        trim stage    -356.9 (flow)   -6,866.4   +8.0      1         1,947   145,056
+R18     kfp_top, corridor F        detailed      n/a             n/a        n/a       1,997     9,240   145,056
+R19     kfp_tile, release 1.1      sign-off      +33.8           0          +8.5      0         0       24,734
+R19     kfp_pred, release 1.1      sign-off      +31.3           0          +8.7      0         0       15,331
+R19     kfp_top, release 1.1       sign-off      +76.6           0          +13.2     0         0       145,056
+R19     I/O ECO, release 1.1       sign-off      +38.3           0          +4.6      0         0       145,056
+R19     I/O ECO, flat              timing        +10.6           0          +2.1      n/a       n/a     n/a
 ======  =========================  ============  ==============  =========  ========  ========  ======  ================
 
 2 Records
@@ -94,4 +102,6 @@ r14.rst       release run of the base, flat timing of the ECO
 r15.rst       release run again, held routes of the ECO
 r16.rst       release run of both revisions, release 1.0
 r17.rst       diagnosis of the ECO's clock arrival shifts
+r18.rst       prediction corridor for the ECO, trials
+r19.rst       release run of both revisions, release 1.1
 ============  =====================================================
