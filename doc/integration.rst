@@ -21,10 +21,10 @@ specification. The ECO revision moves the prediction output pins and widens
 two port budgets, as the requirements' ECO section asks, on the base's
 routed database, and must keep the base's clock tree, partitions and every
 interface latency. Both revisions are laid out and give SIGNOFF PASS under
-the release bars (runs R16 and R19), and the views of both are built. The ECO keeps
-every clock cell and wire of the base, and flat timing of the ECO revision
-is met (+10.6 ps setup at SS, +2.1 ps hold at FF), with the partition clock
-pins 5.1 ps apart. New wires beside the held clock wires still move clock
+the release bars (runs R16 and R19), and the views of both are built. The
+ECO keeps every clock cell and wire of the base, and flat timing of the ECO
+revision is met (+10.6 ps setup at SS, +2.1 ps hold at FF), with the
+partition clock pins 5.1 ps apart. New wires beside the held clock wires still move clock
 arrivals by coupling, by up to 15.95 ps at the top's output slice and 4.9 ps
 at the partition pins (specification, section 17). The ECO revision's own
 views come from its own extraction and carry the moved arrivals, so an
