@@ -8,13 +8,11 @@ ECO_BASE  ?= $(BUILD)/kfp_top/final
 ECO_BUILD ?= $(BUILD)/kfp_top_eco
 ECO_SDC   := constraints/kfp_top_eco.func.sdc
 ECO_ENV    = LEVEL=kfp_top SDC=$(ECO_SDC) ABSTRACT_LEFS="$(TOP_LEFS)" ABSTRACT_VIEWS="$(TOP_VIEWS)" \
-             ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) REPAIR_HOOK=$(ECO_REPAIR_HOOK) ECO_SETUP_FLAGS="$(ECO_SETUP_FLAGS)"
+             ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) REPAIR_HOOK=$(ECO_REPAIR_HOOK)
 
 # The moved outputs are repaired ECO_PORT_MARGIN ps inside their budget
 # (flow/top_eco_held.tcl says why).
 ECO_PORT_MARGIN ?= 120
-ECO_SETUP_FLAGS ?=
-ECO_DETOUR_TAGS ?= moved repaired
 
 .PHONY: eco-io eco-final eco-gds eco-check
 
@@ -23,8 +21,8 @@ ECO_DETOUR_TAGS ?= moved repaired
 # ---------------------------------------------------------------------------
 $(ECO_BUILD)/io/inputs.stamp: $(ECO_BASE)/final.odb $(TOP_ROUTE_VIEWS) FORCE
 	@mkdir -p $(ECO_BUILD)/io
-	@echo "$(ECO_MARGIN) $(ECO_HOLD) $(ECO_PORT_MARGIN) $(ECO_SETUP_FLAGS) $(ECO_DETOUR_TAGS)" | cmp -s - $(ECO_BUILD)/io/route.mode \
-	    || echo "$(ECO_MARGIN) $(ECO_HOLD) $(ECO_PORT_MARGIN) $(ECO_SETUP_FLAGS) $(ECO_DETOUR_TAGS)" > $(ECO_BUILD)/io/route.mode
+	@echo "$(ECO_MARGIN) $(ECO_HOLD) $(ECO_PORT_MARGIN)" | cmp -s - $(ECO_BUILD)/io/route.mode \
+	    || echo "$(ECO_MARGIN) $(ECO_HOLD) $(ECO_PORT_MARGIN)" > $(ECO_BUILD)/io/route.mode
 	@$(STAMP) $@ $(ECO_BASE)/final.odb $(TOP_ROUTE_VIEWS) $(ECO_SDC) flow/top_eco_held.tcl \
 	    scripts/eco_def_nets.py $(ECO_REPAIR_HOOK) flow/kfp_top.tcl flow/top_corners.tcl flow/corners.tcl $(FLOW_COMMON) \
 	    $(ECO_BUILD)/io/route.mode
@@ -40,57 +38,26 @@ ECO_TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 ECO_NETS     := python3 scripts/eco_def_nets.py
 ECO_MARGIN   ?= 1.0
 
-# Every held clock wire on M4 to M7 keeps the free tracks of its spacing
-# rule, which are empty in the base (specification, Clocking, Clock wire
-# spacing), as a keep-out on its own layer, so the ECO gives no clock wire a
-# nearer neighbour than the base does.
-ECO_HOLD ?= --halo-layers M4,M5,M6,M7 --held-on u_tile0,u_tile1,u_tile2,u_tile3,u_pred
+# Held clock wires on M4 to M7 keep the tracks beside them free of new wires.
+# As special nets they lose the tree's double spacing, and new neighbours at
+# the least spacing moved clock arrivals by up to 45.9 ps (run R15). Around
+# the hub (ECO_HUB, um) the clock wires that reach it keep no such track and
+# every signal net may be routed again, because the moved chains cross the
+# hub there and the route did not close otherwise.
+ECO_HUB      ?= 396 0 424 18
+ECO_HUB_FREE ?= 398 0 422 14
+ECO_HOLD     ?= --halo-tracks 1 --halo-layers M4,M5,M6,M7 --halo-nets '.*' \
+                --held-on u_tile0,u_tile1,u_tile2,u_tile3,u_pred \
+                --halo-skip $(ECO_HUB) --halo-skip-whole --free-box $(ECO_HUB_FREE)
 
 define eco_route
 	$(ECO_NETS) hold $(1).def $(1).held.def --route $(1).nets --tech-lef $(ECO_TECH_LEF) \
 	    --free-around $(1).cells --margin $(ECO_MARGIN) --free-layers M1,M2,M3 $(ECO_HOLD) \
-	    --released $(1).released --keepouts $(1).keepouts
+	    --released $(1).released
 	$(ECO_ENV) ECO_STEP=route IN=$(1).held.def OUT=$(dir $(1)) ROUTED=$(1).routed.def DRC=$(1).drc \
-	    KEEPOUTS=$(1).keepouts DETOURS=$(1).detours $(if $(filter $(notdir $(1)),$(ECO_DETOUR_TAGS)),DETOUR_LATER=1) \
 	    $(ROUTER) -log $(1).route.log flow/top_eco_held.tcl > /dev/null \
 	    || { tail -n 20 $(1).route.log; exit 1; }
-	cut -d' ' -f1 $(1).detours > $(1).detour.nets
-	if [ -s $(1).detour.nets ] && [ -n "$(filter $(notdir $(1)),$(ECO_DETOUR_TAGS))" ]; then \
-	    grep -vxF -f $(1).detour.nets $(1).nets > $(1).later.nets || true; \
-	    $(ECO_NETS) hold $(1).def $(1).first.held.def --route $(1).detour.nets --later $(1).later.nets \
-	        --tech-lef $(ECO_TECH_LEF) --free-around $(1).cells --margin $(ECO_MARGIN) --free-layers M1,M2,M3 \
-	        $(ECO_HOLD) --released $(1).first.released --keepouts $(1).first.keepouts \
-	    && { $(ECO_ENV) ECO_STEP=route IN=$(1).first.held.def OUT=$(dir $(1)) ROUTED=$(1).first.routed.def \
-	        DRC=$(1).first.drc KEEPOUTS=$(1).first.keepouts DETOURS=$(1).first.detours \
-	        $(ROUTER) -log $(1).first.route.log flow/top_eco_held.tcl > /dev/null \
-	        || { tail -n 20 $(1).first.route.log; exit 1; }; } \
-	    && $(ECO_NETS) splice $(1).def $(1).first.routed.def $(1).first.def --route $(1).detour.nets \
-	        --also $(1).first.released \
-	    && $(ECO_NETS) hold $(1).first.def $(1).rest.held.def --route $(1).later.nets --held $(1).detour.nets \
-	        --tech-lef $(ECO_TECH_LEF) --free-around $(1).cells --margin $(ECO_MARGIN) --free-layers M1,M2,M3 \
-	        $(ECO_HOLD) --released $(1).rest.released --keepouts $(1).rest.keepouts \
-	    && { $(ECO_ENV) ECO_STEP=route IN=$(1).rest.held.def OUT=$(dir $(1)) ROUTED=$(1).rest.routed.def \
-	        DRC=$(1).rest.drc KEEPOUTS=$(1).rest.keepouts DETOURS=$(1).rest.detours \
-	        $(ROUTER) -log $(1).rest.route.log flow/top_eco_held.tcl > /dev/null \
-	        || { tail -n 20 $(1).rest.route.log; exit 1; }; } \
-	    && $(ECO_NETS) splice $(1).first.def $(1).rest.routed.def $(1).spliced.def --route $(1).later.nets \
-	        --also $(1).rest.released \
-	    && cat $(1).first.drc $(1).rest.drc > $(1).final.drc \
-	    && cat $(1).first.drc.lifted $(1).rest.drc.lifted > $(1).final.drc.lifted \
-	    && echo $$(( $$(cat $(1).first.drc.count) + $$(cat $(1).rest.drc.count) )) > $(1).final.drc.count \
-	    && cat $(1).first.detours $(1).rest.detours > $(1).final.detours; \
-	else \
-	    $(ECO_NETS) splice $(1).def $(1).routed.def $(1).spliced.def --route $(1).nets --also $(1).released \
-	    && cp $(1).drc $(1).final.drc && cp $(1).drc.lifted $(1).final.drc.lifted \
-	    && cp $(1).drc.count $(1).final.drc.count && cp $(1).detours $(1).final.detours; \
-	fi
-endef
-
-# A repair on the wires of the route before it
-define eco_repair
-	$(ECO_ENV) ECO_PORT_MARGIN=$(3) ECO_STEP=repair ECO_FROM=$(1) ECO_TAG=$(2) IN=$(ECO_BUILD)/io/$(1).spliced.def OUT=$(ECO_BUILD)/io \
-	    $(ROUTER) -log $(ECO_BUILD)/io/$(2).repair.log flow/top_eco_held.tcl > /dev/null \
-	    || { tail -n 20 $(ECO_BUILD)/io/$(2).repair.log; exit 1; }
+	$(ECO_NETS) splice $(1).def $(1).routed.def $(1).spliced.def --route $(1).nets --also $(1).released
 endef
 
 $(ECO_BUILD)/io/io.odb: $(ECO_BUILD)/io/inputs.stamp
@@ -98,10 +65,12 @@ $(ECO_BUILD)/io/io.odb: $(ECO_BUILD)/io/inputs.stamp
 	    $(ROUTER) -log $(ECO_BUILD)/io/prepare.log flow/top_eco_held.tcl > /dev/null \
 	    || { tail -n 20 $(ECO_BUILD)/io/prepare.log; exit 1; }
 	$(call eco_route,$(ECO_BUILD)/io/moved)
-	$(call eco_repair,moved,repaired,$(ECO_PORT_MARGIN))
+	$(ECO_ENV) ECO_STEP=repair IN=$(ECO_BUILD)/io/moved.spliced.def OUT=$(ECO_BUILD)/io \
+	    $(ROUTER) -log $(ECO_BUILD)/io/repair.log flow/top_eco_held.tcl > /dev/null \
+	    || { tail -n 20 $(ECO_BUILD)/io/repair.log; exit 1; }
 	$(call eco_route,$(ECO_BUILD)/io/repaired)
 	$(ECO_ENV) ECO_STEP=finish IN=$(ECO_BUILD)/io/repaired.spliced.def OUT=$(ECO_BUILD)/io \
-	    DRC="$(ECO_BUILD)/io/moved.final.drc $(ECO_BUILD)/io/repaired.final.drc" \
+	    DRC="$(ECO_BUILD)/io/moved.drc $(ECO_BUILD)/io/repaired.drc" \
 	    $(ROUTER) -log $(ECO_BUILD)/io/io.log flow/top_eco_held.tcl > /dev/null \
 	    || { tail -n 20 $(ECO_BUILD)/io/io.log; exit 1; }
 

@@ -69,7 +69,7 @@ $(eval $(call top_stage_rules,pdn,$(BUILD)/kfp_top/floorplan/floorplan.odb,pdn.o
 $(eval $(call top_stage_rules,scan,$(BUILD)/kfp_top/pdn/pdn.odb,scan.odb,$(TOP_CHAINS)))
 $(eval $(call top_stage_rules,place,$(BUILD)/kfp_top/scan/scan.odb,place.odb))
 $(eval $(call top_stage_rules,global_route,$(BUILD)/kfp_top/place/place.odb,channels.txt))
-$(eval $(call top_stage_rules,cts,$(BUILD)/kfp_top/place/place.odb,cts.odb,$(TOP_CORNER_VIEWS) $(TOP_TREES) flow/top_corners.tcl flow/top_clock.tcl flow/top_clock_rule.tcl flow/corners.tcl tools/layout.mk))
+$(eval $(call top_stage_rules,cts,$(BUILD)/kfp_top/place/place.odb,cts.odb,$(TOP_CORNER_VIEWS) $(TOP_TREES) flow/top_corners.tcl flow/top_clock.tcl flow/corners.tcl tools/layout.mk))
 
 # Picture of the placed top, with the abstracts for the partitions
 $(BUILD)/kfp_top/place/kfp_top_placed.png: $(BUILD)/kfp_top/place/place.odb flow/top_picture.tcl

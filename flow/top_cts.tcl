@@ -5,7 +5,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] top_corners.tcl]
 source [file join [file dirname [info script]] top_clock.tcl]
-source [file join [file dirname [info script]] top_clock_rule.tcl]
 
 read_top_corners
 read_db $::env(IN)
@@ -293,11 +292,6 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_connect
-
-# ---------------------------------------------------------------------------
-# Clock wire spacing
-# ---------------------------------------------------------------------------
-assign_clock_rules
 
 # ---------------------------------------------------------------------------
 # Checkpoint

@@ -5,7 +5,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] top_corners.tcl]
 source [file join [file dirname [info script]] top_clock.tcl]
-source [file join [file dirname [info script]] top_clock_rule.tcl]
 
 read_top_corners
 read_db $::env(IN)
@@ -440,7 +439,6 @@ for {set round 0} {$round <= $rounds} {incr round} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    assign_clock_rules
     global_route -end_incremental
     detailed_route -output_drc $out/drc.rpt -verbose 1 \
         -bottom_routing_layer [lindex [split $signal_layers -] 0] \

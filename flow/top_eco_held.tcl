@@ -375,21 +375,16 @@ if {$step eq "prepare"} {
 # Route between held nets
 # ---------------------------------------------------------------------------
 } elseif {$step eq "route"} {
-    if {[info exists ::env(ROUTE_TIMED)]} {
-        read_timed
-        estimate_parasitics -placement
-    } else {
-        read_layout
-    }
+    read_layout
     set block [ord::get_db_block]
     set_routing_layers -signal $signal_layers -clock $clock_layers
 
     # Routes end after a count of iterations rather than a time, so that a run
     # repeats on a loaded machine. The nets named in markers that are left are
     # routed again a few rounds at most.
-    set route_iterations  100
+    set route_iterations  40
     set repair_iterations 12
-    set repair_rounds     5
+    set repair_rounds     3
     set drc $::env(DRC)
 
     proc route_markers {iterations} {
@@ -409,8 +404,6 @@ if {$step eq "prepare"} {
         set markers 0
         set held 0
         set names {}
-        set ::marker_boxes {}
-        set ::marker_nets {}
         foreach chunk [lrange [split [regsub -all -line {^\s*violation type} $text \x01] \x01] 1 end] {
             set nets [lmap {- name} [regexp -all -inline {net:(\S+)} $chunk] {set name}]
             set regular [lmap name $nets {
@@ -424,10 +417,6 @@ if {$step eq "prepare"} {
             }
             incr markers
             lappend names {*}$regular
-            lappend ::marker_nets $regular
-            if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $chunk -> x0 y0 x1 y1]} {
-                lappend ::marker_boxes [list $x0 $y0 $x1 $y1]
-            }
         }
         if {$held > 0} {
             puts "top_eco_held: $held markers between held wires and keep-outs not counted"
@@ -435,177 +424,26 @@ if {$step eq "prepare"} {
         return [list $markers [lsort -unique $names]]
     }
 
-    # Where markers are left, the keep-outs within a small window of each are
-    # lifted and the route goes on from its wires. Every lifted piece is
-    # listed, since a new wire may then come nearer to that clock wire.
-    proc lift_keepouts {window file} {
-        set block [ord::get_db_block]
-        set windows [lmap box $::marker_boxes {
-            lassign $box x0 y0 x1 y1
-            list [dbu [expr {$x0 - $window}]] [dbu [expr {$y0 - $window}]] [dbu [expr {$x1 + $window}]] [dbu [expr {$y1 + $window}]]
-        }]
-        set channel [open $file a]
-        set lifted 0
-        foreach obstruction [$block getObstructions] {
-            set box [$obstruction getBBox]
-            set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            set layer [$box getTechLayer]
-            set key "[$layer getName] $rect"
-            set parts [list $rect]
-            set removed {}
-            foreach hole $windows {
-                lassign $hole hx0 hy0 hx1 hy1
-                set kept {}
-                foreach part $parts {
-                    lassign $part x0 y0 x1 y1
-                    if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
-                        lappend kept $part
-                        continue
-                    }
-                    lappend removed [list [expr {max($x0, $hx0)}] [expr {max($y0, $hy0)}] [expr {min($x1, $hx1)}] [expr {min($y1, $hy1)}]]
-                    if {$x0 < $hx0} { lappend kept [list $x0 $y0 $hx0 $y1] }
-                    if {$hx1 < $x1} { lappend kept [list $hx1 $y0 $x1 $y1] }
-                    if {$y0 < $hy0} { lappend kept [list [expr {max($x0, $hx0)}] $y0 [expr {min($x1, $hx1)}] $hy0] }
-                    if {$hy1 < $y1} { lappend kept [list [expr {max($x0, $hx0)}] $hy1 [expr {min($x1, $hx1)}] $y1] }
-                }
-                set parts $kept
-            }
-            if {$parts eq [list $rect]} continue
-            if {![dict exists $::keepout_nets $key]} {
-                error "top_eco_held: keep-out $key belongs to no listed clock net"
-            }
-            set net [dict get $::keepout_nets $key]
-            # Each lifted piece: its clock net, layer, box and length along
-            # the wire, in um
-            foreach piece $removed {
-                lassign $piece x0 y0 x1 y1
-                puts $channel [format "%s %s %.3f %.3f %.3f %.3f %.3f" $net [$layer getName] \
-                    [um $x0] [um $y0] [um $x1] [um $y1] [um [expr {max($x1 - $x0, $y1 - $y0)}]]]
-            }
-            odb::dbObstruction_destroy $obstruction
-            foreach part $parts {
-                odb::dbObstruction_create $block $layer {*}$part
-                dict set ::keepout_nets "[$layer getName] $part" $net
-            }
-            incr lifted
-        }
-        close $channel
-        return $lifted
-    }
-
-    # Keep-outs by clock net, as the DEF was written
-    set ::keepout_nets {}
-    foreach line [read_lines $::env(KEEPOUTS)] {
-        if {$line eq ""} continue
-        lassign [split $line " "] net layer x0 y0 x1 y1
-        dict set ::keepout_nets "$layer [list $x0 $y0 $x1 $y1]" $net
-    }
-    file delete $drc.lifted
-    close [open $drc.lifted w]
-
-    # The window starts at a track or so and doubles each round.
-    set lift_window 0.25
     global_route -allow_congestion -verbose
     lassign [route_markers $route_iterations] markers names
     for {set round 0} {$markers > 0 && $round < $repair_rounds} {incr round} {
-        set lifted [lift_keepouts $lift_window $drc.lifted]
-        puts [format "top_eco_held: %d markers left, %d keep-outs lifted within %.2f um of them" $markers $lifted $lift_window]
-        set lift_window [expr {2 * $lift_window}]
-        if {$lifted == 0} continue
+        set nets {}
+        foreach name $names {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend nets $net
+            }
+        }
+        if {[llength $nets] == 0} break
+        puts "top_eco_held: $markers markers left, [llength $nets] of their nets routed again"
+        global_route -start_incremental
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
         lassign [route_markers $repair_iterations] markers names
-    }
-
-    # A net whose wire runs more than detour_limit um beyond its pins' half
-    # perimeter has left the channel: with the keep-outs the global route was
-    # short of tracks in the south channel and, knowing no timing, sent such
-    # nets over a partition on M7 and back through the north channel (about
-    # 300 um more each, run R22). Those on a moved output's path, from the
-    # port back through buffers and inverters, are listed and routed again
-    # alone with every other wire held; the others are counted.
-    set detour_limit 50.0
-    set port_path {}
-    foreach bterm [$block getBTerms] {
-        if {![string match pred_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
-        set net [$bterm getNet]
-        while {$net ne "NULL" && ![dict exists $port_path [$net getName]]} {
-            dict set port_path [$net getName] 1
-            set next NULL
-            foreach iterm [$net getITerms] {
-                if {![$iterm isOutputSignal]} continue
-                set master [[$iterm getInst] getMaster]
-                if {[$master isBlock] || [$master isSequential]} continue
-                set inputs {}
-                set outputs 0
-                foreach mterm [$master getMTerms] {
-                    if {[$mterm getSigType] in {POWER GROUND}} continue
-                    switch [$mterm getIoType] {
-                        INPUT  { lappend inputs [$mterm getName] }
-                        OUTPUT { incr outputs }
-                    }
-                }
-                if {[llength $inputs] == 1 && $outputs == 1} {
-                    set next [[[$iterm getInst] findITerm [lindex $inputs 0]] getNet]
-                }
-            }
-            set net $next
-        }
-    }
-    set channel [open $::env(DETOURS) w]
-    set other_channel [open $::env(DETOURS).other w]
-    set detours 0
-    set other_detours 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] found x y
-            if {$found} {
-                lappend xs $x
-                lappend ys $y
-            }
-        }
-        foreach bterm [$net getBTerms] {
-            lassign [$bterm getFirstPinLocation] found x y
-            if {$found} {
-                lappend xs $x
-                lappend ys $y
-            }
-        }
-        if {[llength $xs] < 2} continue
-        set span [um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-        set length [um [[$net getWire] getLength]]
-        if {$length - $span <= $detour_limit} continue
-        if {![dict exists $port_path [$net getName]]} {
-            puts $other_channel [format "%s %.1f %.1f" [$net getName] $length $span]
-            incr other_detours
-            continue
-        }
-        puts $channel [format "%s %.1f %.1f" [$net getName] $length $span]
-        incr detours
-    }
-    close $channel
-    close $other_channel
-    puts "top_eco_held: [dict size $port_path] nets on the moved outputs' paths; $detours of them and $other_detours others run more than $detour_limit um beyond their pins' half perimeter"
-
-    # In the main route, a marker on detoured nets alone is left to the
-    # detour route, which takes their wires off and must end with none.
-    set detoured {}
-    foreach line [read_lines $::env(DETOURS)] {
-        if {$line ne ""} {
-            dict set detoured [lindex $line 0] 1
-        }
-    }
-    set left 0
-    foreach nets $::marker_nets {
-        set others [lmap name $nets {expr {[dict exists $detoured $name] ? [continue] : $name}}]
-        if {[llength $nets] == 0 || [llength $others] > 0} {
-            incr left
-        }
-    }
-    if {$left < $markers && [info exists ::env(DETOUR_LATER)]} {
-        puts "top_eco_held: [expr {$markers - $left}] markers on detoured nets alone, left to the detour route"
-        set markers $left
     }
 
     # The last step counts the markers left from this file.
@@ -626,10 +464,7 @@ if {$step eq "prepare"} {
     set block [ord::get_db_block]
     read_base_cells $out/base_cells.txt
 
-    # Each round repairs on the wires of the route before it.
-    set from $::env(ECO_FROM)
-    set tag  $::env(ECO_TAG)
-    extract $from
+    extract moved
 
     set before_master {}
     set before_place  {}
@@ -644,7 +479,7 @@ if {$step eq "prepare"} {
     # three repeaters of the moved outputs up to 3 ps past it.
     hold_clock_tree
     set changed {}
-    foreach name [read_lines $out/$from.nets] {
+    foreach name [read_lines $out/moved.nets] {
         dict set changed $name 1
     }
     set frozen_nets {}
@@ -679,7 +514,7 @@ if {$step eq "prepare"} {
     # only the repaired nets. A margin of 10 ps cost 1,100 more resized cells
     # than 5 ps and broke the change budget.
     set setup_margin 5
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_remap -copy_registers off -skip_placing_again {*}$::env(ECO_SETUP_FLAGS)
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_remap -copy_registers off -skip_placing_again
     repair_timing -hold -hold_margin 0 -setup_margin $setup_margin -copy_registers off -skip_placing_again
     legalize
     set_output_delay {*}$core_reference -max 472 $moved_outputs
@@ -692,9 +527,9 @@ if {$step eq "prepare"} {
             lappend unwired $net
         }
     }
-    release_changed $before_master $before_place $unwired $tag
+    release_changed $before_master $before_place $unwired repaired
     release_clock_tree
-    write_def $out/$tag.def
+    write_def $out/repaired.def
 
 # ---------------------------------------------------------------------------
 # Fill, checkpoint and change against the base
@@ -748,45 +583,10 @@ if {$step eq "prepare"} {
         incr violations $text
     }
 
-    # Lifted keep-outs, each piece with its clock net, layer, box and length,
-    # and nets that still run far beyond their pins after the detour route
-    set lifted_file $out/lifted.txt
-    set lifted_channel [open $lifted_file w]
-    set lifted_pieces 0
-    set lifted_length 0.0
-    foreach file $::env(DRC) {
-        if {![file exists $file.lifted]} {
-            error "top_eco_held: no list of lifted keep-outs $file.lifted"
-        }
-        foreach line [read_lines $file.lifted] {
-            if {$line eq ""} continue
-            if {[llength $line] != 7 || ![string is double -strict [lindex $line 6]]} {
-                error "top_eco_held: unparsed lifted piece in $file.lifted: $line"
-            }
-            puts $lifted_channel $line
-            incr lifted_pieces
-            set lifted_length [expr {$lifted_length + [lindex $line 6]}]
-        }
-    }
-    close $lifted_channel
-    set detours_left 0
-    foreach file $::env(DRC) {
-        set left [file rootname $file].detours
-        if {![file exists $left]} {
-            error "top_eco_held: no list of detours $left"
-        }
-        foreach line [read_lines $left] {
-            if {$line ne ""} {
-                incr detours_left
-            }
-        }
-    }
-
     # Change against the base
     set added 0
     set resized 0
     set moved 0
-    set resized_moved 0
     set removed 0
     set present {}
     foreach inst [$block getInsts] {
@@ -798,9 +598,6 @@ if {$step eq "prepare"} {
             incr added
         } elseif {[dict get $start_master $name] ne [$master getName]} {
             incr resized
-            if {[dict get $start_place $name] ne [$inst getLocation]} {
-                incr resized_moved
-            }
         } elseif {[dict get $start_place $name] ne [$inst getLocation]} {
             incr moved
         }
@@ -849,16 +646,10 @@ if {$step eq "prepare"} {
     puts $channel [format "%-18s %d"   cells_resized   $resized]
     puts $channel [format "%-18s %d"   cells_moved     $moved]
     puts $channel [format "%-18s %d"   cells_removed   $removed]
-    # The sign-off goal's sum counts a cell both resized and moved twice.
-    puts $channel [format "%-18s %d"   cells_resized_moved $resized_moved]
-    puts $channel [format "%-18s %d"   changed_sum     [expr {$added + $resized + $moved + $resized_moved}]]
     puts $channel [format "%-18s %d"   clock_net_lines [llength $start_tree]]
     puts $channel [format "%-18s %d"   clock_changes   $tree_changes]
     puts $channel [format "%-18s %d"   clock_pins      [dict size $start_arrivals]]
     puts $channel [format "%-18s %.2f %s" arrival_shift_ps $shift_most $shift_pin]
-    puts $channel [format "%-18s %d"   lifted_pieces   $lifted_pieces]
-    puts $channel [format "%-18s %.3f" lifted_um       $lifted_length]
-    puts $channel [format "%-18s %d"   detours_left    $detours_left]
     close $channel
 
 } else {

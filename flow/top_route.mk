@@ -12,8 +12,8 @@ TOP_PARTITION_GDS := $(foreach box,$(BOXES_kfp_top),$(BUILD)/$(box)/final/$(box)
 # ---------------------------------------------------------------------------
 # The tool layer may name a file of its own settings for the repairs in
 # TOP_ROUTE_HOOK; it is sourced before them and stamped with the stage.
-$(eval $(call top_stage_rules,route,$(BUILD)/kfp_top/cts/cts.odb,route.odb,$(TOP_ROUTE_VIEWS) $(TOP_ROUTE_HOOK) flow/top_clock_rule.tcl flow/top_corners.tcl flow/corners.tcl tools/layout.mk))
-$(eval $(call top_stage_rules,eco,$(BUILD)/kfp_top/route/route.odb,eco.odb,$(TOP_ROUTE_VIEWS) $(TOP_TREES) flow/top_corners.tcl flow/top_clock.tcl flow/top_clock_rule.tcl flow/corners.tcl))
+$(eval $(call top_stage_rules,route,$(BUILD)/kfp_top/cts/cts.odb,route.odb,$(TOP_ROUTE_VIEWS) $(TOP_ROUTE_HOOK) flow/top_corners.tcl flow/corners.tcl tools/layout.mk))
+$(eval $(call top_stage_rules,eco,$(BUILD)/kfp_top/route/route.odb,eco.odb,$(TOP_ROUTE_VIEWS) $(TOP_TREES) flow/top_corners.tcl flow/top_clock.tcl flow/corners.tcl))
 $(eval $(call top_stage_rules,final,$(BUILD)/kfp_top/eco/eco.odb,final.odb))
 
 $(BUILD)/kfp_top/route/route.odb: export ROUTE_HOOK = $(TOP_ROUTE_HOOK)

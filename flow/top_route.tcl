@@ -4,7 +4,6 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] top_corners.tcl]
-source [file join [file dirname [info script]] top_clock_rule.tcl]
 
 read_top_corners
 read_db $::env(IN)
@@ -45,7 +44,6 @@ proc overflow {file} {
 # ---------------------------------------------------------------------------
 # Global route
 # ---------------------------------------------------------------------------
-assign_clock_rules
 route_globally $::env(OUT)/congestion.rpt
 
 # ---------------------------------------------------------------------------

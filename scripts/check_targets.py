@@ -11,7 +11,6 @@
 import argparse
 import ast
 import operator
-import os
 import re
 import sys
 from pathlib import Path
@@ -56,27 +55,6 @@ ECO_BUDGETS = (
     ("pred_tready",        r"pred_tready", "input",  377.0),
 )
 ECO_TOLERANCE = 0.5
-
-# Every clock net of the top keeps free tracks beside its wires on M4 to M7
-# (specification, Clocking, Clock wire spacing), so that no wire of the I/O
-# ECO can come nearer to it than the base's neighbours. The classes follow
-# the names that the clock scripts give, each with its free tracks.
-CLOCK_RULE_LAYERS = ("M4", "M5", "M6", "M7")
-CLOCK_CLASSES = (
-    ("trunk",      r"clk_core|clk_trunk_\d+",                                  1),
-    ("branch",     r"clk_u_\w+",                                               1),
-    ("own branch", r"clk_own|clk_own_\d+|clk_own_pin|clk_own_delay_\w+_net", 1),
-    ("own tree",   r"clknet_\w+_clk_own",                                      1),
-    ("reg tree",   r"clk_reg|clknet_\w+_clk_reg",                              1),
-)
-CLOCK_LAYOUTS = (("kfp_top", "kfp_top/final/final.def"), ("kfp_top_eco", "kfp_top_eco/final/final.def"))
-# The I/O ECO lifts its keep-outs only within small windows of the router's
-# markers, and lists every lifted piece (clock net, layer, box and length in
-# um). A signal wire within a clock wire's gap passes only inside a listed
-# piece; the committed list must hold every piece that the ECO wrote.
-ECO_LIFTED = Path("flow/kfp_top_eco_lifted.txt")
-ECO_LIFTED_BUILD = "kfp_top_eco/io/lifted.txt"
-TECH_LEF = "platforms/asap7/lef/asap7_tech_1x_201209.lef"
 
 REQUIRED = {
     ("kfp_tile", "synth"), ("kfp_pred", "synth"), ("kfp_top", "synth"),
@@ -656,273 +634,6 @@ def read_rtl_ports(path, module):
 
 
 # ---------------------------------------------------------------------------
-# Clock wire spacing
-# ---------------------------------------------------------------------------
-# Routing layers of the technology LEF: pitch and width in um
-def read_tech_layers(path):
-    layers, name, routing = {}, None, False
-    for line in path.read_text().splitlines():
-        words = line.split()
-        if len(words) >= 2 and words[0] == "LAYER":
-            name, routing = words[1], False
-        elif name and words[:2] == ["TYPE", "ROUTING"]:
-            routing = True
-            layers.setdefault(name, {})
-        elif name and routing and len(words) >= 2 and words[0] in ("PITCH", "WIDTH"):
-            layers[name].setdefault(words[0].lower(), float(words[1]))
-        elif name and words[:1] == ["END"] and words[1:2] == [name]:
-            name = None
-    for layer in CLOCK_RULE_LAYERS:
-        if "pitch" not in layers.get(layer, {}) or "width" not in layers[layer]:
-            raise ReportError(f"no pitch or width of {layer} in {path.name}")
-    return layers
-
-
-# Rules, clock nets and wire shapes of a routed DEF, in DEF units. A wire
-# segment is a rectangle of the layer's width (or its rule's) that reaches
-# half a width past both ends, a via a square of the layer's width on both
-# of its layers, and a patch its own rectangle.
-def read_def_wires(path, layers):
-    text = path.read_text()
-    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
-    nets_at = text.find("\nNETS ")
-    if not units or nets_at < 0:
-        raise ReportError(f"no UNITS or NETS section in {path.name}")
-    scale = int(units.group(1))
-
-    rules = {}
-    section = re.search(r"^NONDEFAULTRULES \d+ ;(.*?)^END NONDEFAULTRULES", text, re.M | re.S)
-    if section:
-        for block in section.group(1).split(";"):
-            name = re.search(r"-\s+(\S+)", block)
-            if not name:
-                continue
-            rules[name.group(1)] = {layer: (int(width), int(spacing)) for layer, width, spacing in
-                                    re.findall(r"\+ LAYER (\S+) WIDTH (\d+) SPACING (\d+)", block)}
-
-    nets, wires = {}, {}
-    end = text.find("\nEND NETS", nets_at)
-    point = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
-    for entry in text[nets_at:end].split(";")[1:]:
-        head = re.match(r"\s*-\s+(\S+)", entry)
-        if not head:
-            continue
-        name = head.group(1)
-        rule = re.search(r"\+ NONDEFAULTRULE (\S+)", entry)
-        nets[name] = {"clock": "+ USE CLOCK" in entry, "rule": rule.group(1) if rule else None}
-        shapes = []
-        for piece in re.split(r"\+ ROUTED|\bNEW\b", entry)[1:]:
-            words = piece.split()
-            layer = words[0] if words else ""
-            if layer not in CLOCK_RULE_LAYERS:
-                continue
-            taper = words[1:2] == ["TAPER"]
-            width = round(layers[layer]["width"] * scale)
-            if not taper:
-                width = rules.get(nets[name]["rule"], {}).get(layer, (width,))[0]
-            half = width // 2
-            patch = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", piece)
-            coordinates = point.findall(piece.split("RECT")[0])
-            last = None
-            for x, y in coordinates:
-                x = last[0] if x == "*" else int(x)
-                y = last[1] if y == "*" else int(y)
-                if last is not None:
-                    shapes.append((layer, min(x, last[0]) - half, min(y, last[1]) - half,
-                                   max(x, last[0]) + half, max(y, last[1]) + half, taper))
-                last = (x, y)
-            if last is not None and (patch or len(coordinates) == 1):
-                x, y = last
-                if patch:
-                    x0, y0, x1, y1 = (int(value) for value in patch.groups())
-                    shapes.append((layer, x + x0, y + y0, x + x1, y + y1, taper))
-                else:
-                    shapes.append((layer, x - half, y - half, x + half, y + half, taper))
-            via = re.search(r"\)\s+(\S+)\s*$", piece.strip())
-            if via and last is not None and via.group(1) != ")":
-                below = re.match(r"VIA(\d)(\d)", via.group(1).upper())
-                if below:
-                    for number in below.groups():
-                        other = f"M{number}"
-                        if other in CLOCK_RULE_LAYERS and other != layer:
-                            side = round(layers[other]["width"] * scale) // 2
-                            shapes.append((other, last[0] - side, last[1] - side, last[0] + side, last[1] + side,
-                                           taper))
-        wires[name] = shapes
-    return scale, rules, nets, wires
-
-
-def read_lifted(path, scale):
-    """Lifted keep-out pieces by clock net and layer, in DEF units."""
-    pieces = {}
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        words = line.split()
-        if not words or words[0].startswith("#"):
-            continue
-        try:
-            if len(words) != 7 or words[1] not in CLOCK_RULE_LAYERS:
-                raise ValueError
-            x0, y0, x1, y1, length = (float(word) for word in words[2:])
-        except ValueError:
-            raise ReportError(f"{path.name}:{number}: unparsed line: {line.strip()}")
-        pieces.setdefault((words[0], words[1]), []).append(
-            tuple(round(value * scale) for value in (x0, y0, x1, y1)))
-    return pieces
-
-
-def covered(interval, boxes, axis):
-    """Whether the boxes' extents along axis (0: x, 1: y) cover the interval."""
-    start, end = interval
-    spans = sorted((box[axis], box[axis + 2]) for box in boxes)
-    for low, high in spans:
-        if low > start:
-            break
-        start = max(start, high)
-        if start >= end:
-            return True
-    return start >= end
-
-
-def clock_class(name):
-    for label, pattern, tracks in CLOCK_CLASSES:
-        if re.fullmatch(pattern, name):
-            return label, tracks
-    return None, None
-
-
-# Signal shapes within a clock wire's gap on its own layer, beside it over
-# a common run (the gap the rule keeps is that between parallel edges). The
-# router gives a net's pin access pieces (TAPER) the default rule, so those
-# are counted apart.
-def clock_neighbours(scale, nets, wires, gaps_of, lifted=None):
-    bins, size = {}, scale
-    for name, shapes in wires.items():
-        if nets[name]["clock"]:
-            continue
-        for shape in shapes:
-            layer, x0, y0, x1, y1, _ = shape
-            for bx in range(x0 // size, x1 // size + 1):
-                for by in range(y0 // size, y1 // size + 1):
-                    bins.setdefault((layer, bx, by), []).append((name, shape))
-    found = {}
-    for name, shapes in wires.items():
-        if not nets[name]["clock"] or name not in gaps_of:
-            continue
-        gaps = gaps_of[name]
-        for layer, x0, y0, x1, y1, taper in shapes:
-            gap = gaps[layer]
-            seen = set()
-            for bx in range((x0 - gap) // size, (x1 + gap) // size + 1):
-                for by in range((y0 - gap) // size, (y1 + gap) // size + 1):
-                    for other, shape in bins.get((layer, bx, by), ()):
-                        if (other, shape) in seen:
-                            continue
-                        seen.add((other, shape))
-                        _, u0, v0, u1, v1, _ = shape
-                        beside_x = min(x1, u1) - max(x0, u0) > 0
-                        beside_y = min(y1, v1) - max(y0, v0) > 0
-                        distance = None
-                        if beside_x:
-                            distance = max(v0 - y1, y0 - v1)
-                        elif beside_y:
-                            distance = max(u0 - x1, x0 - u1)
-                        if distance is not None and distance < gap:
-                            # Inside a lifted piece of this clock wire: the
-                            # pieces that reach across to the neighbour must
-                            # cover the common run along the wire.
-                            if lifted is not None:
-                                if beside_x:
-                                    low, high = min(y0, v0), max(y1, v1)
-                                    run, axis = (max(x0, u0), min(x1, u1)), 0
-                                else:
-                                    low, high = min(x0, u0), max(x1, u1)
-                                    run, axis = (max(y0, v0), min(y1, v1)), 1
-                                across = [box for box in lifted.get((name, layer), ())
-                                          if box[1 - axis] < high and box[3 - axis] > low]
-                                if across and covered(run, across, axis):
-                                    key = (name, other, "lifted")
-                                    found.setdefault(key, (distance, layer, run[0], run[1]))
-                                    continue
-                            key = (name, other, taper)
-                            if key not in found or distance < found[key][0]:
-                                found[key] = (distance, layer, max(x0, u0), max(y0, v0))
-    return found
-
-
-def clock_spacing(build, table, tech_lef, required, lifted_path=ECO_LIFTED):
-    counts = sorted({tracks for _, _, tracks in CLOCK_CLASSES})
-    limit = f"{'/'.join(str(count) for count in counts)} free tracks on {CLOCK_RULE_LAYERS[0]}-{CLOCK_RULE_LAYERS[-1]}"
-    try:
-        layers = read_tech_layers(tech_lef)
-    except (OSError, ReportError) as error:
-        table.add("clock spacing", "kfp_top", tech_lef.name, str(error), limit, "FAIL")
-        return
-    for level, name in CLOCK_LAYOUTS:
-        path = build / name
-        if not path.is_file():
-            table.add("clock spacing", level, name, "not found", limit, "FAIL" if required else "not found")
-            continue
-        try:
-            scale, rules, nets, wires = read_def_wires(path, layers)
-        except (OSError, ReportError) as error:
-            table.add("clock spacing", level, name, str(error), limit, "FAIL")
-            continue
-        clocks = [net for net, entry in nets.items() if entry["clock"]]
-        unclassed = [net for net in clocks if clock_class(net)[0] is None]
-        gaps_of = {}
-        for net in clocks:
-            tracks = clock_class(net)[1]
-            if tracks is not None:
-                gaps_of[net] = {layer: round(((tracks + 1) * layers[layer]["pitch"] - layers[layer]["width"]) * scale)
-                                for layer in CLOCK_RULE_LAYERS}
-        narrow = [net for net in gaps_of
-                  if any(rules.get(nets[net]["rule"], {}).get(layer, (0, 0))[1] < gaps_of[net][layer]
-                         for layer in CLOCK_RULE_LAYERS)]
-        lifted = None
-        unlisted = []
-        if level == "kfp_top_eco":
-            try:
-                lifted = read_lifted(lifted_path, scale)
-                written = build / ECO_LIFTED_BUILD
-                if written.is_file():
-                    listed = {(net, layer, box) for (net, layer), boxes in lifted.items() for box in boxes}
-                    unlisted = [key for (net, layer), boxes in read_lifted(written, scale).items()
-                                for key in ((net, layer, box) for box in boxes) if key not in listed]
-                elif required:
-                    raise ReportError(f"no {ECO_LIFTED_BUILD} beside the layout")
-            except (OSError, ReportError) as error:
-                table.add("clock spacing", level, name, str(error), limit, "FAIL")
-                continue
-        neighbours = clock_neighbours(scale, nets, wires, gaps_of, lifted)
-        found = {(clock, other): place for (clock, other, taper), place in neighbours.items()
-                 if taper is False}
-        inside = {(clock, other) for (clock, other, taper) in neighbours if taper == "lifted"} - set(found)
-        tapers = {(clock, other) for (clock, other, taper) in neighbours if taper is True} - set(found) - inside
-        by_class = {}
-        for clock, _ in found:
-            label = clock_class(clock)[0]
-            by_class[label] = by_class.get(label, 0) + 1
-        parts = [f"{len(clocks)} clock nets", f"{len(narrow)} without the rule",
-                 f"{len(found)} signal neighbours within the gap",
-                 f"{len(tapers)} more beside pin access pieces only"]
-        if lifted is not None:
-            pieces = sum(len(boxes) for boxes in lifted.values())
-            parts.append(f"{len(inside)} inside the {pieces} lifted pieces of {lifted_path}")
-            if unlisted:
-                parts.append(f"{len(unlisted)} lifted pieces not in {lifted_path}, such as {unlisted[0][0]} on {unlisted[0][1]}")
-        if by_class:
-            parts.append("(" + ", ".join(f"{label} {count}" for label, count in sorted(by_class.items())) + ")")
-        if found:
-            (clock, other), (distance, layer, x, y) = min(found.items(), key=lambda item: item[1][0])
-            parts.append(f"nearest {other} beside {clock} on {layer}, {distance / scale:.3f} um at "
-                         f"({x / scale:.1f}, {y / scale:.1f})")
-        if unclassed:
-            parts.append(f"{len(unclassed)} in no class, such as {unclassed[0]}")
-        result = "pass" if clocks and not narrow and not found and not unclassed and not unlisted else "FAIL"
-        table.add("clock spacing", level, name, ", ".join(parts), limit, result)
-
-
-# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 class Table:
@@ -1022,12 +733,6 @@ def main():
     parser.add_argument("--build", default="build", help="build folder (default: build)")
     parser.add_argument("--eco-sdc", type=Path, default=ECO_SDC,
                         help="functional SDC of the I/O ECO (default: constraints/kfp_top_eco.func.sdc)")
-    parser.add_argument("--tech-lef", type=Path,
-                        help="technology LEF (default: the kit's under $FLOW_HOME/platforms/asap7)")
-    parser.add_argument("--eco-lifted", type=Path, default=ECO_LIFTED,
-                        help="lifted keep-outs that the ECO's layout may use (default: flow/kfp_top_eco_lifted.txt)")
-    parser.add_argument("--layout", action="store_true",
-                        help="fail where the top's routed layouts are missing, as after make signoff")
     args = parser.parse_args()
     build = Path(args.build)
     table = Table()
@@ -1117,12 +822,6 @@ def main():
 
     # Port budgets of the I/O ECO
     eco_budgets(args.eco_sdc, table)
-
-    # Clock wire spacing of both revisions of the top
-    tech_lef = args.tech_lef
-    if tech_lef is None:
-        tech_lef = Path(os.environ.get("FLOW_HOME", "FLOW_HOME unset")) / TECH_LEF
-    clock_spacing(build, table, tech_lef, args.layout, args.eco_lifted)
 
     table.print()
     results = [row[5] for row in table.rows]

@@ -246,7 +246,7 @@ class Layout:
         routing = statement[found.end():].rstrip(" ;\n")
         routing = re.split(r"\+ (?:SOURCE|WEIGHT|PROPERTY|SHIELDNET|USE)\b", routing)[0]
         try:
-            boxes, _, _ = shapes(net, routing, widths, self.vias)
+            boxes, _ = shapes(net, routing, widths, self.vias)
         except DefError as error:
             raise InputError(f"{self.path}: {error}")
         scale = 1.0 / self.dbu

@@ -93,32 +93,16 @@ def via_layers(text):
     return layers
 
 
-def spacing_rules(text):
-    """Width and spacing by layer of every non-default rule of the DEF."""
-    rules = {}
-    found = re.search(r"^NONDEFAULTRULES \d+ ;\n(.*?)^END NONDEFAULTRULES", text, re.M | re.S)
-    for chunk in (found.group(1).split(";") if found else []):
-        name = re.match(r"\s*-\s+(\S+)", chunk)
-        if not name:
-            continue
-        rules[name.group(1)] = {layer: (int(width), int(spacing)) for layer, width, spacing in
-                                re.findall(r"\+ LAYER (\S+) WIDTH (\d+) SPACING (\d+)", chunk)}
-    return rules
-
-
 def shapes(net, routing, widths, vias):
     """Rectangles (layer, x1, y1, x2, y2) and vias (layer, name, x, y) of the
     regular wiring after + ROUTED. Every wire is extended by its given
-    extension or by half its width, as the reader does. The indices of the
-    rectangles of pin access pieces (TAPER) are returned too."""
+    extension or by half its width, as the reader does."""
     rects = []
     placed = []
-    tapered = set()
     for piece in re.split(r"\bNEW\b", routing):
         words = piece.replace("(", " ( ").replace(")", " ) ").split()
         if not words:
             continue
-        first = len(rects)
         layer = words[0]
         if layer not in widths:
             raise DefError(f"net {net}: unknown layer {layer}")
@@ -173,9 +157,7 @@ def shapes(net, routing, widths, vias):
                     raise DefError(f"net {net}: rotated via {word} is not handled")
             else:
                 raise DefError(f"net {net}: unparsed word {word} in {piece.strip()[:60]}")
-        if "TAPER" in words[1:2]:
-            tapered.update(range(first, len(rects)))
-    return rects, placed, tapered
+    return rects, placed
 
 
 def special_statement(net, statement, widths, vias):
@@ -183,13 +165,13 @@ def special_statement(net, statement, widths, vias):
     if not found:
         return None
     head = re.sub(r"\+ NONDEFAULTRULE \S+", "", head)
-    rects, placed, tapered = shapes(net, routing, widths, vias)
+    rects, placed = shapes(net, routing, widths, vias)
     lines = [" ".join(head.split())]
     for number, (layer, name, x, y) in enumerate(placed):
         lines.append(f"      {'+ ROUTED' if number == 0 else 'NEW'} {layer} 0 ( {x} {y} ) {name}")
     for layer, x1, y1, x2, y2 in rects:
         lines.append(f"      + RECT {layer} ( {x1} {y1} ) ( {x2} {y2} )")
-    return "    " + "\n".join(lines) + " ;\n", rects, tapered, placed
+    return "    " + "\n".join(lines) + " ;\n", rects
 
 
 # ---------------------------------------------------------------------------
@@ -217,6 +199,27 @@ class Boxes:
         return False
 
 
+def subtract(box, holes):
+    """Parts of a rectangle outside every hole."""
+    parts = [box]
+    for hx1, hy1, hx2, hy2 in holes:
+        kept = []
+        for x1, y1, x2, y2 in parts:
+            if hx1 >= x2 or hx2 <= x1 or hy1 >= y2 or hy2 <= y1:
+                kept.append((x1, y1, x2, y2))
+                continue
+            if x1 < hx1:
+                kept.append((x1, y1, hx1, y2))
+            if hx2 < x2:
+                kept.append((hx2, y1, x2, y2))
+            if y1 < hy1:
+                kept.append((max(x1, hx1), y1, min(x2, hx2), hy1))
+            if hy2 < y2:
+                kept.append((max(x1, hx1), hy2, min(x2, hx2), y2))
+        parts = kept
+    return parts
+
+
 def read_outlines(path, margin):
     boxes = []
     with open(path) as handle:
@@ -235,16 +238,12 @@ def hold(args):
     with open(args.def_in) as handle:
         text = handle.read()
     routed = set(read_names(args.route))
-    # Nets that a later pass routes have no wiring yet and are left out.
-    later = set(read_names(args.later)) if args.later else set()
-    # Nets that an earlier pass routed stay held, beside changed cells too.
-    kept = set(read_names(args.held)) if args.held else set()
-    if routed & later:
-        raise DefError(f"net {sorted(routed & later)[0]} is both routed and left for later")
     widths = routing_widths(args.tech_lef)
     vias = via_layers(text)
-    # Signal nets with wires beside a changed cell on the named layers keep
-    # their wires but may be routed again.
+    # Signal nets with wires in a free box, on any layer, or beside a changed
+    # cell on the named layers, keep their wires but may be routed again.
+    boxes = [tuple(round(value * 1000) for value in box) for box in args.free_box or []]
+    free_box = Boxes(boxes) if boxes else None
     outlines = []
     for path in args.free_around or []:
         outlines += read_outlines(path, round(args.margin * 1000))
@@ -256,18 +255,16 @@ def hold(args):
 
     nets_start, nets_body, nets_end, nets_tail, _ = section(text, "NETS")
     nets = statements(text[nets_body:nets_end])
-    missing = (routed | later) - set(nets)
+    missing = routed - set(nets)
     if missing:
         raise DefError(f"{len(missing)} nets to route are not in the DEF, such as {sorted(missing)[0]}")
 
-    # Clock wires get a keep-out on their own layer as wide as the free
-    # tracks of their spacing rule, so that no new wire comes nearer to them
-    # than the base's neighbours.
+    # Clock wires get a keep-out of some tracks on their own layer, so that
+    # no new wire adds coupling to them.
     halo_layers = set(args.halo_layers.split(",")) if args.halo_layers else set()
-    pitches = routing_layers(args.tech_lef, "PITCH")
-    rules = spacing_rules(text)
+    pitches = routing_layers(args.tech_lef, "PITCH") if args.halo_tracks else {}
+    skip_boxes = [tuple(round(value * 1000) for value in box) for box in args.halo_skip or []]
     blockages = []
-    keepouts = []
 
     regular = []
     special = []
@@ -276,57 +273,24 @@ def hold(args):
         if name in routed:
             regular.append(statement)
             continue
-        if name in later:
-            continue
         converted = special_statement(name, statement, widths, vias)
         if converted is None:
             raise DefError(f"net {name} is held but has no wiring")
-        text_special, rects, tapered = converted[:3]
+        text_special, rects = converted
         clock = "+ USE CLOCK" in statement
-        if clock and halo_layers:
-            rule = re.search(r"\+ NONDEFAULTRULE (\S+)", statement)
-            if not rule or rule.group(1) not in rules:
-                raise DefError(f"clock net {name} has no spacing rule")
-            # The router gives pin access pieces the default rule.
-            for index, (layer, x1, y1, x2, y2) in enumerate(rects):
-                if layer not in halo_layers or index in tapered:
+        if clock and args.halo_tracks and re.fullmatch(args.halo_nets, name):
+            for layer, x1, y1, x2, y2 in rects:
+                if layer not in halo_layers:
                     continue
-                if layer not in rules[rule.group(1)]:
-                    raise DefError(f"rule {rule.group(1)} of {name} gives no spacing on {layer}")
-                width, spacing = rules[rule.group(1)][layer]
-                tracks = round((spacing + width) / pitches[layer]) - 1
-                if tracks <= 0:
+                halo = args.halo_tracks * pitches[layer] - pitches[layer] // 4
+                if args.halo_skip_whole and any(subtract((x1, y1, x2, y2), [box]) != [(x1, y1, x2, y2)] for box in skip_boxes):
                     continue
-                # The keep-out runs beside the wire, not past its ends, where
-                # no neighbour runs parallel to it.
-                halo = tracks * pitches[layer] - pitches[layer] // 4
-                if x2 - x1 >= y2 - y1 + 2 * width:
-                    box = (x1, y1 - halo, x2, y2 + halo)
-                elif y2 - y1 >= x2 - x1 + 2 * width:
-                    box = (x1 - halo, y1, x2 + halo, y2)
-                else:
-                    # A jog or patch keeps the free tracks on every side.
-                    box = (x1 - halo, y1 - halo, x2 + halo, y2 + halo)
-                blockages.append(f"    - LAYER {layer} RECT ( {box[0]} {box[1]} ) ( {box[2]} {box[3]} ) ;\n")
-                keepouts.append(f"{name} {layer} {box[0]} {box[1]} {box[2]} {box[3]}\n")
-            # A via's landing, a square of the layer's width on each of its
-            # layers, keeps the free tracks on every side too.
-            for layer, via, x, y in converted[3]:
-                lower, upper = vias[via]
-                for landing in (lower, upper):
-                    if landing not in halo_layers:
-                        continue
-                    width, spacing = rules[rule.group(1)][landing]
-                    tracks = round((spacing + width) / pitches[landing]) - 1
-                    if tracks <= 0:
-                        continue
-                    half = widths[landing] // 2 + tracks * pitches[landing] - pitches[landing] // 4
-                    box = (x - half, y - half, x + half, y + half)
-                    blockages.append(f"    - LAYER {landing} RECT ( {box[0]} {box[1]} ) ( {box[2]} {box[3]} ) ;\n")
-                    keepouts.append(f"{name} {landing} {box[0]} {box[1]} {box[2]} {box[3]}\n")
-        if not clock and name not in kept and not (fixed_instances and fixed_instances & set(re.findall(r"\( (\S+) \S+ \)", statement.partition("+")[0]))) \
-                and free_around and any((free_layers is None or rect[0] in free_layers)
-                                        and free_around.touches(rect[1:]) for rect in rects):
+                for box in subtract((x1 - halo, y1 - halo, x2 + halo, y2 + halo), skip_boxes):
+                    blockages.append(f"    - LAYER {layer} RECT ( {box[0]} {box[1]} ) ( {box[2]} {box[3]} ) ;\n")
+        if not clock and not (fixed_instances and fixed_instances & set(re.findall(r"\( (\S+) \S+ \)", statement.partition("+")[0]))) \
+                and any((free_box and free_box.touches(rect[1:])) or
+                             (free_around and (free_layers is None or rect[0] in free_layers)
+                              and free_around.touches(rect[1:])) for rect in rects):
             regular.append(statement)
             released.append(name)
             continue
@@ -344,13 +308,10 @@ def hold(args):
                   + "".join(blockages) + output[end:])
     with open(args.def_out, "w") as handle:
         handle.write(output)
-    if args.keepouts:
-        with open(args.keepouts, "w") as handle:
-            handle.write("".join(keepouts))
     if args.released:
         with open(args.released, "w") as handle:
             handle.write("".join(name + "\n" for name in released))
-    print(f"eco_def_nets: {len(special)} nets held as special, {len(routed)} to route, {len(later)} left for later, "
+    print(f"eco_def_nets: {len(special)} nets held as special, {len(routed)} to route, "
           f"{len(released)} released around the change, {len(blockages)} clock keep-outs")
 
 
@@ -384,25 +345,6 @@ def splice(args):
     print(f"eco_def_nets: wiring of {len(names)} nets spliced, {count - len(names)} nets kept")
 
 
-def strip(args):
-    """Wiring of the listed nets taken off, so that a later route takes them."""
-    with open(args.def_in) as handle:
-        text = handle.read()
-    names = read_names(args.nets)
-    start, body, end, tail, count = section(text, "NETS")
-    nets = statements(text[body:end])
-    for name in names:
-        if name not in nets:
-            raise DefError(f"net {name} is missing from the DEF")
-        head, routed, rest = nets[name].partition("+ ROUTED")
-        if not routed:
-            raise DefError(f"net {name} has no wiring to take off")
-        nets[name] = head.rstrip() + " ;\n"
-    with open(args.def_out, "w") as handle:
-        handle.write(text[:start] + f"NETS {count} ;\n" + "".join(nets.values()) + text[end:])
-    print(f"eco_def_nets: wiring of {len(names)} nets taken off")
-
-
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -412,15 +354,17 @@ def main():
     command.add_argument("def_out")
     command.add_argument("--route", required=True)
     command.add_argument("--tech-lef", required=True)
+    command.add_argument("--free-box", type=float, nargs=4, action="append")
     command.add_argument("--free-around", action="append")
     command.add_argument("--margin", type=float, default=1.0)
     command.add_argument("--free-layers")
     command.add_argument("--released")
     command.add_argument("--held-on")
+    command.add_argument("--halo-skip-whole", action="store_true")
+    command.add_argument("--halo-tracks", type=int, default=0)
     command.add_argument("--halo-layers")
-    command.add_argument("--later")
-    command.add_argument("--held")
-    command.add_argument("--keepouts")
+    command.add_argument("--halo-nets", default=".*")
+    command.add_argument("--halo-skip", type=float, nargs=4, action="append")
     command.set_defaults(run=hold)
 
     command = commands.add_parser("splice")
@@ -430,12 +374,6 @@ def main():
     command.add_argument("--route", required=True)
     command.add_argument("--also", action="append")
     command.set_defaults(run=splice)
-
-    command = commands.add_parser("strip")
-    command.add_argument("def_in")
-    command.add_argument("def_out")
-    command.add_argument("--nets", required=True)
-    command.set_defaults(run=strip)
 
     args = parser.parse_args()
     args.run(args)

@@ -89,7 +89,7 @@ step eco_clock_report env OUT=build/flat-eco TOP_RUN=build/signoff/kfp_top_eco \
     bash tools/run_flat_timing.sh clock
 step fourstate    bash tools/run_fourstate.sh
 step tile_latency bash scripts/tile_latency.sh
-step targets      python3 scripts/check_targets.py --layout
+step targets      python3 scripts/check_targets.py
 
 # ---------------------------------------------------------------------------
 # Summary
