@@ -1217,8 +1217,8 @@ double spacing holds on about 30 of its own 148 nets. Signal wires run on
 the next track beside the rest, and the I/O ECO's arrival shifts come from
 that coupling (run R17). A rule of free tracks beside every clock wire was
 therefore derived (run R20), reviewed (design review, section 6) and tried
-in the base and in the ECO (run R21). It is not in the release, because no
-ECO on a base with the rule met the sign-off limits. This section gives the
+in the base and in the ECO (runs R21 and R22). It is not in the release,
+because no ECO on a base with the rule met the sign-off limits. This section gives the
 rule, its derivation and the trials, as the plan for a next base.
 
 The rule that was tried, ``CLOCK_FREE_1``, keeps one free track beside each
@@ -1428,6 +1428,23 @@ against release 1.1's 945. The ECO done as in release 1.1, with no keep-out on t
 that reach the hub, moved the arrivals by up to 20.98 ps, more than on
 release 1.1's base, because the base with the rule has no neighbour left to
 lose there and the hub's new wires only add (run R21).
+
+The two detours came from the global route, not from a lack of tracks on
+the nets' own way. Over each net's span 75 to 123 tracks of M2, M4 and M6
+lay free, and routed alone the two nets took 26.0 and 75.1 um. The second
+route took 3,720 nets at once. Its first global routes overflowed 5,648
+tracks in the channel at the hub, and the router moved nets over the
+partitions on M7 to clear that overflow. With timing loaded it still chose
+port nets. Routing the detoured port nets before the rest gave them the
+direct way, but 21 other port nets then detoured. Routing them alone after
+the route left 29 to 1,151 markers. The one trial that routed with no
+marker moved the arrivals by 4.57 ps at most, but missed setup by 151.3 ps
+on an input path with a detoured net. It also left 106 signal wires within
+the gap outside its 955 listed lifts, 93 of them beside clock via landings
+(run R22). With the rule's keep-outs the channel at the hub holds only part
+of the ECO's port nets on their direct way. A next base therefore needs
+more tracks there, by moving traffic out of the south channel or by fixed
+neighbours beside the clock wires.
 
 Track cost
 ~~~~~~~~~~
@@ -1896,7 +1913,17 @@ ECO clock arrivals              every clock wire kept, but new wires       keep-
                                                                            tracks kept routed only with keep-outs
                                                                            lifted near its markers, and then
                                                                            missed setup by 102.4 ps on two detoured
-                                                                           nets (run R21)
+                                                                           nets (run R21). Routing the port nets
+                                                                           on their direct way moved the shortage
+                                                                           to other nets or left markers (run R22)
+Released top's clock spacing    no spacing rule: on release 1.1's base its sign-off timing has no crosstalk analysis,
+                                178 clock nets carry none, and 780 signal  so this coupling is not analysed anywhere.
+                                neighbours run within one free track of    Base 1.2, with one free track on every
+                                them, with 392.78 fF of coupling on the    clock net, gave SIGNOFF PASS with setup
+                                clock nets (run R21)                       +89.3 ps and hold +14.4 ps and took the
+                                                                           coupling to 297.83 fF (run R21), but no
+                                                                           I/O ECO on it met the release conditions
+                                                                           (runs R21, R22), so it is not released
 =============================== ========================================== ==========================================
 
 18 RTL freeze

@@ -82,6 +82,8 @@ R21     kfp_top, 1 free track      sign-off      +89.3           0          +14.
 R21     1 free track, flat         timing        +33.4           0          +8.5      n/a       n/a     n/a
 R21     I/O ECO, 3 free tracks     detailed      n/a             n/a        n/a       1,378     6,304   145,056
 R21     I/O ECO, 1 free track      router        -102.4 (flow)   n/a        +14.0     0         0       145,056
+R22     I/O ECO, margin 60         router        -151.3 (flow)   n/a        +12.5     0         0       145,056
+R22     I/O ECO, margin 80         detour route  n/a             n/a        n/a       n/a       1,151   145,056
 ======  =========================  ============  ==============  =========  ========  ========  ======  ================
 
 2 Records
@@ -112,6 +114,7 @@ r18.rst       prediction corridor for the ECO, trials
 r19.rst       release run of both revisions, release 1.1
 r20.rst       derivation of the clock wire spacing, and its review
 r21.rst       base with a clock spacing rule, and the I/O ECO on it
+r22.rst       detours of the I/O ECO on base 1.2, and their fix
 ============  =====================================================
 
 3 Releases
@@ -168,3 +171,11 @@ tried in the base and in the ECO (run R21, commit ``52d2b03``). The base
 with the rule gave SIGNOFF PASS, but no ECO on it met the sign-off limits,
 so no release 1.2 was made and the flow returned to release 1.1's (commit
 ``0da795b``).
+
+Run R22 read the two nets that detoured in R21's ECO and tried to route the
+port nets on their direct way, by a detour route after the route and by
+routing the detoured nets before the rest (commit ``09ad85b``). The south
+channel at the hub had room for only part of the port nets with the rule's
+keep-outs, and no ECO routed with no marker, met setup and kept the change
+goal's sum within 1,280 at once. Release 1.1 therefore stays the released
+design, and the flow returned to release 1.1's (commit ``6040b5a``).
