@@ -156,4 +156,7 @@ No ECO of this run was signed off, flat timing was not run on any, and no
 release run was made. ``eco_clock_arrivals`` stands as in release 1.1
 (15.95 ps). The detour route did not cover input paths. The trial with
 keep-outs on via landings and jogs stopped in its second route, so the
-spacing check was not run on it.
+spacing check was not run on it. The trial with nets released 0.5 um around
+changed cells took the keep-outs on via landings from its second route on,
+because the ECO's DEF tool changed while it ran; its first route had the
+keep-outs beside wires only.
