@@ -279,15 +279,17 @@ release the ports become ready as given in the following table.
 =================== ============================================================
 Port                First transfer after the release of its reset
 =================== ============================================================
-``srs_tready``      1 from the third ``clk_core`` edge after ``rst_core_n``
+``srs_tready``      high after the third ``clk_core`` edge after ``rst_core_n``,
+                    so the fourth edge takes the first beat
 ``reg_req``         sampled at the sixth ``clk_reg`` edge after ``rst_reg_n``,
                     at the earliest
 ``pred_tvalid``     0 until the predictor sends a new packet
 =================== ============================================================
 
-A core reset sets STATUS[0], and the host reads STATUS once after power-up
-to clear it. Every partition leaves reset one ``clk_core`` cycle after the
-top's own logic.
+The host reads STATUS once after power-up. The read clears STATUS[0],
+whichever value the order of the two releases left in it (interface
+description, section 5.2). Every partition leaves reset one ``clk_core``
+cycle after the top's own logic.
 
 5 Register programming
 ======================
@@ -298,10 +300,10 @@ top's own logic.
 The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``
 and holds them until ``reg_ack``, which is high for one ``clk_reg`` cycle.
 One access is in progress at a time. A global register is acknowledged 3 to 5
-``clk_reg`` edges after the request is sampled, and a RECORD access of an
-idle tile 4 to 7. An initialise command or a RECORD write for a busy track is
-acknowledged only once it has executed. The register map is given in the
-interface description, section 5.2.
+``clk_reg`` edges after the request is sampled, and PARAM, BEAMS, COMMAND or
+a RECORD access of an idle tile 4 to 7. An initialise command or a RECORD
+write for a busy track is acknowledged only once it has executed. The
+register map is given in the interface description, section 5.2.
 
 5.2 Bring-up sequence
 ---------------------
@@ -350,8 +352,9 @@ reads or writes a whole record in these steps:
 #. Read or write the 40 parts of words 0 to 9, in any order.
 #. Read COMMAND again. If bits [1:0] are not 0, a packet has entered the
    block, and the record is done again from step 1.
-#. After a write, read STATUS. If STATUS[0] is set, a core reset may have
-   dropped a write, and the whole record is written again from step 2.
+#. After the reads or writes, read STATUS. If STATUS[0] is set, a core reset
+   may have cut one of the accesses, and the whole record is done again from
+   step 2.
 
 A track that is loaded through the window is initialised first, unless all
 four parts of every word 0 to 9 are written, because a write merges its part

@@ -194,12 +194,19 @@ no ``srs_tlast`` on beat 4         beats 1 to 4, and every beat up to and includ
                                    the next ``srs_tlast``
 ================================== =================================================
 
-``srs_tready`` is low while the core is in reset and while a tile holds back
-a packet. A tile holds back a packet while its intake still writes the
-previous one, while the packet's track is queued or being loaded (section
-6.1), and while an initialise command or a RECORD write waits for the track
-(section 6.2). A packet that is held back stops every later packet behind it,
-for whichever tile.
+Tile t takes each packet whole into its intake. It holds the packet back
+there while the packet's track is queued or being loaded (section 6.1), and
+while an initialise command or a RECORD write waits for the track (section
+6.2), and then writes it into SRAM in a few cycles. Packets for the other
+tiles pass meanwhile. The next packet for tile t waits in the distribution
+chain until the intake is free, and every later packet waits behind it, for
+whichever tile. Only packets for tile t-2 and further west still pass, until
+a packet for tile t-1 or further east has stopped.
+
+``srs_tready`` is low while the core is in reset. It also falls once the input
+slice, the framer's two buffers and the chain up to the waiting packet are
+full. When no later packet passes, that is 10, 14, 14 or 18 beats from the
+first beat of the waiting packet for tile 0, 1, 2 or 3.
 
 3.2 Prediction output
 ---------------------
@@ -218,7 +225,8 @@ The coefficients are
 where x is the track's state after its update, a the track's transition per
 SRS symbol (PARAM), N the symbols per slot (CONFIG) and k_b the index of beam
 b (BEAMS). The exact integer results are those of the design model
-(``model/kfp_model.py``).
+(``model/kfp_model.py``). From the state that the record holds after the
+update, each coefficient is within 2 O LSB of the formula evaluated exactly.
 
 The stream leaves ``u_pred`` through one register slice, which adds one cycle
 of latency and no gaps. Packets of one track leave in the order of their SRS
@@ -259,7 +267,8 @@ the cycle after ``reg_ack``. One access is in progress at a time.
 
 The port samples ``reg_req`` only while it is idle, and latches the access in
 the edge that samples it. The timing of an access, in ``clk_reg`` edges from
-that edge, is given in the following table. The spread comes from the phase
+that edge, is given in the following table. An event at edge n is driven by
+that edge, so the host sees it at edge n + 1. The spread comes from the phase
 of ``clk_core``.
 
 ============================================== =====================================
@@ -267,18 +276,21 @@ Event                                          ``clk_reg`` edge
 ============================================== =====================================
 ``reg_req`` sampled, access latched            0
 ``reg_ack``, global register or unmapped       3 to 5
-``reg_ack``, PARAM, BEAMS or COMMAND           3 to 5, later by the partition's
-                                               response and 3 ``clk_core`` cycles
+``reg_ack``, PARAM, BEAMS, COMMAND, idle tile  4 to 7
 ``reg_ack``, RECORD words 0 to 9, idle tile    4 to 7
+``reg_ack``, RECORD read, busy tile            4 to 14
 next ``reg_req`` sampled, at the earliest      4 after ``reg_ack``
 ============================================== =====================================
 
-A tile answers a RECORD read or write in 7 ``clk_core`` cycles when its SRAM
-side is idle and, for a write, the track is idle. With the 3 cycles of the
-configuration bus this adds 10 ``clk_core`` cycles (9.43 ns) to the 3 to 5
-edges of a global register, which moves the acknowledge by one or two
-``clk_reg`` edges. The tile answers RECORD words 10 to 15 in 3 cycles, as
-for any address it does not map.
+A partition answers PARAM, BEAMS and COMMAND in 3 to 8 ``clk_core`` cycles
+and a RECORD read or write in 7 when the tile is idle, that is when its SRAM
+side is idle and, for an initialise command or a RECORD write, the track is
+idle. With the 3 cycles of the configuration bus this adds 6 to 11
+``clk_core`` cycles (5.7 to 10.4 ns) to the 3 to 5 edges of a global
+register, which moves the acknowledge by one or two ``clk_reg`` edges. The
+wait of a RECORD read for a busy SRAM side (section 6.2) moves it by up to
+seven edges more. The tile answers RECORD words 10 to 15 in 3 cycles, as for
+any address it does not map.
 
 A host that keeps ``reg_req`` high completes one access to a global register
 every 7 to 9 ``clk_reg`` cycles. An initialise command or a RECORD write of a
@@ -344,7 +356,9 @@ following table, and bits not listed read 0.
      - Set by every core reset, however short. Held in the ``clk_reg``
        domain and cleared by ``rst_reg_n``. Cleared by a STATUS read that
        completes, except one answered with 0 after a core reset (section
-       8.4).
+       8.4). After a power-up it reads 1 if ``rst_core_n`` is released at
+       least one ``clk_reg`` cycle after ``rst_reg_n``, and may read 0
+       otherwise.
    * - STATUS
      - [1]
      - 0
@@ -371,7 +385,8 @@ following table, and bits not listed read 0.
      - [31:28]
      -
      - Code 1 initialises the track to L = d I and x = 0, with d = wdata[15:0]
-       in format F. Every other code is ignored and acknowledged.
+       in format F. Every other code is ignored and acknowledged at once,
+       also for a busy track.
    * - COMMAND read
      - [1:0]
      - 0
@@ -456,9 +471,9 @@ steps.
 #. Read COMMAND again and check that bits [1:0] are still 0. If they are
    not, a packet for the track has entered the block, and the host repeats
    the record from step 1.
-#. After a write, read STATUS. If STATUS[0] (core reset seen) is set, a core
-   reset may have dropped one of the writes, and the host writes the whole
-   record again, from step 2.
+#. After the reads or writes, read STATUS. If STATUS[0] (core reset seen)
+   is set, a core reset may have cut one of the accesses, and the host does
+   the whole record again from step 2.
 
 The STATUS read clears STATUS[0], so the host that also watches the bit for
 other reasons must act on it at once. A record read in mid-traffic is allowed
@@ -478,12 +493,12 @@ to 9 back. An observation that arrives while the track is running is kept,
 because the write-back never touches words 10 and 11.
 
 A new packet for a track that is queued, or whose load has not finished, is
-held by back-pressure on the SRS port until the track has left the queue and
-its load has finished. A packet for a track that is running or being written
-back is taken at once. The track is then queued again and loaded only after
-its write-back has ended. Every good packet therefore gives exactly one
-update, in arrival order, and each update starts from the record that the
-previous one wrote.
+held in the tile's intake until the track has left the queue and its load
+has finished (section 3.1). A packet for a track that is running or being
+written back is taken at once. The track is then queued again and loaded
+only after its write-back has ended. Every good packet therefore gives
+exactly one update, in arrival order, and each update starts from the record
+that the previous one wrote.
 
 6.2 Register accesses
 ---------------------
@@ -503,10 +518,10 @@ predictor reads a track's beam word once a prediction, when it takes the
 track's return from its tile.
 
 A RECORD read never waits for its track. The tile reads the word as soon as
-its SRAM side has no load or write-back to run, which takes a few tens of
-``clk_core`` cycles at most, and returns the part as it stands in SRAM at that
-moment. A write-back writes a whole word in one cycle, so a part is never
-torn.
+its SRAM side has no load or write-back to run, which takes at most 54
+``clk_core`` cycles (two write-backs and two loads), and returns the part as
+it stands in SRAM at that moment. A write-back writes a whole word in one
+cycle, so a part is never torn.
 
 A RECORD write reads the word, replaces part k and writes the word back. It
 waits, like an initialise command, until its track is neither queued nor in a
@@ -515,8 +530,9 @@ packet for the track that the intake took whole before the write reached the
 tile. A packet for the track that the tile takes whole while the write waits
 is held back until the write is done. Once started, the write completes even
 if a core reset asserts meanwhile. Note that a packet held back for a waiting
-write stops the SRS port for every tile (section 3.1), so the host writes a
-record only while its track is idle (section 5.4).
+write stops, once a later packet for its tile arrives, the SRS port for every
+tile (section 3.1), so the host writes a record only while its track is idle
+(section 5.4).
 
 7 Where requests meet
 =====================
@@ -626,7 +642,8 @@ given in the following table.
 =============== =========================================== ================================================
 Port            While the core is in reset                  After the release
 =============== =========================================== ================================================
-``srs_tready``  0 from the assertion                        1 from the third ``clk_core`` edge
+``srs_tready``  0 from the assertion                        high after the third ``clk_core`` edge, so the
+                                                            fourth edge takes the first beat
 ``pred_tvalid`` 0 from the assertion                        0 until the predictor sends a new packet
 ``reg_req``     an access that arrives is held without      the held access is taken, at the earliest at
                 acknowledge                                 the fourth ``clk_reg`` edge
@@ -656,13 +673,13 @@ other track stays valid.
 
 While ``rst_reg_n`` is asserted, ``reg_ack`` is 0 from the assertion and
 ``reg_req`` is ignored. The register half, ``reg_rdata`` (0) and STATUS[0] are
-cleared. The streams, the partitions and every other register are not
-affected. After the release, the first request is sampled at the sixth
-``clk_reg`` edge at the earliest. The host must itself be reset by
-``rst_reg_n`` and drop ``reg_req`` while it is asserted. A request held
-high through the reset is taken as a new access after it. An access that the
-core has already taken, a RECORD access included, still executes once
-(section 8.4).
+cleared at the first ``clk_reg`` edge of the reset. The streams, the
+partitions and every other register are not affected. After the release, the
+first request is sampled at the sixth ``clk_reg`` edge at the earliest. The
+host must itself be reset by ``rst_reg_n`` and drop ``reg_req`` while it is
+asserted. A request held high through the reset is taken as a new access
+after it. An access that the core has already taken, a RECORD access
+included, still executes once (section 8.4).
 
 8.4 Interrupted register access
 -------------------------------
@@ -688,9 +705,10 @@ access raised while the core is in reset        once, after release  normal ``re
 An initialise command or a RECORD write that waits for a busy track and meets
 ``rst_reg_n`` executes once, after the track's update. One that meets
 ``rst_core_n`` either completes or does not start. A RECORD read that meets
-``rst_reg_n`` still ends in the core within a few tens of ``clk_core`` cycles,
-because it never waits for its track, and its data is lost. A STATUS read
-whose acknowledge is lost to ``rst_reg_n`` may still have cleared STATUS[1].
+``rst_reg_n`` still ends in the core once the tile's SRAM side has run its
+pending write-backs and loads (section 6.2), because it never waits for its
+track, and its data is lost. A STATUS read whose acknowledge is lost to
+``rst_reg_n`` may still have cleared STATUS[1].
 
 8.5 Handshake after a reset
 ---------------------------
