@@ -19,8 +19,9 @@ module tb_reg_crossing;
   logic clk_reg    = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_reg_n  = 1'b0;
-  int   seed       = 1;
-  int   errors     = 0;
+  int    seed       = 1;
+  int    errors     = 0;
+  string test_case  = "random";
 
   // +core_period runs the core slower than the register clock, where a
   // stale acknowledge lasts long enough to meet the next access.
@@ -30,6 +31,7 @@ module tb_reg_crossing;
   initial begin
     int period;
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case=%s", test_case));
     void'($urandom(seed));
     if ($value$plusargs("core_period=%d", period)) begin
       core_low  = period / 2;
@@ -217,6 +219,11 @@ module tb_reg_crossing;
 
   bit          host_enable = 1'b0;
   bit          host_kick   = 1'b0;
+  bit          directed    = 1'b0;
+  logic        directed_we;
+  logic [15:0] directed_addr;
+  time         kick_time;
+  logic [31:0] last_rdata;
   int          gap_percent = 20;
   int          next_id     = 1;
   bit          busy        = 1'b0;
@@ -259,8 +266,8 @@ module tb_reg_crossing;
 
   task automatic start_access();
     cur.id         = next_id;
-    cur.addr       = pick_addr();
-    cur.we         = 1'($urandom_range(1));
+    cur.addr       = directed ? directed_addr : pick_addr();
+    cur.we         = directed ? directed_we : 1'($urandom_range(1));
     cur.start      = $time;
     cur.core_epoch = core_epoch;
     next_id       += 1;
@@ -355,11 +362,17 @@ module tb_reg_crossing;
         errors += 1;
       end
     end
-    // an interrupted read returns 0, so a set bit means the read completed
-    if (!cur.we && cur.addr == 16'h0002 && (!hit || reg_rdata[0])) begin
-      core_seen    = 1'b0;
-      seen_unknown = 1'b0;
+    // A STATUS read that a core reset met was either cut, which leaves
+    // STATUS[0] set, or completed and cleared it.
+    if (!cur.we && cur.addr == 16'h0002) begin
+      if (hit) begin
+        seen_unknown = 1'b1;
+      end else begin
+        core_seen    = 1'b0;
+        seen_unknown = 1'b0;
+      end
     end
+    last_rdata = reg_rdata;
   endtask
 
   // The host shares the register reset, asynchronously, as a real host
@@ -386,6 +399,7 @@ module tb_reg_crossing;
       if ((!busy || reg_ack) && (host_kick || (host_enable && $urandom_range(99) >= gap_percent))) begin
         if (host_kick) begin
           first_cycle += 1;
+          kick_time = $time;
         end
         start_access();
       end
@@ -475,6 +489,10 @@ module tb_reg_crossing;
     int kind;
     int phase;
 
+    if (test_case != "random") begin
+      run_directed();
+    end
+
     // both resets, then plain traffic
     #100_000;
     rst_reg_n = 1'b1;
@@ -540,6 +558,165 @@ module tb_reg_crossing;
     #2_000_000;
     finish_check();
   end
+
+  // -------------------------------------------------------------------------
+  // Directed cases
+  // -------------------------------------------------------------------------
+
+  // one access from the next register edge, with the address given
+  task automatic kick(logic we, logic [15:0] addr);
+    directed_we   = we;
+    directed_addr = addr;
+    directed      = 1'b1;
+    @(negedge clk_reg);
+    host_kick = 1'b1;
+    @(posedge clk_reg);
+    #1;
+    host_kick = 1'b0;
+    directed  = 1'b0;
+  endtask
+
+  task automatic wait_ack(string what);
+    time start;
+    start = $time;
+    while (busy && ($time - start) < 100_000_000) begin
+      @(posedge clk_reg);
+    end
+    if (busy) begin
+      $display("ERROR %0t: %s not acknowledged within 100 us", $time, what);
+      errors += 1;
+      finish_directed();
+    end
+    #1;
+  endtask
+
+  task automatic check_id(string what);
+    kick(1'b0, 16'h0000);
+    wait_ack(what);
+    if (last_rdata != 32'h4b46_5001) begin
+      $display("ERROR %0t: %s returned %h", $time, what, last_rdata);
+      errors += 1;
+    end
+  endtask
+
+  // The level of the other domain's reset falls 20 ps before the edge that
+  // takes an access, which the skewed builds deliver 40 ps later to one
+  // group of registers.
+  task automatic run_directed();
+    int ok;
+    int write_id;
+
+    #100_000;
+    rst_reg_n = 1'b1;
+    #20_000;
+    rst_core_n = 1'b1;
+    #2_000_000;
+
+    case (test_case)
+      "side_skew": begin
+        for (int trial = 0; trial < 4; trial++) begin
+          kick(1'b0, 16'h0000);
+          #(8000 - 21);
+          rst_core_n = 1'b0;
+          core_pulses += 1;
+          #30_000;
+          rst_core_n = 1'b1;
+          // 0 if the access was taken before the reset, else taken after it
+          wait_ack("ID read met by a core reset");
+          if (last_rdata != 32'd0 && last_rdata != 32'h4b46_5001) begin
+            $display("ERROR %0t: ID read met by a core reset returned %h", $time, last_rdata);
+            errors += 1;
+          end
+          check_id("ID read after the cut one");
+          #1_000_000;
+        end
+      end
+
+      "core_skew": begin
+        for (int trial = 0; trial < 4; trial++) begin
+          kick(1'b1, 16'h3005);
+          wait_ack("COMMAND write");
+          write_id = cur.id;
+          kick(1'b0, 16'h0000);
+          @(posedge u_reg.u_reg_core.req_sync);
+          #(core_low + core_high - 20);
+          rst_reg_n = 1'b0;
+          reg_pulses += 1;
+          #17_000;
+          rst_reg_n = 1'b1;
+          #2_000_000;
+          if (!part_exec.exists(write_id) || part_exec[write_id] != 1) begin
+            $display("ERROR %0t: COMMAND write %0d executed %0d times", $time, write_id,
+                     part_exec.exists(write_id) ? part_exec[write_id] : 0);
+            errors += 1;
+          end
+          check_id("ID read after the register reset");
+          #1_000_000;
+        end
+      end
+
+      "status_cut": begin
+        for (int trial = 0; trial < 8; trial++) begin
+          kick(1'b0, 16'h0002);
+          wait_ack("STATUS read");
+
+          // RECORD write, word 8 of track 144, cut 1.0 to 1.6 ns into it
+          kick(1'b1, 16'h6420);
+          #(8000 - 1 + 1000 + $urandom_range(600));
+          rst_core_n = 1'b0;
+          core_pulses += 1;
+          #1900;
+          rst_core_n = 1'b1;
+          wait_ack("RECORD write");
+          if (last_rdata != 32'd0) begin
+            $display("ERROR %0t: RECORD write returned %h", $time, last_rdata);
+            errors += 1;
+          end
+
+          // STATUS read six cycles later, cut 4 to 16 ns into it
+          repeat (6) @(posedge clk_reg);
+          kick(1'b0, 16'h0002);
+          #(8000 - 1 + 4000 + $urandom_range(12_000));
+          rst_core_n = 1'b0;
+          core_pulses += 1;
+          #1300;
+          rst_core_n = 1'b1;
+          wait_ack("STATUS read after the cut write");
+          if (last_rdata[0] != 1'b1) begin
+            $display("ERROR %0t: STATUS read after a core reset returned %h", $time, last_rdata);
+            errors += 1;
+          end
+          #1_000_000;
+        end
+      end
+
+      default: begin
+        $display("ERROR: unknown case %s", test_case);
+        errors += 1;
+      end
+    endcase
+    finish_directed();
+  endtask
+
+  task automatic finish_directed();
+    foreach (part_exec[id]) begin
+      if (part_exec[id] > 1) begin
+        $display("ERROR: access %0d executed %0d times in partition %0d", id, part_exec[id], part_index[id]);
+        errors += 1;
+      end
+    end
+    for (int p = 0; p < 5; p++) begin
+      errors += responder_errors[p];
+    end
+    $display("case %s: accesses issued %0d, acknowledged %0d, core resets %0d, register resets %0d",
+             test_case, issued, completed, core_pulses, reg_pulses);
+    if (errors != 0) begin
+      $display("CROSSING FAIL (%0d errors)", errors);
+      $fatal(1, "crossing bench failed");
+    end
+    $display("CROSSING PASS");
+    $finish;
+  endtask
 
   task automatic finish_check();
     int part_errors;
