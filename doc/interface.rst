@@ -355,8 +355,8 @@ following table, and bits not listed read 0.
      - 0
      - Set by every core reset, however short. Held in the ``clk_reg``
        domain and cleared by ``rst_reg_n``. Cleared by a STATUS read that
-       completes, except one answered with 0 after a core reset (section
-       8.4). After a power-up it reads 1 if ``rst_core_n`` is released at
+       completes. A STATUS read cut by a core reset reads 1 and does not
+       clear it (section 8.4). After a power-up it reads 1 if ``rst_core_n`` is released at
        least one ``clk_reg`` cycle after ``rst_reg_n``, and may read 0
        otherwise.
    * - STATUS
@@ -621,7 +621,10 @@ in the following table.
 can assert alone at any time. Each is synchronised in its own domain
 (asynchronous assertion, release after two edges of its clock). Each also
 reaches the other domain through a synchroniser of that domain, which sees it
-from its assertion until after its own domain has left reset. ``srs_tready``
+from its assertion until after its own domain has left reset. The register
+port's state machines take the other domain's reset from that synchroniser
+through two more flops of their own clock, so they see it two or three edges
+after the assertion. ``srs_tready``
 and ``pred_tvalid`` are masked by synchronisers of their own, which assert
 with the pin. The core reset reaches every partition through one register,
 one ``clk_core`` cycle after the top's own logic. In ``test_mode`` every
@@ -646,7 +649,7 @@ Port            While the core is in reset                  After the release
                                                             fourth edge takes the first beat
 ``pred_tvalid`` 0 from the assertion                        0 until the predictor sends a new packet
 ``reg_req``     an access that arrives is held without      the held access is taken, at the earliest at
-                acknowledge                                 the fourth ``clk_reg`` edge
+                acknowledge                                 the sixth ``clk_reg`` edge
 ``reg_ack``     no new acknowledge                          the interrupted access, see section 8.4
 =============== =========================================== ================================================
 
@@ -692,9 +695,10 @@ acknowledge or data of an interrupted one.
 Case                                            Executed             Seen by the host
 =============================================== ==================== =============================================
 ``rst_core_n`` before the core takes the        not at all           ``reg_ack`` after the core leaves reset, with
-access                                                               ``reg_rdata`` 0, and STATUS[0] set
-``rst_core_n`` after the core takes it, before  once or not at all   as above
-the register half sees the acknowledge
+access                                                               ``reg_rdata`` 0 (1 for a STATUS read), and
+                                                                     STATUS[0] set
+``rst_core_n`` after the core takes it, before  once or not at all   as above, or, where the core had answered
+the register half sees the acknowledge                               before the reset, as in the next row
 ``rst_core_n`` after the register half sees     once                 normal ``reg_ack`` with its data, and
 the acknowledge                                                      STATUS[0] set for the next read
 access raised while the core is in reset        once, after release  normal ``reg_ack`` with its data
@@ -713,8 +717,9 @@ track, and its data is lost. A STATUS read whose acknowledge is lost to
 8.5 Handshake after a reset
 ---------------------------
 
-After a reset of either domain, the core half holds its acknowledge high and
-takes no request until it has seen the synchronised request low in two
+While the core is in reset, the core half holds its acknowledge low. After a
+reset of either domain, it holds its acknowledge high and takes no request
+until it has seen the synchronised request low in two
 consecutive ``clk_core`` cycles after the reset has ended. One low sample is
 not enough, because the request may still be rising through the synchroniser
 when the reset begins. After any reset, and after any acknowledge, the

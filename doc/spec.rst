@@ -923,8 +923,21 @@ The crossing is a four-phase handshake with two-flop synchronisers
 the true level of the other through a reset of either domain. After a reset
 of either domain the core half holds its acknowledge high until it has seen
 the request low in two consecutive cycles, and the register half raises no
-request until that acknowledge has fallen. The rules at the port are given in
-the interface description, section 8.5.
+request until that acknowledge has fallen. In the core reset itself the
+acknowledge is low, so an acknowledge that the register half sees while its
+request is outstanding always answers that access, even where it sees the
+core reset an edge later. A STATUS read cut by a core reset is answered with
+bit 0 set. The rules at the port are given in the interface description,
+section 8.5.
+
+Each half takes the other domain's reset as data, to choose its next state
+and to load the access or its answer. It takes that reset from the other
+domain's synchroniser through two flops of its own clock without reset
+(``u_sync_core_rst_seen``, ``u_sync_reg_rst_seen``), so one flop samples the
+asynchronous level and every register of the half sees it at the same edge.
+Taken straight from the synchroniser, whose clear follows the other clock,
+the level could reach some registers one edge before the others, which can
+hang the port or execute an access twice.
 
 The crossing has its own bench (``scripts/check_crossing.sh``). It runs both
 halves with the reset synchronisers and five configuration slave models that
@@ -939,6 +952,21 @@ that acknowledges an access taken before a register reset, fails at both
 clocks. A register half that does not wait for the acknowledge to fall, or
 for the core to see its reset, fails at 9.1 ns only, because at 943 ps the
 core half answers within the register half's own synchroniser delay.
+
+Three directed cases follow. Two of them run on copies of the halves in
+which the other domain's reset reaches one group of registers 40 ps after
+the rest (``tests/unit/top/skew_level.py``), and the level falls 20 ps
+before the edge that takes an access: an ID read in the register half with
+``xfer_req`` late, and an ID read after a COMMAND write in the core half with
+every register but the access copy late. The third cuts a RECORD write and
+then the STATUS read after it by short core resets and checks that the read
+returns bit 0 set. With the other domain's reset taken straight from its
+synchroniser, the first case hangs the port, the second executes the
+COMMAND write twice and the third reads 0. The two skewed copies also run
+two seeds of the random traffic. The sign-off command's crossing check does
+not follow an asynchronous clear through a flop to its output, so it finds
+no crossing in these paths with or without the two flops, and these cases
+stand in for it there.
 
 8.4 Resets
 ----------
@@ -956,6 +984,8 @@ register reset                     clk_reg    ``rst_reg_n``                    `
 core reset, register domain        clk_reg    core reset                       ``u_reset/u_sync_core_rst_reg``
 register reset, core domain        clk_core   register reset                   ``u_reset/u_sync_reg_rst_core``
 register reset, returned           clk_reg    register reset, core domain      ``u_reset/u_sync_reg_rst_loop``
+core reset, register half          clk_reg    core reset, register domain      ``u_reset/u_sync_core_rst_seen``
+register reset, core half          clk_core   register reset, core domain      ``u_reset/u_sync_reg_rst_seen``
 SRS port mask                      clk_core   ``rst_core_n``                   ``u_srs/u_in/u_sync_port``
 prediction port mask               clk_core   ``rst_core_n``                   ``u_pred_out/u_sync_port``
 partition resets                   clk_core   core reset, one register each    ``u_reset``

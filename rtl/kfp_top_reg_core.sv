@@ -115,12 +115,14 @@ module kfp_top_reg_core (
   // Handshake
   // -------------------------------------------------------------------------
 
-  // From a reset of either domain until the request has been seen low in
-  // two cycles in a row after it, the acknowledge is held high. The register
-  // half waits for it to fall before it raises a request, so a request from
+  // After a reset of either domain, until the request has been seen low in
+  // two cycles in a row, the acknowledge is held high. The register half
+  // waits for it to fall before it raises a request, so a request from
   // before the reset is never taken and no old acknowledge meets a new
   // access. A single low sample can be a request that was rising into the
-  // synchroniser as the reset began.
+  // synchroniser as the reset began. In the core reset itself the
+  // acknowledge is low, so that the register half never takes it for the
+  // answer to an access.
   assign take   = (state == IDLE) & armed & req_sync & reg_rst_n;
   assign finish = ((state == DECODE) & (decode_target == 5'b00000))
                 | ((state == WAIT) & |(port_done & target));
@@ -180,7 +182,7 @@ module kfp_top_reg_core (
       abandon    <= 1'b0;
       target     <= 5'b00000;
       port_start <= 5'b00000;
-      xfer_ack   <= 1'b1;
+      xfer_ack   <= 1'b0;
     end else begin
       state      <= state_next;
       abandon    <= abandon_next;

@@ -52,7 +52,9 @@ module kfp_top_reg_side (
 
   // A core reset sends every state to SETTLE or ABORT, and both wait until
   // the core is seen out of reset with its acknowledge low. The core holds
-  // the acknowledge high from its reset until it has seen the request low.
+  // the acknowledge low in its reset and high from the release until it has
+  // seen the request low, so an acknowledge seen in REQUEST is always that of
+  // the access, even where the reset is seen a cycle after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state     <= SETTLE;
@@ -86,10 +88,11 @@ module kfp_top_reg_side (
             state     <= SETTLE;
           end
         end
+        // A cut STATUS read reports the core reset, which it does not clear
         ABORT: begin
           if (core_rst_n && !ack_sync) begin
             ack_q     <= 1'b1;
-            reg_rdata <= 32'd0;
+            reg_rdata <= {31'd0, status_read};
             state     <= SETTLE;
           end
         end

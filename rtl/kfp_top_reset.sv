@@ -22,6 +22,8 @@ module kfp_top_reset (
   logic reg_sync_n;
   logic reg_core_sync_n;
   logic reg_loop_sync_n;
+  logic core_reg_seen_n;
+  logic reg_core_seen_n;
 
   // -------------------------------------------------------------------------
   // Each reset in its own domain
@@ -58,7 +60,7 @@ module kfp_top_reset (
     .test_rst_n (rst_core_n),
     .test_mode  (test_mode),
     .rst_sync_n (core_reg_sync_n),
-    .rst_out_n  (core_rst_reg_n)
+    .rst_out_n  ()
   );
 
   kfp_reset_sync u_sync_reg_rst_core (
@@ -67,8 +69,27 @@ module kfp_top_reset (
     .test_rst_n (rst_reg_n),
     .test_mode  (test_mode),
     .rst_sync_n (reg_core_sync_n),
-    .rst_out_n  (reg_rst_core_n)
+    .rst_out_n  ()
   );
+
+  // The crossing's state machines take the other domain's reset as data, so
+  // it passes two more flops without reset and asserts at an edge. Taken
+  // straight from the synchroniser, it could fall inside the setup window and
+  // reach some of their flops one edge before the others.
+  kfp_sync2 u_sync_core_rst_seen (
+    .clk (clk_reg),
+    .d   (core_reg_sync_n),
+    .q   (core_reg_seen_n)
+  );
+
+  kfp_sync2 u_sync_reg_rst_seen (
+    .clk (clk_core),
+    .d   (reg_core_sync_n),
+    .q   (reg_core_seen_n)
+  );
+
+  assign core_rst_reg_n = test_mode ? rst_core_n : core_reg_seen_n;
+  assign reg_rst_core_n = test_mode ? rst_reg_n : reg_core_seen_n;
 
   // The register half leaves its reset only once the core has seen that
   // reset, so the core's answer to it is already on the acknowledge.
