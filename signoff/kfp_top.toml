@@ -100,8 +100,18 @@ reason = "each synchronised reset clears a synchroniser of the other clock, whic
 [[crossing]]
 scheme = "other"
 modes  = ["func"]
-from   = ["rst_core_n", "rst_reg_n"]
-reason = "the asynchronous assertion of each reset, which passes the synchroniser's clear to its output and on to the synchronous resets of its clock's flops and to the masks of srs_tready, pred_tvalid and reg_ack; the release reaches them only from the synchroniser's last stage"
+from   = ["rst_reg_n"]
+to     = ["u_reg.u_reg_side.state", "u_reg.u_reg_side.xfer_req", "u_reg.u_reg_side.ack_q",
+          "u_reg.u_reg_side.reg_rdata", "u_reg.u_reg_side.core_reset_seen"]
+reason = "the asynchronous assertion of the register reset, which passes its synchroniser's clear to the synchronous resets of the register half's flops and to the mask of reg_ack; the release reaches them only from the synchroniser's last stage"
+
+[[crossing]]
+scheme = "other"
+modes  = ["func"]
+from   = ["rst_core_n"]
+to     = ["u_srs.committed", "u_srs.discard", "u_srs.drop_pulse", "u_srs.fill_beat", "u_srs.fill_buf",
+          "u_srs.packet_data", "u_srs.packet_track", "u_pred.out_ready"]
+reason = "the asynchronous assertion of the core reset, which passes the port synchronisers' clear to the masks of srs_tready and pred_tvalid; the framer and the predictor's output register take these masks as data, and the same reset clears both at that edge or one cycle later, so no split between their flops outlasts the reset; the release reaches them only from the synchronisers' last stages"
 
 # ---------------------------------------------------------------------------
 # Macros
