@@ -97,10 +97,11 @@ proc first_stage {inst} {
         if {$driver eq ""} {
             return 1
         }
-        if {[string match SDF* [[$driver getMaster] getName]]} {
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$driver findITerm CLK] ne "NULL"} {
             return [expr {![string match $wrapper.* [$driver getName]]}]
         }
-        set net [[$driver findITerm A] getNet]
+        set net [$input getNet]
     }
     return 1
 }
