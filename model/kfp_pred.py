@@ -18,7 +18,6 @@ F_FRAC = 14           # state x, Q2.14
 A_FRAC = 11           # transition a, unsigned Q1.11
 C_FRAC = 15           # phasor, Q1.15
 O_FRAC = 11           # output, Q5.11
-ACC_SHIFT = F_FRAC + C_FRAC - O_FRAC
 
 ANTENNAS = 64
 BEAMS = 8
@@ -27,7 +26,6 @@ ROM_SIZE = PHASES // 4
 
 S16_MIN = -(1 << 15)
 S16_MAX = (1 << 15) - 1
-POWER_MAX = S16_MAX
 
 
 def saturate(value, low, high):
@@ -90,9 +88,9 @@ def phasor(phase):
 # ---------------------------------------------------------------------------
 # Transition
 # ---------------------------------------------------------------------------
-def power_multiply(left, right):
-    """Product of two non-negative Q2.14 values, rounded, saturated at 32767."""
-    return min(POWER_MAX, round_shift(left * right, F_FRAC))
+MANTISSA_BITS = 20    # power = mantissa x 2^(exponent - 19), mantissa in [2^19, 2^20) or 0
+COARSE_SHIFT = 24     # fixed part of the shift from sum times mantissa to O
+SHIFT_MAX = 31
 
 
 def power_steps(n_symbols):
@@ -106,43 +104,76 @@ def power_steps(n_symbols):
     return steps
 
 
+def base_power(a):
+    """The 12-bit a (Q1.11) as (mantissa, exponent); a of 0 has mantissa 0."""
+    a &= 0xFFF
+    lead = a.bit_length() - 1 if a else 0
+    return (a << (MANTISSA_BITS - 1 - lead)), lead - A_FRAC
+
+
+def power_multiply(left, right):
+    """Product of two powers, rounded half up to a 20-bit mantissa."""
+    mantissa_left, exponent_left = left
+    mantissa_right, exponent_right = right
+    product = mantissa_left * mantissa_right
+    exponent = exponent_left + exponent_right
+    if product >> (2 * MANTISSA_BITS - 1):
+        mantissa = round_shift(product, MANTISSA_BITS)
+        exponent += 1
+    else:
+        mantissa = round_shift(product, MANTISSA_BITS - 1)
+    if mantissa >> MANTISSA_BITS:
+        mantissa >>= 1
+        exponent += 1
+    return mantissa, exponent
+
+
+def lane_power(power):
+    """(mantissa, shift) as the lanes use it; a shift beyond 31 clears the mantissa."""
+    mantissa, exponent = power
+    shift = 13 - exponent
+    if shift > SHIFT_MAX:
+        return 0, 0
+    return mantissa, shift
+
+
 def transition_powers(a, n_symbols):
-    """(a^N, a^2N) in Q2.14 from the 12-bit a (Q1.11); N of 0 acts as 1."""
-    base = (a & 0xFFF) << (F_FRAC - A_FRAC)
+    """(a^N, a^2N) as lane powers from the 12-bit a (Q1.11); N of 0 acts as 1."""
+    base = base_power(a)
     power = base
     for step in power_steps(n_symbols):
         if step == "square":
             power = power_multiply(power, power)
         else:
             power = power_multiply(power, base)
-    return power, power_multiply(power, power)
-
-
-def scale_state(state, power):
-    """Each part of each x_b times the power, rounded and saturated to F."""
-    scaled = []
-    for real, imag in state:
-        scaled.append((saturate(round_shift(real * power, F_FRAC), S16_MIN, S16_MAX),
-                       saturate(round_shift(imag * power, F_FRAC), S16_MIN, S16_MAX)))
-    return scaled
+    return lane_power(power), lane_power(power_multiply(power, power))
 
 
 # ---------------------------------------------------------------------------
 # Antenna reconstruction
 # ---------------------------------------------------------------------------
-def reconstruct(scaled, beam_indices):
-    """h_m = sum over b of x_b exp(j 2 pi m k_b / 256), exact sum, one rounding to O."""
-    result = []
+def beam_sums(state, beam_indices):
+    """S_m = sum over b of x_b exp(j 2 pi m k_b / 256), exact, Q6.29."""
+    sums = []
     for antenna in range(ANTENNAS):
         acc_real = 0
         acc_imag = 0
-        for (real, imag), index in zip(scaled, beam_indices):
+        for (real, imag), index in zip(state, beam_indices):
             cosine, sine = phasor((antenna * index) & (PHASES - 1))
             acc_real += real * cosine - imag * sine
             acc_imag += real * sine + imag * cosine
-        result.append((saturate(round_shift(acc_real, ACC_SHIFT), S16_MIN, S16_MAX),
-                       saturate(round_shift(acc_imag, ACC_SHIFT), S16_MIN, S16_MAX)))
-    return result
+        sums.append((acc_real, acc_imag))
+    return sums
+
+
+def scale_sum(value, power):
+    """Sum times the power, one rounding to O, saturated."""
+    mantissa, shift = power
+    return saturate(round_shift(value * mantissa, COARSE_SHIFT + shift), S16_MIN, S16_MAX)
+
+
+def reconstruct(sums, power):
+    return [(scale_sum(real, power), scale_sum(imag, power)) for real, imag in sums]
 
 
 def predict(state_words, a, n_symbols, beam_indices):
@@ -154,9 +185,8 @@ def predict(state_words, a, n_symbols, beam_indices):
     """
     state = [unpack_complex(word) for word in state_words]
     power_one, power_two = transition_powers(a, n_symbols)
-    horizon_one = reconstruct(scale_state(state, power_one), beam_indices)
-    horizon_two = reconstruct(scale_state(state, power_two), beam_indices)
-    return horizon_one, horizon_two
+    sums = beam_sums(state, beam_indices)
+    return reconstruct(sums, power_one), reconstruct(sums, power_two)
 
 
 # ---------------------------------------------------------------------------
@@ -211,34 +241,58 @@ def predict_float(state_words, a, n_symbols, beam_indices):
     return horizons
 
 
+# A coefficient is compared where a^(N h) times the sum of |Re x_b| + |Im x_b|
+# is at most 32. Above that it saturates unless the beams cancel, and then the
+# table's rounding, multiplied by the power, outweighs the result.
+BOUND_MAX = 32.0
+
+
+def gain_bound(state_words, a, n_symbols, horizon):
+    count = n_symbols if n_symbols > 0 else 1
+    gain = (a / (1 << A_FRAC)) ** (horizon * count)
+    total = sum(abs(part) for word in state_words for part in unpack_complex(word))
+    return gain * total / (1 << F_FRAC)
+
+
+def random_case(generator):
+    """State, a, N and beams, with the state scaled so that some results near 16."""
+    a = generator.choice((0, 2048, 4095, generator.randrange(1536, 2049), generator.randrange(2049, 4096),
+                          generator.randrange(4096)))
+    n_symbols = generator.randrange(8)
+    count = n_symbols if n_symbols > 0 else 1
+    gain = (a / (1 << A_FRAC)) ** (generator.choice((1, 2)) * count)
+    amplitude = generator.choice((1 << 15, 1 << 13, 1 << 11))
+    if gain > 1.0:
+        bound = generator.uniform(2.0, 2.0 * BOUND_MAX)
+        amplitude = min(1 << 15, max(2, int(bound / (2 * BEAMS * gain) * (1 << F_FRAC))))
+    state_words = [pack_complex(generator.randrange(-amplitude, amplitude),
+                                generator.randrange(-amplitude, amplitude))
+                   for _ in range(BEAMS)]
+    beams = [generator.randrange(PHASES) for _ in range(BEAMS)]
+    return state_words, a, n_symbols, beams
+
+
 def float_check(trials, seed):
-    """Largest distance, in O LSBs, between the model and a double evaluation."""
+    """Largest and RMS distance, in O LSBs, between the model and a double evaluation."""
     generator = random.Random(seed)
     worst = 0.0
+    squares = 0.0
+    count = 0
     limit = S16_MAX / (1 << O_FRAC)
     for trial in range(trials):
-        amplitude = generator.choice((1 << 15, 1 << 13, 1 << 11))
-        state_words = [pack_complex(generator.randrange(-amplitude, amplitude),
-                                    generator.randrange(-amplitude, amplitude))
-                       for _ in range(BEAMS)]
-        a = generator.choice((0, 2048, generator.randrange(1536, 2049), generator.randrange(4096)))
-        n_symbols = generator.randrange(8)
-        beams = [generator.randrange(PHASES) for _ in range(BEAMS)]
+        state_words, a, n_symbols, beams = random_case(generator)
         fixed = predict(state_words, a, n_symbols, beams)
         exact = predict_float(state_words, a, n_symbols, beams)
-        # A power or a scaled state beyond the F range saturates by definition, so it is left out
-        count = n_symbols if n_symbols > 0 else 1
-        largest = max(max(abs(part) for part in unpack_complex(word)) for word in state_words)
         for horizon in range(2):
-            gain = (a / (1 << A_FRAC)) ** ((horizon + 1) * count)
-            if gain >= POWER_MAX / (1 << F_FRAC) or (largest + 1) * gain >= S16_MAX:
+            if gain_bound(state_words, a, n_symbols, horizon + 1) > BOUND_MAX:
                 continue
             for (real, imag), value in zip(fixed[horizon], exact[horizon]):
-                target = complex(saturate(value.real, -16.0, limit), saturate(value.imag, -16.0, limit))
-                error = max(abs(real / (1 << O_FRAC) - target.real),
-                            abs(imag / (1 << O_FRAC) - target.imag)) * (1 << O_FRAC)
-                worst = max(worst, error)
-    return worst
+                for code, part in ((real, value.real), (imag, value.imag)):
+                    error = abs(code - saturate(part, -16.0, limit) * (1 << O_FRAC))
+                    worst = max(worst, error)
+                    squares += error * error
+                    count += 1
+    return worst, math.sqrt(squares / count)
 
 
 # ---------------------------------------------------------------------------
@@ -357,10 +411,10 @@ def main():
             print(f"{name}: {count} returns")
         return 0
 
-    worst = float_check(args.float_trials, 1)
+    worst, rms = float_check(args.float_trials, 1)
     verdict = "PASS" if worst <= args.float_limit else "FAIL"
-    print(f"float check {verdict}: max error {worst:.3f} O LSB over {args.float_trials} trials"
-          f" (limit {args.float_limit})")
+    print(f"float check {verdict}: max error {worst:.3f} O LSB, RMS {rms:.3f} O LSB over"
+          f" {args.float_trials} trials (limit {args.float_limit})")
     return 0 if verdict == "PASS" else 1
 
 

@@ -70,6 +70,7 @@ module kfp_pred (
   // Return ports
   // -------------------------------------------------------------------------
   logic         sel_valid;
+  logic         sel_lock;
   logic         sel_take;
   logic [255:0] sel_state;
   logic [7:0]   sel_track;
@@ -86,6 +87,7 @@ module kfp_pred (
     .ret_track ({ret3_track, ret2_track, ret1_track, ret0_track}),
     .ret_coef  ({ret3_coef, ret2_coef, ret1_coef, ret0_coef}),
     .sel_valid (sel_valid),
+    .sel_lock  (sel_lock),
     .sel_take  (sel_take),
     .sel_state (sel_state),
     .sel_track (sel_track),
@@ -108,14 +110,16 @@ module kfp_pred (
   logic         mac_take;
   logic         job_valid;
   logic [7:0]   job_track;
-  logic [255:0] scaled_one;
-  logic [255:0] scaled_two;
+  logic [255:0] job_state;
+  logic [24:0]  power_one;
+  logic [24:0]  power_two;
 
   kfp_pred_transition u_transition (
     .clk             (clk_core),
     .rst_n           (reset_n),
     .symbols         (symbols),
     .sel_valid       (sel_valid),
+    .sel_lock        (sel_lock),
     .sel_take        (sel_take),
     .sel_state       (sel_state),
     .sel_track       (sel_track),
@@ -126,8 +130,9 @@ module kfp_pred (
     .mac_take        (mac_take),
     .job_valid       (job_valid),
     .job_track       (job_track),
-    .scaled_one      (scaled_one),
-    .scaled_two      (scaled_two)
+    .job_state       (job_state),
+    .power_one       (power_one),
+    .power_two       (power_two)
   );
 
   // -------------------------------------------------------------------------
@@ -217,8 +222,9 @@ module kfp_pred (
     .clk            (clk_core),
     .rst_n          (reset_n),
     .job_valid      (job_valid),
-    .scaled_one     (scaled_one),
-    .scaled_two     (scaled_two),
+    .job_state      (job_state),
+    .power_one      (power_one),
+    .power_two      (power_two),
     .space          (space),
     .take           (mac_take),
     .horizon_one    (mac_horizon_one),

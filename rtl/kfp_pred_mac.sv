@@ -7,8 +7,9 @@ module kfp_pred_mac (
   input  logic             rst_n,
 
   input  logic             job_valid,
-  input  logic [255:0]     scaled_one,
-  input  logic [255:0]     scaled_two,
+  input  logic [255:0]     job_state,
+  input  logic [24:0]      power_one,
+  input  logic [24:0]      power_two,
   input  logic             space,
   output logic             take,
   output logic             horizon_one,
@@ -24,7 +25,7 @@ module kfp_pred_mac (
   input  logic [1:0]       cos_negative,
   input  logic [1:0]       sin_negative,
 
-  // one rounded coefficient a lane, antennas 2j and 2j + 1, position j mod 4
+  // one scaled coefficient a lane, antennas 2j and 2j + 1, position j mod 4
   output logic             result_valid,
   output logic [1:0]       result_position,
   output logic [1:0][31:0] result
@@ -74,6 +75,20 @@ module kfp_pred_mac (
     end
   end
 
+  // The power of horizon 2 is taken as horizon 1 ends, because the transition
+  // starts on the next return from then on.
+  logic [24:0] scale_one;
+  logic [24:0] scale_two;
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      scale_one <= power_one;
+    end
+    if (active && !horizon && pair == 5'd31 && beam == 3'd7) begin
+      scale_two <= power_two;
+    end
+  end
+
   // -------------------------------------------------------------------------
   // Tags and state, stages 1 to 6
   // -------------------------------------------------------------------------
@@ -83,6 +98,7 @@ module kfp_pred_mac (
   logic [STAGES-1:1]    tag_first;
   logic [STAGES:1]      tag_last;
   logic [STAGES:1][1:0] tag_position;
+  logic [STAGES:1]      tag_horizon;
   logic [31:0]          state_stage1;
   logic [31:0]          state_stage2;
 
@@ -98,11 +114,12 @@ module kfp_pred_mac (
     tag_first <= {tag_first[STAGES-2:1], beam == 3'd0};
     tag_last <= {tag_last[STAGES-1:1], beam == 3'd7};
     tag_position <= {tag_position[STAGES-1:1], pair[1:0]};
+    tag_horizon <= {tag_horizon[STAGES-1:1], horizon};
   end
 
   always_ff @(posedge clk) begin
     if (active) begin
-      state_stage1 <= horizon ? scaled_two[32 * beam +: 32] : scaled_one[32 * beam +: 32];
+      state_stage1 <= job_state[32 * beam +: 32];
     end
     if (tag_valid[1]) begin
       state_stage2 <= state_stage1;
@@ -114,6 +131,9 @@ module kfp_pred_mac (
   // -------------------------------------------------------------------------
   // The basis sign goes into each multiplier's negate input; the real part
   // subtracts x_Q sin, so that product takes the opposite sign.
+  logic [1:0][35:0] acc_real;
+  logic [1:0][35:0] acc_imag;
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic [31:0] product_rc;
     logic [31:0] product_qs;
@@ -121,12 +141,8 @@ module kfp_pred_mac (
     logic [31:0] product_qc;
     logic [32:0] pair_real;
     logic [32:0] pair_imag;
-    logic [35:0] acc_real;
-    logic [35:0] acc_imag;
     logic [35:0] sum_real;
     logic [35:0] sum_imag;
-    logic [35:0] round_real;
-    logic [35:0] round_imag;
 
     kfp_mul16 u_mul_rc (
       .clk          (clk),
@@ -169,52 +185,114 @@ module kfp_pred_mac (
     end
 
     always_comb begin
-      sum_real = (tag_first[5] ? 36'd0 : acc_real) + {{3{pair_real[32]}}, pair_real};
-      sum_imag = (tag_first[5] ? 36'd0 : acc_imag) + {{3{pair_imag[32]}}, pair_imag};
+      sum_real = (tag_first[5] ? 36'd0 : acc_real[lane]) + {{3{pair_real[32]}}, pair_real};
+      sum_imag = (tag_first[5] ? 36'd0 : acc_imag[lane]) + {{3{pair_imag[32]}}, pair_imag};
     end
 
     always_ff @(posedge clk) begin
       if (tag_valid[5]) begin
-        acc_real <= sum_real;
-        acc_imag <= sum_imag;
+        acc_real[lane] <= sum_real;
+        acc_imag[lane] <= sum_imag;
       end
     end
 
-    // Q6.29 to Q5.11: add half an LSB, keep bits 33:18, saturate
-    always_comb begin
-      round_real = acc_real + 36'h0_0002_0000;
-      round_imag = acc_imag + 36'h0_0002_0000;
-    end
-
-    always_ff @(posedge clk) begin
-      if (tag_valid[6] && tag_last[6]) begin
-        result[lane][15:0] <= saturate(round_real[35:18]);
-        result[lane][31:16] <= saturate(round_imag[35:18]);
-      end
-    end
   end
 
-  function automatic logic [15:0] saturate(input logic [17:0] value);
-    if (value[17] && !(&value[16:15])) begin
-      return 16'h8000;
-    end else if (!value[17] && (|value[16:15])) begin
-      return 16'h7FFF;
-    end else begin
-      return value[15:0];
-    end
-  endfunction
+  // -------------------------------------------------------------------------
+  // Power and rounding to O, stages 7 to 12
+  // -------------------------------------------------------------------------
+  // The four sums of a pair wait in a shift register and pass one a cycle
+  // through a single multiplier. The product of a Q6.29 sum and the
+  // mantissa is shifted right by 24 + shift, rounded once and saturated.
+  logic [3:0][35:0] waiting;
+  logic [3:0]       waiting_valid;
+  logic [19:0]      scale_mantissa;
+  logic [4:0]       scale_shift;
+  logic [1:0]       scale_valid;
+  logic [1:0][1:0]  scale_index;
+  logic [1:0]       issue_index;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      result_valid <= 1'b0;
+      waiting_valid <= 4'b0;
+    end else if (tag_valid[6] && tag_last[6]) begin
+      waiting_valid <= 4'b1111;
     end else begin
-      result_valid <= tag_valid[6] && tag_last[6];
+      waiting_valid <= {1'b0, waiting_valid[3:1]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (tag_valid[6] && tag_last[6]) begin
+      waiting <= {acc_imag[1], acc_real[1], acc_imag[0], acc_real[0]};
+      {scale_shift, scale_mantissa} <= tag_horizon[6] ? scale_two : scale_one;
       result_position <= tag_position[6];
+      issue_index <= 2'd0;
+    end else begin
+      waiting <= {36'd0, waiting[3:1]};
+      issue_index <= issue_index + 2'd1;
+    end
+  end
+
+  logic [56:0] partial_sum;
+  logic [56:0] partial_carry;
+  logic [56:0] product;
+
+  kfp_mul_wide #(
+    .A_W (36),
+    .B_W (21)
+  ) u_mul_power (
+    .clk           (clk),
+    .multiplicand  (waiting[0]),
+    .multiplier    ({1'b0, scale_mantissa}),
+    .negate        (1'b0),
+    .partial_sum   (partial_sum),
+    .partial_carry (partial_carry),
+    .product       (product)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scale_valid <= 2'b0;
+    end else begin
+      scale_valid <= {scale_valid[0], waiting_valid[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scale_index <= {scale_index[0], issue_index};
+  end
+
+  // floor(product / 2^23) keeps the rounding bit, the last shift halves it
+  logic signed [33:0] coarse;
+  logic signed [33:0] shifted;
+  logic signed [34:0] halved;
+  logic [15:0]        scaled;
+
+  always_comb begin
+    coarse = $signed(product[56:23]);
+    shifted = coarse >>> scale_shift;
+    halved = ($signed({shifted[33], shifted}) + 35'sd1) >>> 1;
+    if (halved > 35'sd32767) begin
+      scaled = 16'h7FFF;
+    end else if (halved < -35'sd32768) begin
+      scaled = 16'h8000;
+    end else begin
+      scaled = halved[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scale_valid[1]) begin
+      result[scale_index[1][1]][16 * scale_index[1][0] +: 16] <= scaled;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= scale_valid[1] && (scale_index[1] == 2'd3);
     end
   end
 

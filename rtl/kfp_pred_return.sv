@@ -14,6 +14,7 @@ module kfp_pred_return (
   input  logic [3:0][11:0]  ret_coef,
 
   output logic              sel_valid,
+  input  logic              sel_lock,
   input  logic              sel_take,
   output logic [255:0]      sel_state,
   output logic [7:0]        sel_track,
@@ -79,10 +80,33 @@ module kfp_pred_return (
     end
   end
 
+  // The transition locks the choice while it forms the powers, and the port
+  // is released only when the lanes take the state from its register.
+  logic       locked;
+  logic [1:0] locked_port;
+  logic [1:0] chosen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      locked <= 1'b0;
+    end else if (sel_take) begin
+      locked <= 1'b0;
+    end else if (sel_lock) begin
+      locked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sel_lock) begin
+      locked_port <= grant;
+    end
+  end
+
   always_comb begin
+    chosen = locked ? locked_port : grant;
     release_port = 4'b0;
     if (sel_take) begin
-      release_port[grant] = 1'b1;
+      release_port[chosen] = 1'b1;
     end
   end
 
@@ -90,7 +114,7 @@ module kfp_pred_return (
     if (!rst_n) begin
       next_port <= 2'd0;
     end else if (sel_take) begin
-      next_port <= grant + 2'd1;
+      next_port <= chosen + 2'd1;
     end
   end
 
@@ -99,9 +123,9 @@ module kfp_pred_return (
   // -------------------------------------------------------------------------
   always_comb begin
     sel_valid = found;
-    sel_state = hold_state[grant];
-    sel_track = {hold_track[grant], grant};
-    sel_coef = hold_coef[grant];
+    sel_state = hold_state[chosen];
+    sel_track = {hold_track[chosen], chosen};
+    sel_coef = hold_coef[chosen];
   end
 
 endmodule

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// kfp_pred_transition.sv : transition powers and scaled states
+// kfp_pred_transition.sv : transition powers and job state
 // ---------------------------------------------------------------------------
 
 module kfp_pred_transition (
@@ -8,6 +8,7 @@ module kfp_pred_transition (
   input  logic [2:0]   symbols,
 
   input  logic         sel_valid,
+  output logic         sel_lock,
   output logic         sel_take,
   input  logic [255:0] sel_state,
   input  logic [7:0]   sel_track,
@@ -20,8 +21,9 @@ module kfp_pred_transition (
   input  logic         mac_take,
   output logic         job_valid,
   output logic [7:0]   job_track,
-  output logic [7:0][31:0] scaled_one,
-  output logic [7:0][31:0] scaled_two
+  output logic [255:0] job_state,
+  output logic [24:0]  power_one,
+  output logic [24:0]  power_two
 );
 
   // -------------------------------------------------------------------------
@@ -44,122 +46,92 @@ module kfp_pred_transition (
   end
 
   // -------------------------------------------------------------------------
-  // Sequencer
+  // Base a as mantissa and exponent
   // -------------------------------------------------------------------------
-  typedef enum logic [2:0] {
-    IDLE,
-    POWER,
-    SCALE_ONE,
-    WAIT_START,
-    SCALE_TWO,
-    DRAIN
-  } state_t;
-
-  localparam logic [1:0] KIND_POWER  = 2'd0;
-  localparam logic [1:0] KIND_SQUARE = 2'd1;
-  localparam logic [1:0] KIND_ONE    = 2'd2;
-  localparam logic [1:0] KIND_TWO    = 2'd3;
-
-  state_t          state;
-  logic [2:0]      step;
-  logic [2:0]      step_next;
-  logic [3:0]      beam;
-  logic            started;
-  logic [15:0]     base;
-  logic [15:0]     power_one;
-  logic [15:0]     power_two;
-  logic [7:0][1:0][15:0] state_x;
-  logic            power_done;
-
-  // multiplier issue
-  logic            issue;
-  logic [1:0]      issue_kind;
-  logic [2:0]      issue_beam;
-  logic [15:0]     operand_a0;
-  logic [15:0]     operand_b0;
-  logic [15:0]     operand_a1;
-  logic [15:0]     operand_b1;
-
-  // tags that follow the two multiplier stages
-  logic [1:0]      tag_valid;
-  logic [1:0][1:0] tag_kind;
-  logic [1:0][2:0] tag_beam;
-  logic            in_flight;
-
-  logic [15:0]     rounded0;
-  logic [15:0]     rounded1;
+  // a = mantissa x 2^(exponent - 19) with the mantissa in [2^19, 2^20), or 0
+  logic [3:0]        lead;
+  logic [19:0]       base_mantissa;
+  logic signed [8:0] base_exponent;
 
   always_comb begin
-    in_flight = issue || (|tag_valid);
-    sel_take = (state == IDLE) && sel_valid && !mac_horizon_one;
+    lead = 4'd0;
+    for (int position = 0; position < 12; position++) begin
+      if (sel_coef[position]) begin
+        lead = 4'(position);
+      end
+    end
+    base_mantissa = {sel_coef, 8'd0} << (4'd11 - lead);
+    base_exponent = $signed({5'd0, lead}) - 9'sd11;
+  end
+
+  // -------------------------------------------------------------------------
+  // Sequencer
+  // -------------------------------------------------------------------------
+  typedef enum logic [1:0] {
+    IDLE,
+    POWER,
+    OFFER
+  } state_t;
+
+  state_t            state;
+  logic [2:0]        step;
+  logic [2:0]        step_next;
+  logic              start;
+  logic              issue;
+  logic [1:0]        tag_valid;
+  logic              product_done;
+  logic [19:0]       keep_mantissa;
+  logic signed [8:0] keep_exponent;
+
+  // rounded product
+  logic [19:0]       result_mantissa;
+  logic signed [8:0] result_exponent;
+
+  always_comb begin
+    start = (state == IDLE) && sel_valid && !mac_horizon_one;
+    sel_lock = start;
+    sel_take = mac_take;
+    beam_read = start;
+    beam_track = sel_track;
     step_next = step + 3'd1;
-    power_done = tag_valid[1] && (tag_kind[1] == KIND_POWER);
+    product_done = tag_valid[1];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
       step <= 3'd0;
-      beam <= 4'd0;
-      started <= 1'b0;
       issue <= 1'b0;
+      job_valid <= 1'b0;
     end else begin
       issue <= 1'b0;
 
-      if (mac_take) begin
-        started <= 1'b1;
-      end
-
       case (state)
-        // the first step is always a square of a
+        // the first product is always a square of a
         IDLE : begin
-          if (sel_take) begin
-            started <= 1'b0;
+          if (start) begin
             step <= 3'd0;
-            beam <= 4'd0;
-            issue <= (step_count != 3'd0);
-            state <= (step_count == 3'd0) ? SCALE_ONE : POWER;
+            issue <= 1'b1;
+            state <= POWER;
           end
         end
 
-        // the next step issues as the previous product arrives
+        // the next step issues as the previous product arrives, a^2N comes last
         POWER : begin
-          if (power_done) begin
+          if (product_done) begin
             step <= step_next;
-            if (step_next == step_count) begin
-              state <= SCALE_ONE;
+            if (step_next == step_count + 3'd1) begin
+              job_valid <= 1'b1;
+              state <= OFFER;
             end else begin
               issue <= 1'b1;
             end
           end
         end
 
-        // eight beams, then the square for horizon 2
-        SCALE_ONE : begin
-          issue <= 1'b1;
-          beam <= beam + 4'd1;
-          if (beam == 4'd8) begin
-            state <= WAIT_START;
-          end
-        end
-
-        WAIT_START : begin
-          if ((started || mac_take) && !in_flight) begin
-            beam <= 4'd0;
-            state <= SCALE_TWO;
-          end
-        end
-
-        SCALE_TWO : begin
-          issue <= 1'b1;
-          beam <= beam + 4'd1;
-          if (beam == 4'd7) begin
-            state <= DRAIN;
-          end
-        end
-
-        DRAIN : begin
-          if (!in_flight) begin
+        OFFER : begin
+          if (mac_take) begin
+            job_valid <= 1'b0;
             state <= IDLE;
           end
         end
@@ -174,52 +146,55 @@ module kfp_pred_transition (
   // -------------------------------------------------------------------------
   // Operands
   // -------------------------------------------------------------------------
+  logic [19:0]       operand_a;
+  logic [19:0]       operand_b;
+  logic signed [8:0] operand_exponent;
+  logic [1:0][8:0]   tag_exponent;
+
   always_ff @(posedge clk) begin
-    if (state == IDLE && sel_take) begin
-      state_x <= sel_state;
+    if (start) begin
       job_track <= sel_track;
-      base <= {1'b0, sel_coef, 3'b000};
-      operand_a0 <= {1'b0, sel_coef, 3'b000};
-      operand_b0 <= {1'b0, sel_coef, 3'b000};
-      issue_kind <= KIND_POWER;
-    end else if (state == POWER && power_done) begin
-      operand_a0 <= rounded0;
-      operand_b0 <= step_kind[step_next[1:0]] ? base : rounded0;
-      issue_kind <= KIND_POWER;
-    end else if (state == SCALE_ONE && beam == 4'd8) begin
-      operand_a0 <= power_one;
-      operand_b0 <= power_one;
-      issue_kind <= KIND_SQUARE;
-    end else if (state == SCALE_ONE || state == SCALE_TWO) begin
-      operand_a0 <= state_x[beam[2:0]][0];
-      operand_a1 <= state_x[beam[2:0]][1];
-      operand_b0 <= (state == SCALE_ONE) ? power_one : power_two;
-      operand_b1 <= (state == SCALE_ONE) ? power_one : power_two;
-      issue_kind <= (state == SCALE_ONE) ? KIND_ONE : KIND_TWO;
-      issue_beam <= beam[2:0];
+      keep_mantissa <= base_mantissa;
+      keep_exponent <= base_exponent;
+      operand_a <= base_mantissa;
+      operand_b <= base_mantissa;
+      operand_exponent <= base_exponent + base_exponent;
+    end else if (state == POWER && product_done) begin
+      operand_a <= result_mantissa;
+      if (step_next != step_count && step_kind[step_next[1:0]]) begin
+        operand_b <= keep_mantissa;
+        operand_exponent <= result_exponent + keep_exponent;
+      end else begin
+        operand_b <= result_mantissa;
+        operand_exponent <= result_exponent + result_exponent;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mac_take) begin
+      job_state <= sel_state;
     end
   end
 
   // -------------------------------------------------------------------------
-  // Multipliers
+  // Multiplier
   // -------------------------------------------------------------------------
-  logic [31:0] product0;
-  logic [31:0] product1;
+  logic [41:0] partial_sum;
+  logic [41:0] partial_carry;
+  logic [41:0] product;
 
-  kfp_mul16 u_mul0 (
-    .clk          (clk),
-    .multiplicand (operand_a0),
-    .multiplier   (operand_b0),
-    .negate       (1'b0),
-    .product      (product0)
-  );
-
-  kfp_mul16 u_mul1 (
-    .clk          (clk),
-    .multiplicand (operand_a1),
-    .multiplier   (operand_b1),
-    .negate       (1'b0),
-    .product      (product1)
+  kfp_mul_wide #(
+    .A_W (21),
+    .B_W (21)
+  ) u_mul (
+    .clk           (clk),
+    .multiplicand  ({1'b0, operand_a}),
+    .multiplier    ({1'b0, operand_b}),
+    .negate        (1'b0),
+    .partial_sum   (partial_sum),
+    .partial_carry (partial_carry),
+    .product       (product)
   );
 
   always_ff @(posedge clk) begin
@@ -231,65 +206,63 @@ module kfp_pred_transition (
   end
 
   always_ff @(posedge clk) begin
-    tag_kind <= {tag_kind[0], issue_kind};
-    tag_beam <= {tag_beam[0], issue_beam};
+    tag_exponent <= {tag_exponent[0], operand_exponent};
   end
 
   // -------------------------------------------------------------------------
-  // Rounding
+  // Normalisation
   // -------------------------------------------------------------------------
-  // Q2.14 times Q2.14: add half an LSB, keep bits 29:14, saturate
-  function automatic logic [15:0] saturate(input logic [17:0] value);
-    if (value[17] && !(&value[16:15])) begin
-      return 16'h8000;
-    end else if (!value[17] && (|value[16:15])) begin
-      return 16'h7FFF;
+  // The product of two mantissas lies in [2^38, 2^40). Keep 20 bits below the
+  // leading one, round half up, and renormalise a carry out of the rounding.
+  logic [20:0]       rounded;
+  logic signed [8:0] product_exponent;
+
+  always_comb begin
+    product_exponent = $signed(tag_exponent[1]);
+    if (product[39]) begin
+      rounded = {1'b0, product[39:20]} + 21'(product[19]);
+      result_exponent = product_exponent + 9'sd1;
     end else begin
-      return value[15:0];
+      rounded = {1'b0, product[38:19]} + 21'(product[18]);
+      result_exponent = product_exponent;
+    end
+    if (rounded[20]) begin
+      result_mantissa = 20'h8_0000;
+      result_exponent = result_exponent + 9'sd1;
+    end else begin
+      result_mantissa = rounded[19:0];
+    end
+  end
+
+  // -------------------------------------------------------------------------
+  // Powers for the lanes
+  // -------------------------------------------------------------------------
+  // The lanes shift the product of the sum and the mantissa right by
+  // 24 + (13 - exponent). A shift beyond 31 leaves nothing of any sum, so the
+  // mantissa is cleared instead.
+  function automatic logic [24:0] lane_power(input logic [19:0] mantissa,
+                                             input logic signed [8:0] exponent);
+    logic signed [9:0] shift;
+    shift = 10'sd13 - 10'(exponent);
+    if (shift > 10'sd31) begin
+      return 25'd0;
+    end else begin
+      return {shift[4:0], mantissa};
     end
   endfunction
 
-  logic [31:0] sum0;
-  logic [31:0] sum1;
-
-  always_comb begin
-    sum0 = product0 + 32'h0000_2000;
-    sum1 = product1 + 32'h0000_2000;
-    rounded0 = saturate(sum0[31:14]);
-    rounded1 = saturate(sum1[31:14]);
-  end
-
   always_ff @(posedge clk) begin
-    if (tag_valid[1]) begin
-      case (tag_kind[1])
-        KIND_POWER  : power_one <= rounded0;
-        KIND_SQUARE : power_two <= rounded0;
-        KIND_ONE    : scaled_one[tag_beam[1]] <= {rounded1, rounded0};
-        default     : scaled_two[tag_beam[1]] <= {rounded1, rounded0};
-      endcase
-    end else if (state == IDLE && sel_take) begin
-      power_one <= {1'b0, sel_coef, 3'b000};
+    if (start && step_count == 3'd0) begin
+      power_one <= lane_power(base_mantissa, base_exponent);
+    end else if (state == POWER && product_done && step_next == step_count) begin
+      power_one <= lane_power(result_mantissa, result_exponent);
     end
   end
 
-  // -------------------------------------------------------------------------
-  // Job handshake
-  // -------------------------------------------------------------------------
-  // The job is offered once beam 0 of horizon 1 is written, because the lanes
-  // read beam b no earlier than b cycles after they start.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      job_valid <= 1'b0;
-    end else if (mac_take) begin
-      job_valid <= 1'b0;
-    end else if (tag_valid[1] && tag_kind[1] == KIND_ONE && tag_beam[1] == 3'd0) begin
-      job_valid <= 1'b1;
+    if (state == POWER && product_done && step_next == step_count + 3'd1) begin
+      power_two <= lane_power(result_mantissa, result_exponent);
     end
-  end
-
-  always_comb begin
-    beam_read = sel_take;
-    beam_track = sel_track;
   end
 
 endmodule

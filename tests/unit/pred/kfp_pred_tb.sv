@@ -268,23 +268,33 @@ module kfp_pred_tb;
   end
 
   // -------------------------------------------------------------------------
-  // Horizon 2 products
+  // Power products
   // -------------------------------------------------------------------------
-  // Count them inside the transition unit. Extra products rewrite the same
-  // values while the lanes are still in horizon 1, so the ports never show them.
-  int horizon_two_writes = 0;
+  // Count them inside the transition unit. A product beyond a^2N would be
+  // lost in the power registers, so the ports never show it.
+  int power_products = 0;
+  int power_expected;
+
+  always_comb begin
+    case (symbols)
+      3'd2, 3'd3 : power_expected = int'(symbols);
+      3'd4       : power_expected = 3;
+      3'd5, 3'd6 : power_expected = 4;
+      3'd7       : power_expected = 5;
+      default    : power_expected = 1;
+    endcase
+  end
 
   always @(posedge clk) begin
-    if (!u_dut.u_transition.rst_n) begin
-      horizon_two_writes = 0;
-    end else if (u_dut.u_transition.tag_valid[1] && u_dut.u_transition.tag_kind[1] == 2'd3) begin
-      horizon_two_writes++;
-    end else if (u_dut.u_transition.state == 3'd5 && !u_dut.u_transition.in_flight) begin
-      if (horizon_two_writes != 8) begin
-        fail($sformatf("%0d horizon 2 products for track %0d, expected 8", horizon_two_writes,
-                       u_dut.u_transition.job_track));
+    if (!u_dut.u_transition.rst_n || u_dut.u_transition.start) begin
+      power_products = 0;
+    end else if (u_dut.u_transition.product_done) begin
+      power_products++;
+    end else if (u_dut.u_transition.job_valid && u_dut.u_transition.mac_take) begin
+      if (power_products != power_expected) begin
+        fail($sformatf("%0d power products for track %0d, expected %0d", power_products,
+                       u_dut.u_transition.job_track, power_expected));
       end
-      horizon_two_writes = 0;
     end
   end
 
