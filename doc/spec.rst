@@ -92,11 +92,13 @@ non-negative. The record therefore stores the diagonal as eight real values.
 -----------------------------
 
 a is the transition over one SRS symbol. A slot carries N SRS symbols (CONFIG,
-global), and the predictor forms x1 = a^N x and x2 = a^(2N) x from the state
-after the update. Each return from a tile carries the track's a with its
-state, and the predictor needs no copy of the parameters. The antenna
-coefficients are h_m = sum over b of x_b exp(j 2 pi m k_b / 256), with k_b
-the beam's index on a 256-point oversampled DFT grid.
+global), and the predictor predicts one slot ahead with a^N and two slots
+ahead with a^(2N), from the state x after the update. Each return from a tile
+carries the track's a with its state, and the predictor needs no copy of the
+parameters. The antenna coefficients are h_m = a^(N h) S_m for the horizons
+h = 1 and 2, with S_m = sum over b of x_b exp(j 2 pi m k_b / 256) and k_b the
+beam's index on a 256-point oversampled DFT grid. The sum does not depend on
+the horizon, so the power is applied once to each sum.
 
 3.4 Operation counts
 --------------------
@@ -735,10 +737,11 @@ each with its macro ``u_mem``. Return l of tile t is global track 4 l + t.
 Module                Function
 ===================== ================================================================
 kfp_pred_return       four return holding registers and the round-robin arbiter
-kfp_pred_transition   a^N, a^(2N) and the two scaled states (two ``kfp_mul16``)
+kfp_pred_transition   a^N and a^(2N) as mantissa and shift (one ``kfp_mul_wide``)
 kfp_pred_basis        beam SRAM port, beam indices, phase index, table and symmetry
 kfp_pred_rom          64-entry quarter-wave cosine table
-kfp_pred_mac          lane schedule and two complex lanes (eight ``kfp_mul16``)
+kfp_pred_mac          lane schedule, two complex lanes (eight ``kfp_mul16``) and the power
+                      multiplier (one ``kfp_mul_wide``)
 kfp_pred_outbuf       word assembly, output SRAM ports, read scheduling
 kfp_pred_output       registered stream port with a skid register
 kfp_pred_cfg          configuration slave for BEAMS
@@ -747,28 +750,44 @@ kfp_pred_cfg          configuration slave for BEAMS
 7.2 Transition
 --------------
 
-N is ``symbols_per_slot``, and 0 acts as 1. The powers are formed by
-left-to-right square-and-multiply from b = a in Q2.14, with one rounding after
-each product, rnd(u v) = min(32767, (u v + 2^13) >> 14). For each bit of N
-below its leading one, p is squared, and where the bit is 1 it is multiplied
-by b. This gives a^N, and a^(2N) is rnd(a^N a^N). The steps for each N are
-given in the following table (S a square, M a multiplication by b).
+N is ``symbols_per_slot``, and 0 acts as 1. A power is held as a 20-bit
+mantissa u and an exponent e, with the value u 2^(e - 19) and u in [2^19,
+2^20), or u = 0 for a = 0. The base is a with its leading one moved to bit 19,
+which is exact. The powers are formed by left-to-right square-and-multiply
+from the base b. For each bit of N below its leading one, p is squared, and
+where the bit is 1 it is multiplied by b. This gives a^N, and a^(2N) is the
+square of a^N. Each product of two mantissas (21 x 21 bits signed, in
+``kfp_mul_wide``) lies in [2^38, 2^40) and is rounded once. The 20 bits below
+its leading one are kept and half an LSB is added. A carry out of the
+rounding gives u = 2^19 and raises e by one. No power saturates, and a^(2N)
+reaches 16,328 at a = 4095 and N = 7. The steps for each N are given in the
+following table (S a square, M a multiplication by b). A product takes three
+cycles, and the job is offered one cycle after the last.
 
-====== =========== ======== ====================
-N      Steps       Cycles   Products with a^2N
-====== =========== ======== ====================
-0, 1   none        0        1
-2      S           3        2
-3      S M         6        3
-4      S S         6        3
-5      S S M       9        4
-6      S M S       9        4
-7      S M S M     12       5
-====== =========== ======== ====================
+====== =========== ========================= ===================
+N      Steps       Products with a^(2N)      Cycles to the offer
+====== =========== ========================= ===================
+0, 1   none        1                         4
+2      S           2                         7
+3      S M         3                         10
+4      S S         3                         10
+5      S S M       4                         13
+6      S M S       4                         13
+7      S M S M     5                         16
+====== =========== ========================= ===================
 
-Each scaled part is (x p + 2^13) >> 14, saturated to F, with p = a^N for
-horizon 1 and a^(2N) for horizon 2. A transition above 1.0 saturates the
-powers near 2.0 after a few steps.
+The lanes take each power as the mantissa u and a shift s = 13 - e. A shift
+above 31 would leave nothing of any sum, so the mantissa is then cleared. The
+accuracy of the powers is set by the mantissa. A power of up to 13 roundings
+errs by at most 13 x 2^-20 of its value, which is 0.4 O LSB at a result of
+16.
+
+The transition starts on a return when it is idle and the lanes are not in
+horizon 1, and locks the arbiter's choice until the lanes take the job. It
+reads the beam indices as it starts. The state stays in the return register
+until the lanes take it into the job register (256 bits), from which they
+read both horizons. The lanes take a^N with the job and a^(2N) as horizon 1
+ends, and the transition starts on the next return only after that.
 
 7.3 Basis and lanes
 -------------------
@@ -792,12 +811,19 @@ Lane 0 computes antenna 2j and lane 1 antenna 2j + 1, both on the same beam
 of the same horizon in every cycle and share one state value. Beams run
 fastest, then the 32 antenna pairs, then the horizon, which gives 256 cycles
 a horizon and 512 a track. Each lane sums its products exactly in 36 bits
-(Q6.29) and rounds once to O, (acc + 2^17) >> 18 saturated. The lane pipeline
-has eight stages: schedule, phase index, table and signs, two multiplier
-stages, product sum, accumulation and rounding. The next track's transition
-runs while the lanes work on the current track, and the lanes start the next
-track in the cycle after the last one when a return waits and the buffer has
-a free slot.
+(Q6.29), which gives S_m of its antenna. The four sums of an antenna pair
+then pass, one a cycle, through one power multiplier (36 x 21 bits signed,
+``kfp_mul_wide``) with the horizon's mantissa u. The product is rounded once
+to O, (S u + 2^(23 + s)) >> (24 + s), and saturated. This is the only
+saturation of the prediction. The lane pipeline has eight stages: schedule,
+phase index, table and signs, two multiplier stages, product sum,
+accumulation and the register that holds the four sums. The power stages add
+six cycles, because the four parts leave that register one a cycle and each
+takes two multiplier stages and one stage for the shift, rounding and
+saturation. The next track's powers
+are formed while the lanes work on horizon 2 of the current track, and the
+lanes start the next track in the cycle after the last one when a job waits
+and the buffer has a free slot.
 
 7.4 Output buffer
 -----------------
@@ -819,8 +845,8 @@ takes one return every second cycle at most. ``out_ready`` reaches only the
 load enables of the port register and the skid register. The configuration
 slave serves BEAMS and answers every other address with read data 0. A BEAMS
 write reads the 64-bit word, merges its half and writes it back. The
-pipeline's own beam read, once a track when the transition takes the return,
-has priority, and an access waits at most one cycle for it.
+pipeline's own beam read, once a track when the transition starts on the
+return, has priority, and an access waits at most one cycle for it.
 
 ``rst_n`` is registered once and clears the control state. ``ret<t>_ready``,
 ``out_valid`` and ``cfg_ack`` also follow the port ``rst_n`` directly, so no
@@ -833,21 +859,21 @@ ports. The SRAM contents, the beam indices among them, survive a reset.
 The predictor's unit testbench measured the latency from the edge that
 accepts a return to the edge at which its 32nd beat leaves, on an idle
 partition with ``out_ready`` high. The results are given in the following
-table. The drain is the lane pipeline (7), the buffer write, read and word
-register (3), the last two beats (2) and the port register (1).
+table. The drain is the lane pipeline (7), the power stages (6), the buffer
+write, read and word register (3), the last two beats (2) and the port
+register (1).
 
 ====== ========= ==========================================================
-N      Cycles    Arbiter + powers + scaling + lanes + drain
+N      Cycles    Arbiter + powers + lanes + drain
 ====== ========= ==========================================================
-0      531       1 + 0 + 5 + 512 + 13
-3      537       1 + 6 + 5 + 512 + 13
-7      543       1 + 12 + 5 + 512 + 13
+0      536       1 + 4 + 512 + 19
+3      542       1 + 10 + 512 + 19
+7      548       1 + 16 + 512 + 19
 ====== ========= ==========================================================
 
 With all four ports busy, packets leave every 512 cycles, and a symbol of 256
-tracks takes 131,072 cycles. The model ``model/kfp_pred.py`` differs from a
-double-precision evaluation by at most 3.45 O LSB over 200 random trials, and
-the unit testbench compares every beat exactly with it at N = 3, 0 and 7.
+tracks takes 131,072 cycles. The unit testbench compares every beat exactly
+with the model ``model/kfp_pred.py`` at N = 3, 0 and 7.
 
 7.7 Partition ports
 -------------------
@@ -874,6 +900,36 @@ Port                                            Dir        Width  Function
 ``out_data``                                    out        128    four coefficients
 ``out_user``                                    out        9      {horizon, track}
 =============================================== ========== ====== ==============================================
+
+7.8 Accuracy
+------------
+
+The predictor's results are compared with the formula of section 3.3 in
+double precision, with the result saturated to O. The bound B = a^(N h)
+sum over b of (\|Re x_b\| + \|Im x_b\|) limits the coefficient, and
+coefficients with B above 32 are left out of the comparison. They saturate
+unless the beams cancel, and then the table's rounding of up to 2^-16,
+multiplied by the power, outweighs the result (92 O LSB was seen at a^12 =
+4,086). Within the bound the error is at most 0.5 O LSB from the final
+rounding, 1 O LSB from the table and 0.4 O LSB from the power. The results
+are given in the following table.
+
+================================================ ========== ======= ================================
+Check                                            Maximum    RMS     Cases
+================================================ ========== ======= ================================
+Model, ``python3 model/kfp_pred.py``             1.07       0.26    200 random trials, N = 0 to 7
+Unit testbench, N = 6 (float_n6)                 1.22       0.36    15 returns, a up to 4095
+Unit testbench, N = 3 (float_n3)                 1.22       0.35    14 returns
+Unit testbench, N = 7 (float_n7)                 1.18       0.34    14 returns
+Unit testbench, N = 0 (float_n0)                 1.09       0.32    14 returns
+================================================ ========== ======= ================================
+
+The errors are in O LSB, and the check fails above 2 O LSB. The largest
+errors come from coherent states with every beam index 0, where every result
+is close to 16 and c = 1 is held as 32767. Each case holds two such states
+(a = 4095 and 3600, at a result of 15.9 in horizon 2), and float_n6 also
+holds a state of 0x0473 on every beam with a = 2278, which gives 4,085 O LSB
+in horizon 2 where the formula gives 4,085.16.
 
 8 Top
 =====
@@ -1673,9 +1729,10 @@ rotations in each half), and P errs by about 2 \|L\| times the error of L. With
 recursion contracts it like the state's. The covariance tolerance is 16 LSB at
 most and 2 LSB RMS.
 
-A predicted coefficient sums eight scaled state entries, and its error is at
-most eight times the state's (32 F LSB is 4 O LSB) plus the phasor's rounding
-and one rounding to O. Its tolerance is 16 O LSB at most and 2 O LSB RMS.
+A predicted coefficient is the power times the exact sum of eight state
+entries, rounded once to O. At a power of 1 its error is at most eight times
+the state's (32 F LSB is 4 O LSB) plus the phasor's rounding and the one
+rounding to O, and the power scales the state's share. Its tolerance is 16 O LSB at most and 2 O LSB RMS.
 
 In the directed case the only error is that of c = 1 - 2^-15 and of the
 boundary operations on a zero noise element, which beam 8 meets eight times.
