@@ -284,7 +284,12 @@ module kfp_pred_mac (
 
   always_ff @(posedge clk) begin
     if (scale_valid[1]) begin
-      result[scale_index[1][1]][16 * scale_index[1][0] +: 16] <= scaled;
+      case (scale_index[1])
+        2'd0    : result[0][15:0] <= scaled;
+        2'd1    : result[0][31:16] <= scaled;
+        2'd2    : result[1][15:0] <= scaled;
+        default : result[1][31:16] <= scaled;
+      endcase
     end
   end
 
