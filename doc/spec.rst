@@ -1036,8 +1036,8 @@ load, the run start, the array and the write-back. The predictor row is the
 predictor's measurement at N = 3 (section 7.6) and the top's output slice.
 The end-to-end row is the sum of the first two rows, the update and the
 predictor. The two measured rows come from the top-level testbench on the RTL
-(runs ``latency`` and ``workload``), at FOLD 3 in run R02 and at FOLD 2 in an
-earlier run.
+(runs ``latency`` and ``workload``), at FOLD 3 with the predictor of section
+7.2 and at FOLD 2 in an earlier run, whose predictor took 5 cycles less.
 
 ============================================== ======== ======== ========
 Step, cycles                                   FOLD 1   FOLD 2   FOLD 3
@@ -1050,11 +1050,11 @@ Array                                          792      1,082    1,405
 Write-back                                     11       11       11
 Update, load to write-back (measured)          819      1,109    1,432
 Update bound                                   1,300    1,300    1,950
-Predictor and output slice                     538      538      538
-End to end                                     1,371    1,661    1,984
-End to end, testbench (worst of 8 tracks)      not run  1,663    1,987
+Predictor and output slice                     543      543      543
+End to end                                     1,376    1,666    1,989
+End to end, testbench (worst of 8 tracks)      not run  1,663    1,992
 End-to-end bound                               1,900    1,900    2,550
-One symbol of 256 tracks, testbench            not run  132,223  132,547
+One symbol of 256 tracks, testbench            not run  132,223  132,552
 One symbol, bound                              176,666  176,666  176,666
 ============================================== ======== ======== ========
 
