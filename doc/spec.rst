@@ -911,8 +911,10 @@ coefficients with B above 32 are left out of the comparison. They saturate
 unless the beams cancel, and then the table's rounding of up to 2^-16,
 multiplied by the power, outweighs the result (92 O LSB was seen at a^12 =
 4,086). Within the bound the error is at most 0.5 O LSB from the final
-rounding, 1 O LSB from the table and 0.4 O LSB from the power. The results
-are given in the following table.
+rounding, B/16 O LSB from the table (T[0] errs by 2^-15 and the other entries
+by at most 2^-16) and 0.4 O LSB from the power. Where a result nears 16
+without cancellation, B is near 16 and the error is at most 1.9 O LSB. The
+results are given in the following table.
 
 ================================================ ========== ======= ================================
 Check                                            Maximum    RMS     Cases
