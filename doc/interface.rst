@@ -225,8 +225,12 @@ The coefficients are
 where x is the track's state after its update, a the track's transition per
 SRS symbol (PARAM), N the symbols per slot (CONFIG) and k_b the index of beam
 b (BEAMS). The exact integer results are those of the design model
-(``model/kfp_model.py``). From the state that the record holds after the
-update, each coefficient is within 2 O LSB of the formula evaluated exactly.
+(``model/kfp_model.py``). Nothing saturates before the result is rounded to
+format O. From the state that the record holds after the update, each
+coefficient is within 0.9 + B/16 O LSB of the formula evaluated exactly, with
+B = a^(N h) times the sum over b of (\|Re x_b\| + \|Im x_b\|). That is within
+2 O LSB wherever B is at most 16, which covers every coefficient that reaches
+16 without cancellation between beams.
 
 The stream leaves ``u_pred`` through one register slice, which adds one cycle
 of latency and no gaps. Packets of one track leave in the order of their SRS
@@ -239,7 +243,10 @@ another packet's beats.
 
 All values are two's complement. The formats are listed in the following
 table. Every rounding adds half an LSB of the result to the exact sum of
-products, shifts right and saturates to the result's range.
+products, shifts right and saturates to the result's range. In the
+predictor, a^N and a^(2N) are held as a 20-bit mantissa with an exponent and
+never saturate, and each coefficient is the exact beam sum times that power,
+rounded once to format O.
 
 ========= ======= ========= ======================== =========================================
 Name      Width   Format    Range                    Used for
@@ -514,7 +521,7 @@ command writes the record in four cycles, and it completes even if a core
 reset asserts meanwhile.
 
 A BEAMS write is acknowledged once its read-modify-write is done. The
-predictor reads a track's beam word once a prediction, when it takes the
+predictor reads a track's beam word once a prediction, when it starts on the
 track's return from its tile.
 
 A RECORD read never waits for its track. The tile reads the word as soon as
@@ -577,8 +584,8 @@ in the following table.
        but the read does not wait for it, and a DONE slot that cannot write
        back leaves the SRAM side free.
    * - BEAMS write while the predictor reads that track
-     - A write acknowledged before the predictor takes the track's return
-       is used. A write still in progress at that moment may be used or not,
+     - A write acknowledged before the predictor starts on the track's
+       return is used. A write still in progress at that moment may be used or not,
        and the order is free. The host writes BEAMS of a track only while it
        has no packet in the block.
    * - CONFIG write while predictions run
