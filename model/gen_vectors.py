@@ -491,6 +491,15 @@ def run_zero(run):
         for track in rounding:
             run.send(track)
     run.drain()
+
+    # One transition at each leading-one position of format a, 1 to 4095
+    spread = [Track(run.rng, 12 + n, a=a)
+              for n, a in enumerate((0x001, 0x013, 0x12C, 0x2BC, 0x6A5, 0xBB8, 0xFFF))]
+    for track in spread:
+        run.setup(track)
+    for track in spread:
+        run.send(track)
+    run.drain()
     run.end()
 
 
