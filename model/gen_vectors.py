@@ -492,9 +492,11 @@ def run_zero(run):
             run.send(track)
     run.drain()
 
-    # One transition at each leading-one position of format a, 1 to 4095
+    # One transition at each leading-one position of format a, 1 to 4095, and
+    # a = 2280, one of whose power products at N = 3 lies within 2^-24 of a
+    # rounding step of the mantissa
     spread = [Track(run.rng, 12 + n, a=a)
-              for n, a in enumerate((0x001, 0x013, 0x12C, 0x2BC, 0x6A5, 0xBB8, 0xFFF))]
+              for n, a in enumerate((0x001, 0x013, 0x12C, 0x2BC, 0x6A5, 0xBB8, 0xFFF, 0x8E8))]
     for track in spread:
         run.setup(track)
     for track in spread:
