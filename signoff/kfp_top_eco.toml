@@ -26,17 +26,17 @@ start  = "$base/final.def"
 keep   = ["ports", "clock_tree", "logic", "outline"]
 reason = "the ECO moves the prediction pins and repairs by buffers, sizes and moves only; the clock tree, the registers, the port list and the outline stay as the base has them"
 
-# Cells added, resized and moved: at most 3% of the predictor's 28,867 and
-# the top's own 13,712 placed cells in the base of runs R13 to R16 (42,579,
-# taps, fill and partitions aside, counted in the routed DEFs). The change is
-# counted in the same units, fill aside, and no tap or partition changes. A
-# cell that is both resized and moved counts in both terms, so the sum is an
-# upper bound: in run R16 it gave 1,218 for 945 distinct cells, 273 of them
-# resized and moved (run R17).
+# Cells added, resized and moved: at most 3% of the predictor's 29,075 and
+# the top's own 13,798 placed cells in the base of run R23 (42,873, taps,
+# fill and partitions aside, counted by the sign-off command as placed
+# cells). The change is counted in the same units, fill aside, and no tap or
+# partition changes. A cell that is both resized and moved counts in both
+# terms, so the sum is an upper bound: in run R16 it gave 1,218 for 945
+# distinct cells, 273 of them resized and moved (run R17).
 [[goal]]
 figure = "eco_changed_cells"
 value  = "cells_added + cells_resized + cells_moved"
-max    = 1277
+max    = 1286
 
 # ---------------------------------------------------------------------------
 # Modes
