@@ -84,6 +84,12 @@ R21     I/O ECO, 3 free tracks     detailed      n/a             n/a        n/a 
 R21     I/O ECO, 1 free track      router        -102.4 (flow)   n/a        +14.0     0         0       145,056
 R22     I/O ECO, margin 60         router        -151.3 (flow)   n/a        +12.5     0         0       145,056
 R22     I/O ECO, margin 80         detour route  n/a             n/a        n/a       n/a       1,151   145,056
+R23     kfp_tile, R19 layout       sign-off      +33.8           0          +8.5      0         0       24,734
+R23     kfp_pred, new powers       sign-off      +24.3           0          +9.2      0         0       15,331
+R23     kfp_top, crossing repair   sign-off      +80.3           0          +13.7     0         0       145,056
+R23     whole design, flat         timing        +33.4           0          +8.5      n/a       n/a     n/a
+R23     I/O ECO                    sign-off      +31.4           0          +10.4     0         0       145,056
+R23     I/O ECO, flat              timing        -17.5           -29.9      +1.7      n/a       n/a     n/a
 ======  =========================  ============  ==============  =========  ========  ========  ======  ================
 
 2 Records
@@ -115,6 +121,8 @@ r19.rst       release run of both revisions, release 1.1
 r20.rst       derivation of the clock wire spacing, and its review
 r21.rst       base with a clock spacing rule, and the I/O ECO on it
 r22.rst       detours of the I/O ECO on base 1.2, and their fix
+r23.rst       repaired register crossing and predictor, every level
+              laid out and signed off, I/O ECO
 ============  =====================================================
 
 3 Releases
@@ -179,3 +187,10 @@ channel at the hub had room for only part of the port nets with the rule's
 keep-outs, and no ECO routed with no marker, met setup and kept the change
 goal's sum within 1,280 at once. Release 1.1 therefore stays the released
 design, and the flow returned to release 1.1's (commit ``6040b5a``).
+
+Run R23 laid out and signed off every level after three faults of the RTL
+were mended (commit ``fe22a01``): the register crossing took the other
+domain's reset as data straight from its synchroniser, a cut STATUS read was
+answered with 0, and the predictor clipped its powers below 2. Every level
+gave SIGNOFF PASS without the release bars. No release run was made on it,
+so release 1.1 stays the last release, and it holds those faults.

@@ -1,26 +1,26 @@
 name,figure,value
 kfp_pred,bench_fold,3
-kfp_pred,bench_symbol_cycles,132547
-kfp_pred,bench_symbol_end_ns,354606
+kfp_pred,bench_symbol_cycles,132552
+kfp_pred,bench_symbol_end_ns,354610
 kfp_pred,bench_symbol_start_ns,229482
-kfp_pred,bench_track_latency_cycles,1987
-kfp_pred,cell_area_um2,4234.06
+kfp_pred,bench_track_latency_cycles,1992
+kfp_pred,cell_area_um2,4256.41
 kfp_pred,core_area_um2,15060.6
 kfp_pred,die_area_um2,15330.6
 kfp_pred,excepted_endpoints,0
 kfp_pred,exceptions,4
-kfp_pred,hold_slack_ns,0.008678
+kfp_pred,hold_slack_ns,0.009192
 kfp_pred,period_ns,0.943
-kfp_pred,power_mw,31.7844
-kfp_pred,setup_slack_ns,0.031327
-kfp_pred,synth_cells,21567
-kfp_pred,timed_endpoints,20172
-kfp_pred,wire_length_um,167466
+kfp_pred,power_mw,31.7077
+kfp_pred,setup_slack_ns,0.024301
+kfp_pred,synth_cells,21962
+kfp_pred,timed_endpoints,19466
+kfp_pred,wire_length_um,169110
 kfp_tile,bench_fold,3
-kfp_tile,bench_symbol_cycles,132547
-kfp_tile,bench_symbol_end_ns,354606
+kfp_tile,bench_symbol_cycles,132552
+kfp_tile,bench_symbol_end_ns,354610
 kfp_tile,bench_symbol_start_ns,229482
-kfp_tile,bench_track_latency_cycles,1987
+kfp_tile,bench_track_latency_cycles,1992
 kfp_tile,cell_area_um2,9342.24
 kfp_tile,core_area_um2,24395
 kfp_tile,die_area_um2,24734.4
@@ -34,41 +34,41 @@ kfp_tile,synth_cells,47574
 kfp_tile,timed_endpoints,46356
 kfp_tile,wire_length_um,497046
 kfp_top,bench_fold,3
-kfp_top,bench_symbol_cycles,132547
-kfp_top,bench_symbol_end_ns,354606
+kfp_top,bench_symbol_cycles,132552
+kfp_top,bench_symbol_end_ns,354610
 kfp_top,bench_symbol_start_ns,229482
-kfp_top,bench_track_latency_cycles,1987
-kfp_top,cell_area_um2,1932.99
+kfp_top,bench_track_latency_cycles,1992
+kfp_top,cell_area_um2,1913.48
 kfp_top,core_area_um2,143952
 kfp_top,die_area_um2,145056
 kfp_top,excepted_endpoints,372
 kfp_top,exceptions,16
-kfp_top,hold_slack_ns,0.01319
+kfp_top,hold_slack_ns,0.013665
 kfp_top,max_delays_ns,0.943
 kfp_top,period_ns,0.943
-kfp_top,power_mw,162.569
-kfp_top,setup_slack_ns,0.076628
-kfp_top,synth_cells,7603
-kfp_top,timed_endpoints,12647
-kfp_top,track_latency_over_cycles,-563
-kfp_top,wire_length_um,457281
+kfp_top,power_mw,162.54
+kfp_top,setup_slack_ns,0.080312
+kfp_top,synth_cells,7598
+kfp_top,timed_endpoints,12663
+kfp_top,track_latency_over_cycles,-558
+kfp_top,wire_length_um,456141
 kfp_top_eco,bench_fold,3
-kfp_top_eco,bench_symbol_cycles,132547
-kfp_top_eco,bench_symbol_end_ns,354606
+kfp_top_eco,bench_symbol_cycles,132552
+kfp_top_eco,bench_symbol_end_ns,354610
 kfp_top_eco,bench_symbol_start_ns,229482
-kfp_top_eco,bench_track_latency_cycles,1987
-kfp_top_eco,cell_area_um2,2053.59
+kfp_top_eco,bench_track_latency_cycles,1992
+kfp_top_eco,cell_area_um2,2039.79
 kfp_top_eco,core_area_um2,143952
 kfp_top_eco,die_area_um2,145056
-kfp_top_eco,eco_changed_cells,1218
+kfp_top_eco,eco_changed_cells,1282
 kfp_top_eco,excepted_endpoints,372
 kfp_top_eco,exceptions,16
-kfp_top_eco,hold_slack_ns,0.004587
+kfp_top_eco,hold_slack_ns,0.010359
 kfp_top_eco,max_delays_ns,0.943
 kfp_top_eco,period_ns,0.943
-kfp_top_eco,power_mw,162.634
-kfp_top_eco,setup_slack_ns,0.038311
-kfp_top_eco,synth_cells,7603
-kfp_top_eco,timed_endpoints,12647
-kfp_top_eco,track_latency_over_cycles,-563
-kfp_top_eco,wire_length_um,467763
+kfp_top_eco,power_mw,162.603
+kfp_top_eco,setup_slack_ns,0.031374
+kfp_top_eco,synth_cells,7598
+kfp_top_eco,timed_endpoints,12663
+kfp_top_eco,track_latency_over_cycles,-558
+kfp_top_eco,wire_length_um,465736
