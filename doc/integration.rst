@@ -20,31 +20,32 @@ Two revisions are defined. The base revision keeps the pin plan of the
 specification. The ECO revision moves the prediction output pins and widens
 two port budgets, as the requirements' ECO section asks, on the base's
 routed database, and must keep the base's clock tree, partitions and every
-interface latency. Both revisions are laid out and give SIGNOFF PASS under
-the release bars (runs R16 and R19), and the views of both are built. The
-ECO keeps every clock cell and wire of the base, and flat timing of the ECO
-revision is met (+10.6 ps setup at SS, +2.1 ps hold at FF), with the
-partition clock pins 5.1 ps apart. New wires beside the held clock wires
-still move clock arrivals by coupling, by up to 15.95 ps at the top's output
-slice and 4.9 ps at the partition pins (specification, section 17). The ECO
-revision's own views come from its own extraction and carry the moved
-arrivals, so an integrator times the ECO revision with those views, never
-with the base's.
+interface latency. Both revisions are laid out and their views are built.
+The base gives SIGNOFF PASS at every level (run R23). The ECO keeps every
+clock cell and wire of the base, but new wires beside the held clock wires
+move clock arrivals by coupling, by up to 27.53 ps at the top's output
+slice, so flat timing of the ECO revision misses setup at SS by 17.5 ps on
+three prediction outputs and its partition clock pins lie 10.9 ps apart,
+against 10 ps (run R23, specification sections 16 and 17). The ECO revision
+gives SIGNOFF PASS (run R23), with its change goal counted for this base.
+The ECO revision's own views come from its own extraction and carry the
+moved arrivals, so an integrator times the ECO revision with those views,
+never with the base's.
 
 The I/O ECO of the requirements puts the prediction pins on the south edge's
 west third and widens the prediction output delay to 472 ps and the SRS
 input delay to 424 ps. It is a stage on the base's routed database (``make
 eco-final``). Each of its routes runs on a copy of the layout in which every
 other net is held and the tracks beside the clock wires are kept free, which
-leaves the clock tree's wires as they were. In run R16 the ECO routed with no
-marker, gave SIGNOFF PASS and met flat timing. The project's clock comparison
-found every clock wire equal, but the arrivals moved by coupling (runs R15
-and R16, specification, section 17).
+leaves the clock tree's wires as they were. In run R23 the ECO routed with no
+marker and gave SIGNOFF PASS, but missed flat setup. The project's clock
+comparison found every clock wire equal, but the arrivals moved by coupling
+(run R23, specification, section 17).
 
 .. image:: img/kfp_top_eco_routed.png
    :width: 640
 
-The picture shows the routed top of the ECO revision of run R16, with the
+The picture shows the routed top of the ECO revision of run R23, with the
 prediction pins on the south edge's west third.
 
 The open items are listed in the specification, section 17, and in the
@@ -220,23 +221,23 @@ constraints.
 ------------------
 
 The slack of both revisions in the top's sign-off runs and in flat timing
-is given in the following table (base: runs R13 to R16, which gave the
-same figures; ECO: the held route of run R15, rebuilt alike in run R16).
+is given in the following table (run R23).
 
 ========================================== ========== ========== ========== ==========
 Figure                                     Base, top  Base, flat ECO, top   ECO, flat
 ========================================== ========== ========== ========== ==========
-Setup WNS, func, SS                        +76.6 ps   +33.4 ps   +38.3 ps   +10.6 ps
-Hold WNS, func, FF                         +13.2 ps   +8.5 ps    +4.6 ps    +2.1 ps
-Setup WNS, shift, SS                       +658.6 ps  +658.5 ps  +658.6 ps  +658.5 ps
+Setup WNS, func, SS                        +80.3 ps   +33.4 ps   +31.4 ps   -17.5 ps
+Hold WNS, func, FF                         +13.7 ps   +8.5 ps    +10.4 ps   +1.7 ps
+Setup WNS, shift, SS                       +588.2 ps  +588.0 ps  +585.0 ps  +584.8 ps
 ========================================== ========== ========== ========== ==========
 
-The ECO repairs the moved outputs 120 ps inside their budget, because flat
-timing counts the budgets from a partition register while the top's own
-view takes an own register and credits the own tree that it shares with
-the launching register: an output that met the own view by 24.7 ps missed
-flat timing by 15.5 ps (run R14). The ECO's worst hold at FF is a path from
-the predictor into the top's output slice.
+Flat timing counts the port budgets from a partition register, while the
+top's own view takes an own register and credits the own tree that it
+shares with the launching register, so the ECO's repair on its own view
+leaves the moved outputs short in flat timing: three prediction outputs
+miss setup at SS by up to 17.5 ps, and they are not yet usable at 943 ps
+with the 472 ps budget. The ECO's worst hold at FF is a path from the
+predictor into the top's output slice.
 
 4 Clocks and resets
 ===================
@@ -480,7 +481,7 @@ load and a write-back with the other slot's run, and the boundary
 processor's 15-stage pipeline, which meets the clock (specification, section
 5.6). With them the design synthesized to about 246,000 cells at FOLD 3 (run
 R01), and as built, with the clock gates and the track record window, to
-219,471 (run R11). It holds 271,071 placed cells (run R13), and the size
+219,856 (run R23). It holds 271,365 placed cells (run R23), and the size
 stands as a known limitation.
 
 The views add these limitations:

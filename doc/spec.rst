@@ -1789,14 +1789,15 @@ for the state, 0.76 LSB for P and 3.23 O LSB for the prediction.
 
 From full priors (every track loaded with a random valid factor, track 0 at
 the validity bound), the results of the same check are given in the
-following table, for seeds 1 to 3 (run R11).
+following table, for seeds 1 to 3 (run R11, with the predictor's figures
+of run R23).
 
 ====== ======================= ================== ======================= ===========
 Seed   State x, max / RMS      P, max / RMS       Prediction h, max / RMS Worst row
 ====== ======================= ================== ======================= ===========
-1      26.19 / 2.37 LSB        1.63 / 0.26 LSB    10.14 / 0.83 O LSB      3.999960
-2      30.52 / 2.13 LSB        1.73 / 0.25 LSB    11.80 / 0.77 O LSB      3.999908
-3      1,294.32 / 4.69 LSB     1.65 / 0.23 LSB    162.25 / 1.47 O LSB     3.999900
+1      26.19 / 2.37 LSB        1.63 / 0.26 LSB    10.16 / 0.81 O LSB      3.999960
+2      30.52 / 2.13 LSB        1.73 / 0.25 LSB    11.80 / 0.75 O LSB      3.999908
+3      1,294.32 / 4.69 LSB     1.65 / 0.23 LSB    161.26 / 1.46 O LSB     3.999900
 ====== ======================= ================== ======================= ===========
 
 Seeds 1 and 2 pass, and the track at the bound stays within 26.19 LSB for
@@ -1843,17 +1844,17 @@ FOLD   Tile cells   Flops     Whole design, 4 tiles, predictor and top
 FOLD 3 comes nearest the planned 129,000 cells and meets its own latency
 bounds (section 9), so ``FOLD`` is 3. The netlists of the design as built,
 with the clock gates of run R03 and the track record window of run R11 in the
-tile, are given in the following table. The top is counted without its
-partitions.
+tile and the repairs of run R23 in the predictor and the top, are given in
+the following table. The top is counted without its partitions.
 
 =============== ============ ============ ============ ============ =====
 Level           Planned      Synthesized  Flops        Ceiling      Run
                 cells        cells
 =============== ============ ============ ============ ============ =====
 ``kfp_tile``    25,000       47,574       11,188       50,000       R11
-``kfp_pred``    20,000       21,567       4,671        40,000       R11
-``kfp_top``     9,000 own    7,608        2,208        18,000       R11
-Total           129,000      219,471      51,631
+``kfp_pred``    20,000       21,962       4,496        40,000       R23
+``kfp_top``     9,000 own    7,598        2,212        18,000       R23
+Total           129,000      219,856      51,460
 =============== ============ ============ ============ ============ =====
 
 The design is about 1.7 times its planned size, for the reasons given in
@@ -1875,90 +1876,87 @@ configuration bus to tiles 2 and 3 (-21.3 ps), were mended by the top's scan
 ends and its timing-driven placement at a lower density (run R10).
 
 Every level was then taken through its clock tree, routing and GDS, and the
-sign-off command was run on it in full, both modes at every corner, by
-``make signoff`` on a clean checkout (run R13). The results are given in the
-following table, with setup at SS and hold at FF from the sign-off command's
-extraction. The top's cells are its own, without the partitions, and the
-partitions are timed at the top by their views.
+sign-off command was run on it in full, both modes at every corner, by the
+steps of ``make signoff`` on the RTL of commit ``fe22a01`` (run R23). The
+results are given in the following table, with setup at SS and hold at FF
+from the sign-off command's extraction. The top's cells are its own, without
+the partitions, and the partitions are timed at the top by their views.
 
 =============== ================= ========= ========= ====== ===== ====== ===== ========
 Level           Die (um)          Cells     Util.     WNS    TNS   Hold   DRC   Verdict
 =============== ================= ========= ========= ====== ===== ====== ===== ========
 ``kfp_tile``    169.02 x 146.34   57,123    56.3%     +33.8  0     +8.5   0     PASS
-``kfp_pred``    104.76 x 146.34   28,867    53.9%     +31.3  0     +8.7   0     PASS
-``kfp_top``     852.768 x 170.10  13,712    80.9%     +76.6  0     +13.2  0     PASS
-ECO revision    852.768 x 170.10  14,193    n/a       +38.3  0     +4.6   0     PASS
+``kfp_pred``    104.76 x 146.34   29,075    54.0%     +24.3  0     +9.2   0     PASS
+``kfp_top``     852.768 x 170.10  13,798    80.9%     +80.3  0     +13.7  0     PASS
+ECO revision    852.768 x 170.10  14,275    81.0%     +31.4  0     +10.4  0     PASS    
 =============== ================= ========= ========= ====== ===== ====== ===== ========
 
-WNS, TNS and hold are in ps; the ECO row is that of the held route of run
-R16, whose utilisation was not read out for this table. The ECO adds 481
-cells, resizes 454 and moves 10 more, 945 distinct cells. The sign-off
-command's goal adds its resized and moved counts, in which 273 cells that
-were resized and moved count twice, and gives 1,218 against the limit of
-1,277, 3% of the predictor's and the top's 42,579 standard cells, counted
-alike with taps, fill and partitions aside (run R17). The top's
-utilisation counts the partitions as macros. Global routing ended without overflow at every level, detailed
-routing with no violation, and the DRC deck found nothing beyond the classes
-that stock blocks break too. The whole design holds 271,071 placed cells,
-2.10 times the planned 129,000.
+WNS, TNS and hold are in ps. By its own summary the ECO adds 477 cells,
+resizes 478 and moves 14 more. The sign-off command's goal adds its resized
+and moved counts, in which cells that were resized and moved count twice,
+and gives 1,282 against the limit of 1,286, 3% of the predictor's and the
+top's 42,873 placed cells, counted alike with taps, fill and partitions
+aside. The top's utilisation counts the partitions as macros. Global routing
+ended without overflow at every level, detailed routing with no violation,
+and the DRC deck found nothing beyond the classes that stock blocks break
+too. The whole design holds 271,365 placed cells, 2.10 times the planned
+129,000.
 
 Flat timing of the whole design (``tools/run_flat_timing.sh``), with every
 partition's routed netlist and extraction, is given in the following table
-(run R13). Its port budgets count from the mean arrival of every
+(run R23). Its port budgets count from the mean arrival of every
 ``clk_core`` register of the whole design, SRAMs and clock gates aside.
 
 ====== ====== ============ ============ ============ ============
 Mode   Corner Base setup   Base hold    ECO setup    ECO hold
 ====== ====== ============ ============ ============ ============
-func   SS     +33.4 ps     +25.2 ps     +10.6 ps     +25.2 ps
-func   FF     +250.3 ps    +8.5 ps      +149.4 ps    +2.1 ps
-shift  SS     +658.5 ps    +25.2 ps     +658.5 ps    +25.2 ps
-shift  FF     +793.5 ps    +8.5 ps      +793.5 ps    +2.1 ps
+func   SS     +33.4 ps     +25.3 ps     -17.5 ps     +24.3 ps
+func   FF     +254.5 ps    +8.5 ps      +117.1 ps    +1.7 ps
+shift  SS     +588.0 ps    +25.3 ps     +584.8 ps    +24.3 ps
+shift  FF     +744.6 ps    +8.5 ps      +743.1 ps    +1.7 ps
 ====== ====== ============ ============ ============ ============
 
-The ECO columns are those of the held route of run R15 (trial S), which
-keeps every clock wire of the base. Its repair takes the moved outputs 120 ps inside their budget, because the
-top's own view takes an own register as reference and credits the own tree
-that it shares with the launching register, while flat timing takes a
-partition register: the ECO of run R13 met the own view and missed flat
-setup at SS by 46.5 ps on 29 prediction outputs.
-
-The ECO's flat setup at SS (+10.6 ps) and hold at FF (+2.1 ps) stay short of
-the 19 ps and 5 ps that the base keeps (run R19). Setup binds on the path
-from the output slice's reset synchroniser (``u_pred_out.u_sync_port``) to
-``pred_tvalid``, under the moved outputs' budget of 472 ps, and hold on the
-path from the predictor's ``u_output.out_data[117]`` into the slice's
-``skid_data[127]``. The ECO's repair works to 5 ps of setup and 0 ps of hold
-on its own view, because a setup margin of 10 ps cost 1,100 more resized cells than
-5 ps and broke the change budget (run R15), and its goal sum already stands
-at 1,218 of the 1,277 cells allowed. Larger margins were not tried again.
+The ECO keeps every clock wire of the base. Its repair works to 5 ps of
+setup and 0 ps of hold on the top's own view, which takes an own register as
+reference and credits the own tree that it shares with the launching
+register, while flat timing takes a partition register. On the base of run
+R23 the ECO misses flat setup at SS by 17.5 ps on three prediction outputs,
+worst from ``u_pred_out.main_data[89]`` to ``pred_tdata[79]``, whose launch
+clock the coupling of the ECO's new wires delays (section 16.1), and keeps
+1.7 ps of hold at FF on a path from the predictor into the output slice. On
+release 1.1's base the same flow met flat setup by 10.6 ps and hold by
+2.1 ps (run R19). A larger repair margin was not tried on this base, because
+the goal's sum already stands at 1,282 of the 1,286 cells allowed.
 
 16.1 Clock insertion
 --------------------
 
 The insertion across the hierarchy, from the project's clock report on the
-sign-off extraction of run R13, is given in the following table (ps).
+sign-off extraction of run R23, is given in the following table (ps).
 
 ========================================== ====== ======== ======== ======== ============ =======
 Group                                      Corner Least    Mean     Most     Target       Result
 ========================================== ====== ======== ======== ======== ============ =======
 Tile port registers, tile alone            SS     239.0    248.8    256.9    250 +- 15    met
 Tile, every register                       SS     229.8    239.0    259.7    300 at most  met
-Predictor port registers, alone            SS     235.5    241.6    244.4    250 +- 15    met
-Predictor, every register                  SS     234.2    239.9    244.7    300 at most  met
-Port registers of both partitions          FF     146.3    152.9    166.4    30 band      met
-Partition clock pins, flat                 SS     320.2    324.9    327.9    10 spread    met
-Partition clock pins, flat                 FF     239.4    244.1    246.8    10 spread    met
-Top's registers less partitions' mean      SS     +3.0     +9.6     +24.4    0            near
-Top's registers less partitions' mean      FF     -9.3     -2.1     +10.4    0            near
-Top's port registers less own mean         SS     -4.8     +2.3     +14.8    +- 30        met
-Top's port registers less own mean         FF     -6.3     +2.6     +12.5    +- 30        met
+Predictor port registers, alone            SS     235.9    241.1    244.3    250 +- 15    met
+Predictor, every register                  SS     234.6    239.7    244.3    300 at most  met
+Port registers of both partitions          FF     147.1    153.1    166.4    30 band      met
+Partition clock pins, flat                 SS     333.0    336.4    339.0    10 spread    met
+Partition clock pins, flat                 FF     249.8    253.6    255.6    10 spread    met
+Top's registers less partitions' mean      SS     +4.9     +14.0    +28.8    0            near
+Top's registers less partitions' mean      FF     -14.1    -0.2     +10.8    0            near
+Top's port registers less own mean         SS     -5.8     +2.7     +14.8    +- 30        met
+Top's port registers less own mean         FF     -6.3     +2.3     +9.2     +- 30        met
 ========================================== ====== ======== ======== ======== ============ =======
 
-In the ECO revision the partition pins lie 5.1 ps apart at SS (319.1 to
-324.2 ps) and 5.0 ps at FF (run R15). The ECO keeps every clock wire, but
-the coupling of its new wires moves the pins by up to 4.9 ps and the top's
-output slice registers by up to 15.95 ps at SS, against the base.
+In the ECO revision the partition pins lie 10.9 ps apart at SS (324.1 to
+335.0 ps) and 10.2 ps at FF (242.3 to 252.6 ps), beyond the 10 ps allowed
+(run R23). The ECO keeps every clock wire, but the coupling of its new wires
+moves 4,255 of the 4,434 clock pins by more than 0.5 ps, the top's output
+slice registers by up to 27.53 ps at SS, against the base. On release 1.1's
+base the pins lay 5.1 and 5.0 ps apart and the largest shift was 15.95 ps
+(run R19).
 
 17 Known limitations
 ====================
@@ -1969,8 +1967,8 @@ has been relaxed for any of them.
 =============================== ========================================== ==========================================
 Limitation                      Figure                                     Remedy or reason
 =============================== ========================================== ==========================================
-Size                            271,071 placed cells against the planned   none yet, because the working slots and
-                                129,000 (run R13)                          the boundary pipeline serve the latency
+Size                            271,365 placed cells against the planned   none yet, because the working slots and
+                                129,000 (run R23)                          the boundary pipeline serve the latency
                                                                            bound and the clock (section 5.6)
 Innovation clip                 each part of e held at +-2, so an outlier  designed behaviour, and the reference
                                 moves the state by at most 2 p_i           filter applies it too (section 4.5)
@@ -1985,9 +1983,11 @@ only                            reset, a queue pop with a request at the   runs 
                                 bench; the tile's unit bench catches both  passes at 93.3% (run R11)
 ECO clock arrivals              every clock wire kept, but new wires       keep-outs of one track beside held clock
                                 beside them move arrivals by up to         wires on M4 to M7 took the shift from
-                                15.95 ps at SS (output slice) and 4.9 ps   45.9 to 15.95 ps; the clock wires that
-                                at the partition pins, against the         reach the hub keep none, since keep-outs
-                                project's 0.5 ps (runs R15, R16)           there left 43 to 106 routing markers
+                                27.53 ps at SS (output slice) on the base  45.9 to 15.95 ps; the clock wires that
+                                of run R23 (15.95 ps on release 1.1's),    reach the hub keep none, since keep-outs
+                                against the project's 0.5 ps, and the      there left 43 to 106 routing markers
+                                ECO then misses flat setup by 17.5 ps
+                                and the partition pins' 10 ps spread
                                                                            (run R15). The repair's buffer nets at
                                                                            the hub and signal nets routed again
                                                                            beside the branches cause it (run R17).
@@ -2005,6 +2005,15 @@ ECO clock arrivals              every clock wire kept, but new wires       keep-
                                                                            nets (run R21). Routing the port nets
                                                                            on their direct way moved the shortage
                                                                            to other nets or left markers (run R22)
+Predictor mutants seen by no    two predictor mutants survive the top-     the bench checks data and the order
+bench                           level bench: a constant of the beam        within a track, and neither mutant
+                                write's state in ``kfp_pred_cfg`` and      changes either; the score passes at
+                                the round-robin step of the return         93.3% (commit ``148fb05``)
+                                arbiter
+Prediction with cancelling      within 0.9 + B/16 O LSB of the formula     the phasor table's rounding of up to
+beams                           (section 7.8), so beyond 2 O LSB where     2^-16, times the power, dominates; only
+                                B exceeds 16 and the beams cancel (92 O    a finer table would mend it
+                                LSB seen at a^12 = 4,086)
 Released top's clock spacing    no spacing rule: on release 1.1's base its sign-off timing has no crosstalk analysis,
                                 178 clock nets carry none, and 780 signal  so this coupling is not analysed anywhere.
                                 neighbours run within one free track of    Base 1.2, with one free track on every
@@ -2025,3 +2034,12 @@ whose reason is design review finding R11 (run R11). The layouts and the
 sign-off of every level in run R11 are built from RTL equal to it. After it,
 an RTL change needs a reason from a report, a review or a failing test, and a
 record in ``runs/``.
+
+Three such changes followed, each with a test that failed before it, and run
+R23 laid out and signed off every level from their RTL (commit
+``fe22a01``). Commit ``8fff536`` takes the other domain's reset into each
+half of the register crossing through two flops, holds the core half's
+acknowledge low in reset and answers a cut STATUS read with bit 0 set
+(section 8.3). Commits ``d7701b1`` and ``7a95a5e`` give the predictor powers
+with an exponent and a single rounding to format O (section 7). The tile's
+RTL is unchanged since ``af7170d``.
