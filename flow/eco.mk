@@ -40,15 +40,20 @@ ECO_MARGIN   ?= 1.0
 
 # Held clock wires on M4 to M7 keep the tracks beside them free of new wires.
 # As special nets they lose the tree's double spacing, and new neighbours at
-# the least spacing moved clock arrivals by up to 45.9 ps (run R15). Around
-# the hub (ECO_HUB, um) the clock wires that reach it keep no such track and
-# every signal net may be routed again, because the moved chains cross the
-# hub there and the route did not close otherwise.
-ECO_HUB      ?= 396 0 424 18
+# the least spacing moved clock arrivals by up to 45.9 ps (run R15). Inside
+# ECO_HUB (um), from 5 um west of the prediction slice to the hub's east
+# edge, the clock wires keep no such track, and in ECO_HUB_FREE every signal
+# net may be routed again, because the moved chains leave the slice and
+# cross the hub there. With the keep-outs cut only from 396 um, 84 markers
+# were left where the chains leave the slice (x = 391.5 to 392.5 um). With
+# every clock wire piece that enters the hub left without keep-outs over its
+# whole length, the repair's new wires ran beside the own tree's wires over
+# the slice and moved the output slice's clock by up to 27.5 ps (run R23).
+ECO_HUB      ?= 386 0 424 18
 ECO_HUB_FREE ?= 398 0 422 14
 ECO_HOLD     ?= --halo-tracks 1 --halo-layers M4,M5,M6,M7 --halo-nets '.*' \
                 --held-on u_tile0,u_tile1,u_tile2,u_tile3,u_pred \
-                --halo-skip $(ECO_HUB) --halo-skip-whole --free-box $(ECO_HUB_FREE)
+                --halo-skip $(ECO_HUB) --free-box $(ECO_HUB_FREE)
 
 define eco_route
 	$(ECO_NETS) hold $(1).def $(1).held.def --route $(1).nets --tech-lef $(ECO_TECH_LEF) \

@@ -288,9 +288,10 @@ if {$step eq "prepare"} {
     # along the old route: repeaters in the channel, an output buffer beside the
     # pin, and the hold chain of pred_tready. Left there, each net would run
     # east from the slice and back west past it. Every buffer of such a chain
-    # east of the slice's region is mirrored about the predictor's middle, where
-    # the slice sits, so it keeps its distance from the slice on the new side.
-    set slice_box [lindex [[$block findRegion u_pred_out] getBoundaries] 0]
+    # east of the predictor's middle, where the slice sits, is mirrored about
+    # it, so it keeps its distance from the slice on the new side. Slew
+    # buffers at the slice's east edge are taken too: left there, each sent
+    # its output 44 um east and back, about 30 ps at SS (run R23).
     set predictor [$block findInst u_pred]
     set axis [expr {[[$predictor getBBox] xMin] + [[$predictor getBBox] getDX] / 2}]
 
@@ -324,7 +325,7 @@ if {$step eq "prepare"} {
     dict for {name inst} $chain_cells {
         lassign [$inst getLocation] x y
         set width [[$inst getMaster] getWidth]
-        if {$x + $width <= [$slice_box xMax]} continue
+        if {2 * $x + $width <= 2 * $axis} continue
         $inst setLocation [expr {2 * $axis - $x - $width}] $y
         incr mirrored
     }
