@@ -983,10 +983,13 @@ of either domain the core half holds its acknowledge high until it has seen
 the request low in two consecutive cycles, and the register half raises no
 request until that acknowledge has fallen. In the core reset itself the
 acknowledge is low, so an acknowledge that the register half sees while its
-request is outstanding always answers that access, even where it sees the
-core reset an edge later. A STATUS read cut by a core reset is answered with
-bit 0 set. The rules at the port are given in the interface description,
-section 8.5.
+request is outstanding answers that access, even where it sees the core reset
+an edge later. The exception is an access cut by a core reset that has ended
+before the access reaches the core half. The core half can then take and
+execute it, while the register half answers it as cut without waiting for
+its acknowledge, which can meet the next access (interface description,
+section 8.4). A STATUS read cut by a core reset is answered with bit 0 set.
+The rules at the port are given in the interface description, section 8.5.
 
 Each half takes the other domain's reset as data, to choose its next state
 and to load the access or its answer. It takes that reset from the other
@@ -1764,7 +1767,9 @@ most and 2 LSB RMS.
 A predicted coefficient is the power times the exact sum of eight state
 entries, rounded once to O. At a power of 1 its error is at most eight times
 the state's (32 F LSB is 4 O LSB) plus the phasor's rounding and the one
-rounding to O, and the power scales the state's share. Its tolerance is 16 O LSB at most and 2 O LSB RMS.
+rounding to O. The tolerance is 16 O LSB at most and 2 O LSB RMS at a power
+of at most 1. Above it the state's share, 4 O LSB, is multiplied by
+a^(N h).
 
 In the directed case the only error is that of c = 1 - 2^-15 and of the
 boundary operations on a zero noise element, which beam 8 meets eight times.
@@ -2014,6 +2019,12 @@ Prediction with cancelling      within 0.9 + B/16 O LSB of the formula     the p
 beams                           (section 7.8), so beyond 2 O LSB where     2^-16, times the power, dominates; only
                                 B exceeds 16 and the beams cancel (92 O    a finer table would mend it
                                 LSB seen at a^12 = 4,086)
+Access after a short core reset an access that the register half cuts but  none yet; the register half leaves its
+                                the core takes after a short reset         cut state once the core is out of reset
+                                executes once, and if its partition        with its acknowledge low, which an
+                                answers late, the next access can take     access still running in the core also
+                                that answer and not execute (interface     gives
+                                description, section 8.4)
 Released top's clock spacing    no spacing rule: on release 1.1's base its sign-off timing has no crosstalk analysis,
                                 178 clock nets carry none, and 780 signal  so this coupling is not analysed anywhere.
                                 neighbours run within one free track of    Base 1.2, with one free track on every
@@ -2027,19 +2038,17 @@ Released top's clock spacing    no spacing rule: on release 1.1's base its sign-
 18 RTL freeze
 =============
 
-The RTL is frozen at commit ``af7170d`` ("Hold a record access's word in the
-load's word register"), the last change to ``rtl/``. It follows the freeze at
-``312535b`` by the track record window of the architecture, section 13,
-whose reason is design review finding R11 (run R11). The layouts and the
-sign-off of every level in run R11 are built from RTL equal to it. After it,
-an RTL change needs a reason from a report, a review or a failing test, and a
+The RTL is frozen at commit ``fe22a01``, the last change to ``rtl/``, and
+run R23 laid out and signed off every level from it. A later change to
+``rtl/`` needs a reason from a report, a review or a failing test, and a
 record in ``runs/``.
 
-Three such changes followed, each with a test that failed before it, and run
-R23 laid out and signed off every level from their RTL (commit
-``fe22a01``). Commit ``8fff536`` takes the other domain's reset into each
-half of the register crossing through two flops, holds the core half's
-acknowledge low in reset and answers a cut STATUS read with bit 0 set
-(section 8.3). Commits ``d7701b1`` and ``7a95a5e`` give the predictor powers
-with an exponent and a single rounding to format O (section 7). The tile's
-RTL is unchanged since ``af7170d``.
+The frozen RTL differs from that of run R11 (commit ``af7170d``, which added
+the track record window of the architecture, section 13, for design review
+finding R11) by three changes, each made with a test that failed before it.
+Commit ``8fff536`` takes the other domain's reset into each half of the
+register crossing through two flops, holds the core half's acknowledge low in
+reset and answers a cut STATUS read with bit 0 set (section 8.3). Commits
+``d7701b1`` and ``7a95a5e`` give the predictor powers with an exponent and a
+single rounding to format O (section 7), and ``fe22a01`` merges the two
+lines. The tile's RTL is unchanged since ``af7170d``.
