@@ -90,6 +90,10 @@ R23     kfp_top, crossing repair   sign-off      +80.3           0          +13.
 R23     whole design, flat         timing        +33.4           0          +8.5      n/a       n/a     n/a
 R23     I/O ECO                    sign-off      +31.4           0          +10.4     0         0       145,056
 R23     I/O ECO, flat              timing        -17.5           -29.9      +1.7      n/a       n/a     n/a
+R24     I/O ECO, hub keep-outs     detailed      n/a             n/a        n/a       n/a       84      145,056
+R24     I/O ECO, chains mirrored   sign-off STA  +27.4           0          +9.2      0         0       145,056
+R24     I/O ECO, both fixes        sign-off      +31.5           0          +12.9     0         0       145,056
+R24     I/O ECO, flat              timing        +33.4           0          +3.8      n/a       n/a     n/a
 ======  =========================  ============  ==============  =========  ========  ========  ======  ================
 
 2 Records
@@ -123,6 +127,8 @@ r21.rst       base with a clock spacing rule, and the I/O ECO on it
 r22.rst       detours of the I/O ECO on base 1.2, and their fix
 r23.rst       repaired register crossing and predictor, every level
               laid out and signed off, I/O ECO
+r24.rst       causes of the I/O ECO's misses on the repaired base,
+              and the ECO that meets them
 ============  =====================================================
 
 3 Releases
@@ -194,3 +200,11 @@ domain's reset as data straight from its synchroniser, a cut STATUS read was
 answered with 0, and the predictor clipped its powers below 2. Every level
 gave SIGNOFF PASS without the release bars. No release run was made on it,
 so release 1.1 stays the last release, and it holds those faults.
+
+Run R24 read R23's ECO and found two causes of its misses: port chains that
+ran east to slew buffers at the slice's east edge and back, and clock wire
+pieces through the hub that had lost their keep-outs over their whole
+length, so the repair's nets ran beside the own tree over the slice (commit
+``3524ee3``). With both mended the ECO on R23's base gave SIGNOFF PASS and
+met flat timing, the partition clock pins and the change goal, and clock
+arrivals moved by 11.07 ps at most.

@@ -57,18 +57,18 @@ kfp_top_eco,bench_symbol_cycles,132552
 kfp_top_eco,bench_symbol_end_ns,354610
 kfp_top_eco,bench_symbol_start_ns,229482
 kfp_top_eco,bench_track_latency_cycles,1992
-kfp_top_eco,cell_area_um2,2039.79
+kfp_top_eco,cell_area_um2,1999.2
 kfp_top_eco,core_area_um2,143952
 kfp_top_eco,die_area_um2,145056
-kfp_top_eco,eco_changed_cells,1282
+kfp_top_eco,eco_changed_cells,1167
 kfp_top_eco,excepted_endpoints,372
 kfp_top_eco,exceptions,16
-kfp_top_eco,hold_slack_ns,0.010359
+kfp_top_eco,hold_slack_ns,0.012889
 kfp_top_eco,max_delays_ns,0.943
 kfp_top_eco,period_ns,0.943
-kfp_top_eco,power_mw,162.603
-kfp_top_eco,setup_slack_ns,0.031374
+kfp_top_eco,power_mw,162.565
+kfp_top_eco,setup_slack_ns,0.031535
 kfp_top_eco,synth_cells,7598
 kfp_top_eco,timed_endpoints,12663
 kfp_top_eco,track_latency_over_cycles,-558
-kfp_top_eco,wire_length_um,465736
+kfp_top_eco,wire_length_um,463555
