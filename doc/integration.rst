@@ -21,14 +21,12 @@ specification. The ECO revision moves the prediction output pins and widens
 two port budgets, as the requirements' ECO section asks, on the base's
 routed database, and must keep the base's clock tree, partitions and every
 interface latency. Both revisions are laid out and their views are built.
-The base gives SIGNOFF PASS at every level (run R23). The ECO keeps every
-clock cell and wire of the base, but new wires beside the held clock wires
-move clock arrivals by coupling, by up to 27.53 ps at the top's output
-slice, so flat timing of the ECO revision misses setup at SS by 17.5 ps on
-three prediction outputs and its partition clock pins lie 10.9 ps apart,
-against 10 ps (run R23, specification sections 16 and 17). The ECO revision
-gives SIGNOFF PASS (run R23), with its change goal counted for this base.
-The ECO revision's own views come from its own extraction and carry the
+The base gives SIGNOFF PASS at every level (run R23), and so does the ECO
+revision (run R24). The ECO keeps every clock cell and wire of the base,
+and flat timing of the ECO revision meets setup and hold with its partition
+clock pins 9.1 ps apart, but its wires move clock arrivals by coupling, by up
+to 11.07 ps at the partitions' clock pins (run R24, specification sections
+16 and 17). The ECO revision's own views come from its own extraction and carry the
 moved arrivals, so an integrator times the ECO revision with those views,
 never with the base's.
 
@@ -37,15 +35,15 @@ west third and widens the prediction output delay to 472 ps and the SRS
 input delay to 424 ps. It is a stage on the base's routed database (``make
 eco-final``). Each of its routes runs on a copy of the layout in which every
 other net is held and the tracks beside the clock wires are kept free, which
-leaves the clock tree's wires as they were. In run R23 the ECO routed with no
-marker and gave SIGNOFF PASS, but missed flat setup. The project's clock
+leaves the clock tree's wires as they were. In run R24 the ECO routed with no
+marker, gave SIGNOFF PASS and met flat timing. The project's clock
 comparison found every clock wire equal, but the arrivals moved by coupling
-(run R23, specification, section 17).
+(run R24, specification, section 17).
 
 .. image:: img/kfp_top_eco_routed.png
    :width: 640
 
-The picture shows the routed top of the ECO revision of run R23, with the
+The picture shows the routed top of the ECO revision of run R24, with the
 prediction pins on the south edge's west third.
 
 The open items are listed in the specification, section 17, and in the
@@ -221,23 +219,23 @@ constraints.
 ------------------
 
 The slack of both revisions in the top's sign-off runs and in flat timing
-is given in the following table (run R23).
+is given in the following table (run R23 for the base, run R24 for the ECO
+revision).
 
 ========================================== ========== ========== ========== ==========
 Figure                                     Base, top  Base, flat ECO, top   ECO, flat
 ========================================== ========== ========== ========== ==========
-Setup WNS, func, SS                        +80.3 ps   +33.4 ps   +31.4 ps   -17.5 ps
-Hold WNS, func, FF                         +13.7 ps   +8.5 ps    +10.4 ps   +1.7 ps
-Setup WNS, shift, SS                       +588.2 ps  +588.0 ps  +585.0 ps  +584.8 ps
+Setup WNS, func, SS                        +80.3 ps   +33.4 ps   +31.5 ps   +33.4 ps
+Hold WNS, func, FF                         +13.7 ps   +8.5 ps    +12.9 ps   +3.8 ps
+Setup WNS, shift, SS                       +588.2 ps  +588.0 ps  +584.8 ps  +584.6 ps
 ========================================== ========== ========== ========== ==========
 
 Flat timing counts the port budgets from a partition register, while the
 top's own view takes an own register and credits the own tree that it
-shares with the launching register, so the ECO's repair on its own view
-leaves the moved outputs short in flat timing: three prediction outputs
-miss setup at SS by up to 17.5 ps, and they are not yet usable at 943 ps
-with the 472 ps budget. The ECO's worst hold at FF is a path from the
-predictor into the top's output slice.
+shares with the launching register. The ECO therefore repairs the moved
+outputs 120 ps inside their budget on its own view, and flat timing of the
+ECO revision is limited inside the tiles, as the base's is. The ECO's worst
+hold at FF is a path from the predictor into the top's output slice.
 
 4 Clocks and resets
 ===================

@@ -1893,15 +1893,15 @@ Level           Die (um)          Cells     Util.     WNS    TNS   Hold   DRC   
 ``kfp_tile``    169.02 x 146.34   57,123    56.3%     +33.8  0     +8.5   0     PASS
 ``kfp_pred``    104.76 x 146.34   29,075    54.0%     +24.3  0     +9.2   0     PASS
 ``kfp_top``     852.768 x 170.10  13,798    80.9%     +80.3  0     +13.7  0     PASS
-ECO revision    852.768 x 170.10  14,275    81.0%     +31.4  0     +10.4  0     PASS    
+ECO revision    852.768 x 170.10  14,181    80.9%     +31.5  0     +12.9  0     PASS
 =============== ================= ========= ========= ====== ===== ====== ===== ========
 
-WNS, TNS and hold are in ps. By its own summary the ECO adds 477 cells,
-resizes 478 and moves 14 more. The sign-off command's goal adds its resized
-and moved counts, in which cells that were resized and moved count twice,
-and gives 1,282 against the limit of 1,286, 3% of the predictor's and the
-top's 42,873 placed cells, counted alike with taps, fill and partitions
-aside. The top's utilisation counts the partitions as macros. Global routing
+WNS, TNS and hold are in ps, and the ECO revision's row is that of run R24
+on the base of run R23. By its own summary the ECO adds 383 cells, resizes
+466 and moves 13 more. The sign-off command's goal adds its resized and
+moved counts, in which cells that were resized and moved count twice, and
+gives 1,167 against the limit of 1,286, 3% of the predictor's and the top's
+42,873 placed cells, counted alike with taps, fill and partitions aside. The top's utilisation counts the partitions as macros. Global routing
 ended without overflow at every level, detailed routing with no violation,
 and the DRC deck found nothing beyond the classes that stock blocks break
 too. The whole design holds 271,365 placed cells, 2.10 times the planned
@@ -1909,29 +1909,27 @@ too. The whole design holds 271,365 placed cells, 2.10 times the planned
 
 Flat timing of the whole design (``tools/run_flat_timing.sh``), with every
 partition's routed netlist and extraction, is given in the following table
-(run R23). Its port budgets count from the mean arrival of every
+(run R23 for the base, run R24 for the ECO revision). Its port budgets count from the mean arrival of every
 ``clk_core`` register of the whole design, SRAMs and clock gates aside.
 
 ====== ====== ============ ============ ============ ============
 Mode   Corner Base setup   Base hold    ECO setup    ECO hold
 ====== ====== ============ ============ ============ ============
-func   SS     +33.4 ps     +25.3 ps     -17.5 ps     +24.3 ps
-func   FF     +254.5 ps    +8.5 ps      +117.1 ps    +1.7 ps
-shift  SS     +588.0 ps    +25.3 ps     +584.8 ps    +24.3 ps
-shift  FF     +744.6 ps    +8.5 ps      +743.1 ps    +1.7 ps
+func   SS     +33.4 ps     +25.3 ps     +33.4 ps     +25.3 ps
+func   FF     +254.5 ps    +8.5 ps      +185.8 ps    +3.8 ps
+shift  SS     +588.0 ps    +25.3 ps     +584.6 ps    +25.3 ps
+shift  FF     +744.6 ps    +8.5 ps      +743.0 ps    +3.8 ps
 ====== ====== ============ ============ ============ ============
 
-The ECO keeps every clock wire of the base. Its repair works to 5 ps of
-setup and 0 ps of hold on the top's own view, which takes an own register as
+The ECO keeps every clock wire of the base. Every buffer on a moved output's
+chain east of the predictor's middle is mirrored about it, so each output
+leaves the slice westward, towards its new pin. The repair then works to
+5 ps of setup and 0 ps of hold on the top's own view, with the moved outputs
+120 ps inside their budget, because that view takes an own register as
 reference and credits the own tree that it shares with the launching
-register, while flat timing takes a partition register. On the base of run
-R23 the ECO misses flat setup at SS by 17.5 ps on three prediction outputs,
-worst from ``u_pred_out.main_data[89]`` to ``pred_tdata[79]``, whose launch
-clock the coupling of the ECO's new wires delays (section 16.1), and keeps
-1.7 ps of hold at FF on a path from the predictor into the output slice. On
-release 1.1's base the same flow met flat setup by 10.6 ps and hold by
-2.1 ps (run R19). A larger repair margin was not tried on this base, because
-the goal's sum already stands at 1,282 of the 1,286 cells allowed.
+register, while flat timing takes a partition register. Flat timing of the
+ECO revision is limited at SS inside the tiles, as the base's is, and keeps
+3.8 ps of hold at FF on a path from the predictor into the output slice.
 
 16.1 Clock insertion
 --------------------
@@ -1955,13 +1953,13 @@ Top's port registers less own mean         SS     -5.8     +2.7     +14.8    +- 
 Top's port registers less own mean         FF     -6.3     +2.3     +9.2     +- 30        met
 ========================================== ====== ======== ======== ======== ============ =======
 
-In the ECO revision the partition pins lie 10.9 ps apart at SS (324.1 to
-335.0 ps) and 10.2 ps at FF (242.3 to 252.6 ps), beyond the 10 ps allowed
-(run R23). The ECO keeps every clock wire, but the coupling of its new wires
-moves 4,255 of the 4,434 clock pins by more than 0.5 ps, the top's output
-slice registers by up to 27.53 ps at SS, against the base. On release 1.1's
-base the pins lay 5.1 and 5.0 ps apart and the largest shift was 15.95 ps
-(run R19).
+In the ECO revision the partition pins lie 9.1 ps apart at SS (320.3 to
+329.4 ps) and 7.0 ps at FF (240.5 to 247.5 ps), within the 10 ps allowed
+(run R24). The ECO keeps every clock wire, but the coupling of its wires
+moves 3,931 of the 4,434 clock pins by more than 0.5 ps against the base, by
+up to 11.07 ps at SS. Long signal nets routed again beside changed cells
+leave the partitions' branches, whose pins come 7.0 to 11.1 ps earlier at
+SS, and the repair's new wires come beside the own tree.
 
 17 Known limitations
 ====================
@@ -1986,16 +1984,18 @@ Mutants seen by the unit bench  two tile mutants (a load counter without   the s
 only                            reset, a queue pop with a request at the   runs the top-level bench, which sees no
                                 head of the queue) survive the top-level   cycle that either changes; the score
                                 bench; the tile's unit bench catches both  passes at 93.3% (run R11)
-ECO clock arrivals              every clock wire kept, but new wires       keep-outs of one track beside held clock
-                                beside them move arrivals by up to         wires on M4 to M7 took the shift from
-                                27.53 ps at SS (output slice) on the base  45.9 to 15.95 ps; the clock wires that
-                                of run R23 (15.95 ps on release 1.1's),    reach the hub keep none, since keep-outs
-                                against the project's 0.5 ps, and the      there left 43 to 106 routing markers
-                                ECO then misses flat setup by 17.5 ps
-                                and the partition pins' 10 ps spread
-                                                                           (run R15). The repair's buffer nets at
-                                                                           the hub and signal nets routed again
-                                                                           beside the branches cause it (run R17).
+ECO clock arrivals              every clock wire kept, but the ECO's       keep-outs of one track beside held clock
+                                wires move arrivals by up to 11.07 ps at   wires on M4 to M7 took the shift from
+                                SS (``u_tile1``'s clock pin) on the base   45.9 to 15.95 ps, and the clock wires at
+                                of run R23, against the project's 0.5 ps   the hub keep none, since keep-outs there
+                                (run R24; 15.95 ps on release 1.1's        left 43 to 106 routing markers (run
+                                base), while flat timing and the           R15). Keep-outs kept over the slice took
+                                partition pins' 10 ps spread are met       the shift from 27.53 to 11.07 ps (run
+                                                                           R24). Signal nets routed again beside
+                                                                           the branches cause the rest (runs R17,
+                                                                           R24), and leaving their own tracks open
+                                                                           in the keep-outs gained 0.1 ps and broke
+                                                                           a slew limit (run R24).
                                                                            A corridor that isolates the port nets
                                                                            in the south channel left the channel's
                                                                            other nets no room (run R18), so a base
