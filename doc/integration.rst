@@ -22,7 +22,8 @@ two port budgets, as the requirements' ECO section asks, on the base's
 routed database, and must keep the base's clock tree, partitions and every
 interface latency. Both revisions are laid out and their views are built.
 The base gives SIGNOFF PASS at every level (run R23), and so does the ECO
-revision (run R24). The ECO keeps every clock cell and wire of the base,
+revision (run R24), both under the release bars in the release run of
+release 2.0 (run R25). The ECO keeps every clock cell and wire of the base,
 and flat timing of the ECO revision meets setup and hold with its partition
 clock pins 9.1 ps apart, but its wires move clock arrivals by coupling, by up
 to 11.07 ps at the partitions' clock pins (run R24, specification sections

@@ -1883,7 +1883,9 @@ ends and its timing-driven placement at a lower density (run R10).
 Every level was then taken through its clock tree, routing and GDS, and the
 sign-off command was run on it in full, both modes at every corner, by the
 steps of ``make signoff`` on the RTL of commit ``fe22a01`` (run R23). The
-results are given in the following table, with setup at SS and hold at FF
+release run of release 2.0 rebuilt every level and the ECO from a clean
+clone under the release bars and gave the same layouts and figures (run
+R25). The results are given in the following table, with setup at SS and hold at FF
 from the sign-off command's extraction. The top's cells are its own, without
 the partitions, and the partitions are timed at the top by their views.
 
@@ -2039,7 +2041,8 @@ Released top's clock spacing    no spacing rule: on release 1.1's base its sign-
 =============
 
 The RTL is frozen at commit ``fe22a01``, the last change to ``rtl/``, and
-run R23 laid out and signed off every level from it. A later change to
+run R23 laid out and signed off every level from it. Release 2.0 is built
+from it (run R25). A later change to
 ``rtl/`` needs a reason from a report, a review or a failing test, and a
 record in ``runs/``.
 

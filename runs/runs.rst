@@ -94,6 +94,10 @@ R24     I/O ECO, hub keep-outs     detailed      n/a             n/a        n/a 
 R24     I/O ECO, chains mirrored   sign-off STA  +27.4           0          +9.2      0         0       145,056
 R24     I/O ECO, both fixes        sign-off      +31.5           0          +12.9     0         0       145,056
 R24     I/O ECO, flat              timing        +33.4           0          +3.8      n/a       n/a     n/a
+R25     kfp_tile, release          sign-off      +33.8           0          +8.5      0         0       24,734
+R25     kfp_pred, release          sign-off      +24.3           0          +9.2      0         0       15,331
+R25     kfp_top, release           sign-off      +80.3           0          +13.7     0         0       145,056
+R25     I/O ECO, release           sign-off      +31.5           0          +12.9     0         0       145,056
 ======  =========================  ============  ==============  =========  ========  ========  ======  ================
 
 2 Records
@@ -129,6 +133,7 @@ r23.rst       repaired register crossing and predictor, every level
               laid out and signed off, I/O ECO
 r24.rst       causes of the I/O ECO's misses on the repaired base,
               and the ECO that meets them
+r25.rst       release run of both revisions, release 2.0
 ============  =====================================================
 
 3 Releases
@@ -144,8 +149,9 @@ Release  Commit          Release run  Run on commit
 1.1      ``476eb01``     R19          ``874426b``
 =======  ==============  ===========  ==============
 
-The RTL of both releases is the frozen RTL of commit ``af7170d``
-(specification, section 18). ``make signoff`` ran whole in runs R13 to R16
+The RTL of releases 1.0 and 1.1 is that of commit ``af7170d``, and that of
+release 2.0 the frozen RTL of commit ``fe22a01`` (specification, section
+18). ``make signoff`` ran whole in runs R13 to R16
 and R19, and runs R14, R16 and R19 gave the base figures of run R13 again.
 
 Release 1.0 carries the base and the held-route ECO of run R15. Run R16
@@ -208,3 +214,10 @@ length, so the repair's nets ran beside the own tree over the slice (commit
 ``3524ee3``). With both mended the ECO on R23's base gave SIGNOFF PASS and
 met flat timing, the partition clock pins and the change goal, and clock
 arrivals moved by 11.07 ps at most.
+
+Run R25 ran ``SIGNOFF_FLAGS=--release make signoff`` on a clean clone of
+commit ``0f06e3e``, build folder empty. Every layout came out equal to
+those of runs R23 and R24, every configuration gave SIGNOFF PASS under the
+release bars, and the project's checks passed but for ``make eco-clock``,
+whose arrivals moved by up to 11.07 ps. Release 2.0, the commit that
+records it, carries the repaired RTL and replaces release 1.1.
