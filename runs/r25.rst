@@ -67,8 +67,9 @@ passed.
 (``u_tile1``'s clock pin at SS). This stays open in ``signoff/pending``
 (``eco_clock_arrivals``), so the design is not signed off in full.
 
-Release 2.0 is the commit that records this run. It replaces release 1.1,
-which holds the three faults of the RTL that commit ``fe22a01`` mends.
+Release 2.0 is commit ``f43406a``, which records this run. It replaces
+release 1.1, which holds the three faults of the RTL that commit ``fe22a01``
+mends.
 
 Not run
 =======

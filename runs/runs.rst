@@ -147,6 +147,7 @@ Release  Commit          Release run  Run on commit
 =======  ==============  ===========  ==============
 1.0      ``9975dfa``     R16          ``5b53b49``
 1.1      ``476eb01``     R19          ``874426b``
+2.0      ``f43406a``     R25          ``0f06e3e``
 =======  ==============  ===========  ==============
 
 The RTL of releases 1.0 and 1.1 is that of commit ``af7170d``, and that of
