@@ -31,14 +31,14 @@ worst path (flat timing at SS) was::
 
 Only the chain cells east of the slice's region were mirrored, so the slew
 buffers inside the region at x = 459 um stayed. Each sent its output 44 um
-east and back, about 30 ps at SS. The nine worst outputs all had such a
-buffer.
+east and back, about 30 ps at SS. Eight of the nine worst outputs had such a
+buffer, and the ninth went east to a repair buffer at x = 452 um.
 
 Clock coupling. ``scripts/clock_coupling.py`` on run R23's layout gave
 +51.35 fF of coupling on the clock nets from the nets of the repair's new
 cells, +37.78 fF of it on the own tree. The own tree's wires to the output
 slice (``clk_own``, ``clknet_2_1_0_clk_own`` to ``clknet_5_7__f_clk_own``)
-gained +41 fF together. Their new neighbours ran on the next M6 track, 32 nm
+gained +39.2 fF of coupling together. Their new neighbours ran on the next M6 track, 32 nm
 away, over x = 408 to 458 um, for example ``net602`` beside ``clk_own`` for
 40.6 um. These wires cross the hub, and every clock wire piece that entered
 the hub lost its keep-out over its whole length (``--halo-skip-whole``), so
@@ -92,7 +92,7 @@ slew of a held net from tile 2's configuration port broke the limit. With
 both fixes, the own tree's coupling changed by -11.86 fF (+9.94 fF in run
 R23) and the own branch's by +0.33 fF (+7.59 fF). Leaving the released
 nets' own wires open in the keep-outs, to keep the branches' coupling,
-brought the pins 0.8 ps closer, but cost 10 ps of setup on the own view and
+brought the pins 0.8 ps closer, but cost 5.8 ps of setup at sign-off and
 broke the slew limit on the same port, so it was not kept.
 
 The flat timing at SS of the chosen trial is limited inside the tiles
