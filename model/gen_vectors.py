@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 import argparse
+import copy
 import os
 import re
 import sys
@@ -27,6 +28,7 @@ OP_REG_WAIT      = 0x06
 OP_RESET         = 0x07
 OP_REG_READ_ANY  = 0x08
 OP_HOLD_OUTPUT   = 0x09
+OP_CUT_RESET     = 0x0A
 
 RESET_CORE       = 1
 RESET_REG        = 2
@@ -64,6 +66,15 @@ LOAD_RESET_DELAYS = (32, 36, 44)
 # as first run, seven of these make the write pending 1 to 5 cycles before the intake queues the
 # track, and the others in that cycle or after. The window moves with the phase between the clocks.
 WRITE_PHASES     = ((0, 5), (5, 5), (7, 5), (1, 7), (3, 7), (6, 7), (0, 8), (4, 8), (8, 8), (2, 10))
+
+# Range of the delay from a clk_reg edge to a short core reset, and of its pulse, in ps. The pulse ends
+# before the next clk_reg edge, so the access raised after that edge is taken and then cut.
+CUT_RESET_PS     = (500, 1700)
+
+# clk_reg edges of an idle port before a short core reset, and from the acknowledge of the access that
+# it cut to the next access
+IDLE_EDGES       = 8
+AFTER_CUT_EDGES  = (7, 8)
 
 
 def line(op, arg=0, aux=0, data=0):
@@ -160,15 +171,17 @@ class Run:
                 self.phase_packets += 1
 
     # register port
-    def write(self, addr, data, nonblocking=False):
+    # timed: the testbench bounds the clk_reg edges from reg_req to reg_ack
+    def write(self, addr, data, nonblocking=False, timed=False):
         self.model.reg_write(addr, data)
-        self.stim.append(line(OP_REG_WRITE, int(nonblocking), addr, data & ALL))
+        self.stim.append(line(OP_REG_WRITE, int(timed) << 1 | int(nonblocking), addr, data & ALL))
 
-    def read(self, addr, mask=ALL, expected=None, nonblocking=False):
+    def read(self, addr, mask=ALL, expected=None, nonblocking=False, timed=False):
         value = self.model.reg_read(addr)
         if expected is None:
             expected = value
-        self.stim.append(line(OP_REG_READ, int(nonblocking), addr, (mask & ALL) << 32 | expected & mask))
+        self.stim.append(line(OP_REG_READ, int(timed) << 1 | int(nonblocking), addr,
+                              (mask & ALL) << 32 | expected & mask))
 
     def read_either(self, addr, first, second, nonblocking=False):
         value = self.model.reg_read(addr)
@@ -176,8 +189,9 @@ class Run:
             raise ValueError(f"{self.name}: read of {addr:#06x} gives {value:#010x}, neither of the two expected")
         self.stim.append(line(OP_REG_READ_ANY, int(nonblocking), addr, (first & ALL) << 32 | second & ALL))
 
-    def reg_wait(self):
-        self.stim.append(line(OP_REG_WAIT))
+    def reg_wait(self, edges=0):
+        # edges: clk_reg edges to wait after the last access
+        self.stim.append(line(OP_REG_WAIT, edges))
 
     # record window
     def load_record(self, number, words):
@@ -245,14 +259,29 @@ class Run:
     def reset(self, kind, pulse_ps, interrupt=False):
         self.stim.append(line(OP_RESET, int(interrupt) << 2 | kind, pulse_ps))
         if kind == RESET_CORE:
-            self.model.core_reset_assert(lost_tracks=sorted(self.unsettled))
-            self.model.core_reset_release()
-            self.unsettled.clear()
-            self.phase += 1
-            self.phase_packets = 0
+            self._core_reset()
         else:
             self.model.reg_reset_assert()
             self.model.reg_reset_release()
+
+    def cut_reset(self, addr, data, delay_ps, pulse_ps):
+        # The write that the reset cuts may execute once or not at all, so the model leaves it out.
+        self.stim.append(line(OP_CUT_RESET, (pulse_ps & 0xFFF) << 12 | delay_ps & 0xFFF, 1 << 16 | addr, data & ALL))
+        self._core_reset()
+
+    def _core_reset(self):
+        self.model.core_reset_assert(lost_tracks=sorted(self.unsettled))
+        self.model.core_reset_release()
+        self.unsettled.clear()
+        self.phase += 1
+        self.phase_packets = 0
+
+    def executed_record(self, addr, data):
+        """The record of a RECORD or COMMAND write's track as it would stand after the write."""
+        shadow = copy.deepcopy(self.model)
+        shadow.reg_write(addr, data)
+        kind, index = kfp_model.decode_address(addr)
+        return shadow.records[index[0] if kind == "record" else index]
 
     # output
     def end(self):
@@ -566,6 +595,8 @@ def run_reset_core(run):
         run.send(loaded)
         run.drain()
     run.read_record(loaded.number)
+
+    cut_access_episodes(run)
     run.end()
 
 
@@ -746,6 +777,69 @@ def run_prior(run):
     run.end()
 
 
+def cut_access_episodes(run):
+    # Two tracks a tile take the cut accesses, in turn over the tiles, and one more a tile the PARAM writes.
+    # Tracks 0 to 11 are left to the rest of the core reset run.
+    chosen = [run.rng.choice(np.arange(3, 64), 3, replace=False) for _ in range(4)]
+    tracks = [Track(run.rng, 4 * int(chosen[tile][n]) + tile) for n in range(2) for tile in range(4)]
+    spares = [Track(run.rng, 4 * int(chosen[tile][2]) + tile) for tile in range(4)]
+    for track in tracks + spares:
+        run.setup(track)
+
+    # Each access that a short core reset cuts is an initialise command or a RECORD write of a track
+    # whose packet enters the block in the reset. An ID read or a PARAM write of another tile follows.
+    cases = [(cut, then) for cut in ("initialise", "record") for then in ("id", "param")] * 2
+    for episode, case in enumerate(run.rng.permutation(len(cases))):
+        cut, then = cases[case]
+        track = tracks[episode]
+        number = track.number
+        tile = number % 4
+        if cut == "initialise":
+            addr = BASE_COMMAND + number
+            data = COMMAND_INIT << 28 | track.d_code
+            words = [(w, k) for w in (0, 8) for k in range(RECORD_PARTS)]
+        else:
+            word, part = 8 + episode % 2, int(run.rng.integers(0, RECORD_PARTS))
+            addr = kfp_model.record_address(number, word, part)
+            data = kfp_model.pack_complex(*kfp_prior.random_state(run.rng)[0])
+            words = [(word, part)]
+        delay, pulse = (int(ps) for ps in run.rng.integers(CUT_RESET_PS[0], CUT_RESET_PS[1], 2, endpoint=True))
+
+        # cut access, packet in the reset
+        run.reg_wait(edges=IDLE_EDGES)
+        run.cut_reset(addr, data, delay, pulse)
+        run.send(track)
+        executed = run.executed_record(addr, data)
+        words = [(w, k) for w, k in words if kfp_model.record_part(run.model.records[number], w, k)
+                 != kfp_model.record_part(executed, w, k)]
+        if not words:
+            raise ValueError(f"{run.name}: the cut access to {addr:#06x} would leave its record unchanged")
+
+        # next access on an idle port
+        run.reg_wait(edges=int(run.rng.choice(AFTER_CUT_EDGES)))
+        if then == "id":
+            run.read(kfp_model.ADDR_ID, expected=kfp_model.ID_VALUE, timed=True)
+        else:
+            other = spares[(tile + int(run.rng.integers(1, 4))) % 4]
+            replacement = Track(run.rng, other.number)
+            run.write(BASE_PARAM + other.number, replacement.params(), timed=True)
+            run.read(BASE_PARAM + other.number, expected=replacement.params())
+        run.read(kfp_model.ADDR_STATUS, mask=0x1, expected=0x1)
+
+        # the record with or without the cut access, then made definite again
+        run.drain()
+        run.idle_check(number)
+        for word, part in words:
+            run.read_either(kfp_model.record_address(number, word, part),
+                            kfp_model.record_part(run.model.records[number], word, part),
+                            kfp_model.record_part(executed, word, part))
+        if cut == "initialise":
+            run.initialise(number, track.d_code)
+        else:
+            run.write(addr, data)
+        run.read_record(number, words=sorted({word for word, _ in words}))
+
+
 # ---------------------------------------------------------------------------
 # Replay of a stimulus file
 # ---------------------------------------------------------------------------
@@ -765,7 +859,7 @@ def replay(folder, fold):
         data = word & (2**64 - 1)
 
         if op == OP_REG_WRITE:
-            run.write(aux & 0xFFFF, data & ALL, bool(arg & 1))
+            run.write(aux & 0xFFFF, data & ALL, bool(arg & 1), bool(arg & 2))
         elif op == OP_REG_READ:
             mask = data >> 32
             value = run.model.reg_read(aux & 0xFFFF)
@@ -792,9 +886,11 @@ def replay(folder, fold):
                 problems.append(f"line {number}: waits for {arg} packets, the model has {run.phase_packets}")
             run.drain()
         elif op == OP_REG_WAIT:
-            run.reg_wait()
+            run.reg_wait(arg)
         elif op == OP_RESET:
             run.reset(arg & 3, aux, bool(arg & 4))
+        elif op == OP_CUT_RESET:
+            run.cut_reset(aux & 0xFFFF, data & ALL, arg & 0xFFF, arg >> 12)
         elif op == OP_END:
             run.end()
         else:

@@ -18,6 +18,8 @@ module kfp_tb;
   localparam int MAX_ERRORS    = 20;
   localparam int QUIET_CYCLES  = 500;
   localparam int RESET_GRACE   = 4;
+  localparam int ACK_BOUND     = 20;
+  localparam int EDGE_CLEAR_PS = 150;
 
   localparam logic [7:0] OP_END       = 8'h00;
   localparam logic [7:0] OP_REG_WRITE = 8'h01;
@@ -29,6 +31,7 @@ module kfp_tb;
   localparam logic [7:0] OP_RESET     = 8'h07;
   localparam logic [7:0] OP_READ_ANY  = 8'h08;
   localparam logic [7:0] OP_HOLD_OUT  = 8'h09;
+  localparam logic [7:0] OP_CUT_RESET = 8'h0A;
 
   localparam logic [7:0] TAG_PACKET   = 8'hE1;
   localparam logic [7:0] TAG_END      = 8'hEF;
@@ -130,17 +133,17 @@ module kfp_tb;
   // Clocks
   // -------------------------------------------------------------------------
   // The core clock is split into whole picoseconds so that its period is exact.
-  initial begin
-    longint period_ps;
-    longint high_ps;
+  longint      core_period_ps;
+  longint      core_high_ps;
 
+  initial begin
     clk_core = 1'b0;
     #1ps;
-    period_ps = longint'(period_ns * 1000.0 + 0.5);
-    high_ps   = period_ps / 2;
+    core_period_ps = longint'(period_ns * 1000.0 + 0.5);
+    core_high_ps   = core_period_ps / 2;
     forever begin
-      #((period_ps - high_ps) * 1ps) clk_core = 1'b1;
-      #(high_ps * 1ps) clk_core = 1'b0;
+      #((core_period_ps - core_high_ps) * 1ps) clk_core = 1'b1;
+      #(core_high_ps * 1ps) clk_core = 1'b0;
     end
   end
 
@@ -164,6 +167,7 @@ module kfp_tb;
   int          core_reset_edges;
   bit          reg_in_reset;
   int          reg_reset_edges;
+  longint      reg_edge;
 
   function automatic logic [31:0] xorshift(input logic [31:0] state);
     logic [31:0] next;
@@ -182,6 +186,8 @@ module kfp_tb;
       $finish;
     end
   endtask
+
+  always @(posedge clk_reg) reg_edge <= reg_edge + 1;
 
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
@@ -223,7 +229,7 @@ module kfp_tb;
     // END inside the file
     line = 0;
     while (line < STIM_DEPTH && stim_mem[line][127:120] !== OP_END) begin
-      if ($isunknown(stim_mem[line]) || stim_mem[line][127:120] > OP_HOLD_OUT) begin
+      if ($isunknown(stim_mem[line]) || stim_mem[line][127:120] > OP_CUT_RESET) begin
         fail($sformatf("%s line %0d: no operation %h", stim_path, line, stim_mem[line]));
         line = STIM_DEPTH;
       end
@@ -429,12 +435,22 @@ module kfp_tb;
   logic [31:0] host_expected;
   logic [31:0] host_other;
   bit          host_either;
+  bit          host_timed;
   int          either_first;
   int          either_second;
   int          held_reads;
   bit          reg_interrupted;
+  bit          reg_cut;
+  bit          cut_pending;
   bit          reg_after_reset;
   realtime     core_release_time;
+  longint      release_edge;
+  longint      raise_edge;
+  int          cut_accesses;
+  int          cut_edges_min;
+  int          cut_edges_max;
+  int          timed_accesses;
+  int          timed_edges_max;
   logic [31:0] reg_gap_state;
   logic [31:0] read_fill_state;
   int          reg_accesses;
@@ -442,7 +458,8 @@ module kfp_tb;
 
   task automatic reg_issue(input logic we, input logic [15:0] address, input logic [31:0] wdata,
                            input logic [31:0] mask, input logic [31:0] expected,
-                           input bit either = 1'b0, input logic [31:0] other = 32'h0);
+                           input bit either = 1'b0, input logic [31:0] other = 32'h0,
+                           input bit timed = 1'b0);
     wait (!reg_busy);
     host_we       = we;
     host_address  = address;
@@ -451,6 +468,7 @@ module kfp_tb;
     host_expected = expected;
     host_either   = either;
     host_other    = other;
+    host_timed    = timed;
     reg_busy      = 1'b1;
     reg_start     = 1'b1;
   endtask
@@ -461,6 +479,7 @@ module kfp_tb;
     logic [31:0] rdata;
     bit          done;
     bit          aborted;
+    int          edges;
 
     forever begin
       if (!reg_start) begin
@@ -468,7 +487,7 @@ module kfp_tb;
         wait (reg_start);
         @(negedge clk_reg);
       end
-      if (reg_gaps && !reg_after_reset) begin
+      if (reg_gaps && !reg_after_reset && !host_timed) begin
         reg_gap_state = xorshift(reg_gap_state);
         if (reg_gap_state[1:0] == 2'd0) begin
           reg_req = 1'b0;
@@ -478,6 +497,7 @@ module kfp_tb;
       reg_start       = 1'b0;
       reg_after_reset = 1'b0;
       reg_req         = 1'b1;
+      raise_edge      = reg_edge;
       reg_we    = host_we;
       reg_addr  = host_address;
       reg_wdata = host_wdata;
@@ -513,6 +533,14 @@ module kfp_tb;
           reg_interrupted = 1'b0;
           $display("access to %h interrupted by the core reset: acknowledged %t after the release, rdata %h",
                    host_address, $realtime - core_release_time, rdata);
+          if (reg_cut) begin
+            reg_cut = 1'b0;
+            edges   = int'(reg_edge - release_edge);
+            $display("cut access to %h acknowledged at clk_reg edge %0d after the release", host_address, edges);
+            cut_accesses++;
+            if (cut_accesses == 1 || edges < cut_edges_min) cut_edges_min = edges;
+            if (edges > cut_edges_max) cut_edges_max = edges;
+          end
           if ($realtime < core_release_time)
             fail($sformatf("interrupted access to %h acknowledged before the core reset ended", host_address));
           if (rdata !== 32'h0)
@@ -525,6 +553,17 @@ module kfp_tb;
         end else if (!host_we && ((rdata & host_mask) !== (host_expected & host_mask))) begin
           fail($sformatf("read %h: %h, expected %h under mask %h", host_address, rdata, host_expected,
                          host_mask));
+        end
+        // Edges count from reg_req rising, so the edge that samples it is the first.
+        if (host_timed) begin
+          edges = int'(reg_edge - raise_edge);
+          timed_accesses++;
+          if (edges > timed_edges_max) timed_edges_max = edges;
+          $display("access to %h acknowledged at clk_reg edge %0d after reg_req, rdata %h", host_address, edges,
+                   rdata);
+          if (edges > ACK_BOUND)
+            fail($sformatf("access to %h acknowledged at clk_reg edge %0d after reg_req, bound %0d", host_address,
+                           edges, ACK_BOUND));
         end
         if (!host_we && output_held) held_reads++;
         if (!host_we && host_address == ADDR_CONFIG) fold_read = int'(rdata[17:16]);
@@ -615,6 +654,63 @@ module kfp_tb;
     end
   endtask
 
+  // Delay from now, 300 ps longer where it would end within EDGE_CLEAR_PS of a clk_core rising edge. The
+  // time is copied before it is scaled, because Verilator scales $realtime in an expression as whole ns.
+  function automatic longint clear_of_core(input longint delay_ps);
+    realtime now;
+    longint  at_ps;
+    longint  phase_ps;
+
+    now      = $realtime;
+    at_ps    = longint'(now * 1000.0) + delay_ps;
+    phase_ps = (at_ps - 1 - (core_period_ps - core_high_ps)) % core_period_ps;
+    if (phase_ps < EDGE_CLEAR_PS || phase_ps > core_period_ps - EDGE_CLEAR_PS)
+      return delay_ps + 2 * EDGE_CLEAR_PS;
+    return delay_ps;
+  endfunction
+
+  // A core reset pulse between the clk_reg edges E0 and E1, and an access raised after E1, so that the
+  // port samples it at E2. The register half sees the reset only at E3, so it takes the access and then
+  // answers it as cut. Both ends of the pulse keep clear of the clk_core edges, so that no flop samples
+  // the pin as it moves. The call returns at the assertion, so that the next packet is offered in the
+  // reset.
+  task automatic cut_reset(input longint delay_ps, input longint pulse_ps, input logic we,
+                           input logic [15:0] address, input logic [31:0] wdata);
+    realtime edge_time;
+    realtime asserted_time;
+    longint  asserted_edge;
+
+    wait (!reg_busy);
+    cut_pending = 1'b1;
+    @(posedge clk_reg);
+    edge_time = $realtime;
+    #(clear_of_core(delay_ps) * 1ps);
+    asserted_time     = $realtime;
+    asserted_edge     = reg_edge;
+    rst_core_n        = 1'b0;
+    core_in_reset     = 1'b1;
+    core_release_time = 1.0e15;
+    reg_after_reset   = 1'b1;
+    start_phase();
+    fork
+      begin
+        #(clear_of_core(pulse_ps) * 1ps);
+        rst_core_n        = 1'b1;
+        core_in_reset     = 1'b0;
+        core_release_time = $realtime;
+        release_edge      = reg_edge;
+        $display("short core reset: asserted %t after a clk_reg edge, released %t later", asserted_time - edge_time,
+                 $realtime - asserted_time);
+        if (release_edge != asserted_edge) fail("short core reset released after the next clk_reg edge");
+        @(posedge clk_reg);
+        reg_interrupted = 1'b1;
+        reg_cut         = 1'b1;
+        reg_issue(we, address, wdata, 32'h0, 32'h0);
+        cut_pending = 1'b0;
+      end
+    join_none
+  endtask
+
   // -------------------------------------------------------------------------
   // Stimulus
   // -------------------------------------------------------------------------
@@ -647,12 +743,23 @@ module kfp_tb;
     reg_busy          = 1'b0;
     reg_start         = 1'b0;
     reg_interrupted   = 1'b0;
+    reg_cut           = 1'b0;
+    cut_pending       = 1'b0;
     reg_after_reset   = 1'b0;
     core_release_time = 0.0;
+    reg_edge          = 0;
+    release_edge      = 0;
+    raise_edge        = 0;
+    cut_accesses      = 0;
+    cut_edges_min     = 0;
+    cut_edges_max     = 0;
+    timed_accesses    = 0;
+    timed_edges_max   = 0;
     reg_accesses      = 0;
     fold_read         = -1;
     output_held       = 1'b0;
     host_either       = 1'b0;
+    host_timed        = 1'b0;
     either_first      = 0;
     either_second     = 0;
     held_reads        = 0;
@@ -707,7 +814,8 @@ module kfp_tb;
           running = 1'b0;
         end
         OP_REG_WRITE, OP_REG_READ: begin
-          reg_issue(op[127:120] == OP_REG_WRITE, op[79:64], op[31:0], op[63:32], op[31:0]);
+          wait (!cut_pending);
+          reg_issue(op[127:120] == OP_REG_WRITE, op[79:64], op[31:0], op[63:32], op[31:0], 1'b0, 32'h0, op[97]);
           if (!op[96]) wait (!reg_busy);
         end
         OP_SRS_BEAT: begin
@@ -723,6 +831,7 @@ module kfp_tb;
           wait (phase_received >= int'(op[119:96]));
         end
         OP_READ_ANY: begin
+          wait (!cut_pending);
           reg_issue(1'b0, op[79:64], 32'h0, 32'hFFFFFFFF, op[63:32], 1'b1, op[31:0]);
           if (!op[96]) wait (!reg_busy);
         end
@@ -733,10 +842,15 @@ module kfp_tb;
           held_reads  = 0;
         end
         OP_REG_WAIT: begin
+          wait (!cut_pending);
           wait (!reg_busy);
+          repeat (int'(op[119:96])) @(posedge clk_reg);
         end
         OP_RESET: begin
           apply_reset(op[97:96], op[98], longint'(op[95:64]));
+        end
+        OP_CUT_RESET: begin
+          cut_reset(longint'(op[107:96]), longint'(op[119:108]), op[80], op[79:64], op[31:0]);
         end
         default: begin
           fail($sformatf("stimulus line %0d: no operation %h", pc, op));
@@ -747,6 +861,7 @@ module kfp_tb;
     end
 
     // Drain and check totals
+    wait (!cut_pending);
     wait (!reg_busy);
     wait (phase_received >= phase_expected[phase]);
     repeat (QUIET_CYCLES) @(posedge clk_core);
@@ -768,9 +883,18 @@ module kfp_tb;
       $display("FIGURE symbol_end_ns %0d", longint'(last_pred_time));
     end
 
-    if (either_first + either_second > 0)
+    if (cut_accesses > 0) begin
+      $display("cut accesses: %0d, acknowledged at clk_reg edge %0d to %0d after the release",
+               cut_accesses, cut_edges_min, cut_edges_max);
+      $display("record parts after a cut access: %0d as if not executed, %0d as if executed",
+               either_first, either_second);
+    end else if (either_first + either_second > 0) begin
       $display("record reads during updates: %0d matched the record before, %0d the record after",
                either_first, either_second);
+    end
+    if (timed_accesses > 0)
+      $display("timed accesses: %0d, acknowledged at clk_reg edge %0d after reg_req at the latest",
+               timed_accesses, timed_edges_max);
     $display("summary: %0d packets checked, %0d expected packets dropped by resets, %0d register accesses, %0d clk_core cycles",
              total_received, dropped_expected, reg_accesses, cycle);
     if (errors == 0) $display("BENCH PASS");
