@@ -139,7 +139,7 @@ module kfp_tb;
   initial begin
     clk_core = 1'b0;
     #1ps;
-    core_period_ps = longint'(period_ns * 1000.0 + 0.5);
+    core_period_ps = longint'(period_ns * 1000.0);
     core_high_ps   = core_period_ps / 2;
     forever begin
       #((core_period_ps - core_high_ps) * 1ps) clk_core = 1'b1;
