@@ -42,22 +42,24 @@ module kfp_top (
   logic       core_rst_reg_n;
   logic       reg_rst_core_n;
   logic       reg_rst_loop_n;
+  logic       core_rst_back_n;
   logic [3:0] tile_rst_n;
   logic       pred_rst_n;
 
   kfp_top_reset u_reset (
-    .clk_core       (clk_core),
-    .clk_reg        (clk_reg),
-    .rst_core_n     (rst_core_n),
-    .rst_reg_n      (rst_reg_n),
-    .test_mode      (test_mode),
-    .core_rst_n     (core_rst_n),
-    .reg_rst_n      (reg_rst_n),
-    .core_rst_reg_n (core_rst_reg_n),
-    .reg_rst_core_n (reg_rst_core_n),
-    .reg_rst_loop_n (reg_rst_loop_n),
-    .tile_rst_n     (tile_rst_n),
-    .pred_rst_n     (pred_rst_n)
+    .clk_core        (clk_core),
+    .clk_reg         (clk_reg),
+    .rst_core_n      (rst_core_n),
+    .rst_reg_n       (rst_reg_n),
+    .test_mode       (test_mode),
+    .core_rst_n      (core_rst_n),
+    .reg_rst_n       (reg_rst_n),
+    .core_rst_reg_n  (core_rst_reg_n),
+    .reg_rst_core_n  (reg_rst_core_n),
+    .reg_rst_loop_n  (reg_rst_loop_n),
+    .core_rst_back_n (core_rst_back_n),
+    .tile_rst_n      (tile_rst_n),
+    .pred_rst_n      (pred_rst_n)
   );
 
   // -------------------------------------------------------------------------
@@ -131,6 +133,7 @@ module kfp_top (
     .core_rst_reg_n   (core_rst_reg_n),
     .reg_rst_core_n   (reg_rst_core_n),
     .reg_rst_loop_n   (reg_rst_loop_n),
+    .core_rst_back_n  (core_rst_back_n),
     .reg_req          (reg_req),
     .reg_we           (reg_we),
     .reg_addr         (reg_addr),

@@ -10,6 +10,7 @@ module kfp_top_reg (
   input  logic             core_rst_reg_n,
   input  logic             reg_rst_core_n,
   input  logic             reg_rst_loop_n,
+  input  logic             core_rst_back_n,
 
   input  logic             reg_req,
   input  logic             reg_we,
@@ -66,6 +67,7 @@ module kfp_top_reg (
     .clk              (clk_core),
     .rst_n            (core_rst_n),
     .reg_rst_n        (reg_rst_core_n),
+    .rst_back_n       (core_rst_back_n),
     .xfer_req         (xfer_req),
     .xfer_we          (xfer_we),
     .xfer_addr        (xfer_addr),

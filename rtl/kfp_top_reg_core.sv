@@ -6,6 +6,7 @@ module kfp_top_reg_core (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             reg_rst_n,
+  input  logic             rst_back_n,
 
   input  logic             xfer_req,
   input  logic             xfer_we,
@@ -41,6 +42,8 @@ module kfp_top_reg_core (
   logic        req_sync;
   logic        low_seen;
   logic        armed;
+  logic        back_low;
+  logic        back_done;
   logic        armed_next;
   logic        abandon;
   logic        abandon_next;
@@ -123,6 +126,16 @@ module kfp_top_reg_core (
   // synchroniser as the reset began. In the core reset itself the
   // acknowledge is low, so that the register half never takes it for the
   // answer to an access.
+  //
+  // After a core reset the half also stays unarmed until it has seen the
+  // register half's view of that reset (rst_back_n) low, in the reset's
+  // last cycle or after it, and then high. The register half sees a core
+  // reset two or three clk_reg edges after its assertion, drops a request
+  // that it raised before then, answers that access as cut and raises no
+  // request until it has seen the release. A cut access is therefore never
+  // taken here, and no later access can meet the acknowledge of one still
+  // running. In test_mode rst_back_n is the reset pin, low in the last
+  // cycle of the reset.
   assign take   = (state == IDLE) & armed & req_sync & reg_rst_n;
   assign finish = ((state == DECODE) & (decode_target == 5'b00000))
                 | ((state == WAIT) & |(port_done & target));
@@ -171,12 +184,14 @@ module kfp_top_reg_core (
       end
     end
 
-    armed_next = rst_n & reg_rst_n & (armed | (low_seen & ~req_sync));
+    armed_next = rst_n & reg_rst_n & back_done & (armed | (low_seen & ~req_sync));
   end
 
   always_ff @(posedge clk) begin
-    low_seen <= rst_n & reg_rst_n & ~req_sync;
-    armed    <= armed_next;
+    low_seen  <= rst_n & reg_rst_n & ~req_sync;
+    armed     <= armed_next;
+    back_low  <= ~rst_back_n | (rst_n & back_low);
+    back_done <= rst_n & (back_done | (back_low & rst_back_n));
     if (!rst_n) begin
       state      <= IDLE;
       abandon    <= 1'b0;

@@ -13,6 +13,7 @@ module kfp_top_reset (
   output logic       core_rst_reg_n,
   output logic       reg_rst_core_n,
   output logic       reg_rst_loop_n,
+  output logic       core_rst_back_n,
   output logic [3:0] tile_rst_n,
   output logic       pred_rst_n
 );
@@ -24,6 +25,7 @@ module kfp_top_reset (
   logic reg_loop_sync_n;
   logic core_reg_seen_n;
   logic reg_core_seen_n;
+  logic core_back_seen_n;
 
   // -------------------------------------------------------------------------
   // Each reset in its own domain
@@ -90,6 +92,17 @@ module kfp_top_reset (
 
   assign core_rst_reg_n = test_mode ? rst_core_n : core_reg_seen_n;
   assign reg_rst_core_n = test_mode ? rst_reg_n : reg_core_seen_n;
+
+  // The register half's view of the core reset goes back into clk_core
+  // through two flops, so that the core half can wait until the register
+  // half has seen the core reset and its release.
+  kfp_sync2 u_sync_core_rst_back (
+    .clk (clk_core),
+    .d   (core_reg_seen_n),
+    .q   (core_back_seen_n)
+  );
+
+  assign core_rst_back_n = test_mode ? rst_core_n : core_back_seen_n;
 
   // The register half leaves its reset only once the core has seen that
   // reset, so the core's answer to it is already on the acknowledge.

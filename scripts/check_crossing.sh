@@ -91,12 +91,14 @@ for period in 943 ${SLOW_PERIOD:-9100}; do
 done
 
 # Directed cases: a reset level that lands just before the edge taking an
-# access, and a STATUS read cut by a core reset after a cut write.
+# access, a STATUS read cut by a core reset after a cut write, and an access
+# cut by a short core reset ahead of a slow partition.
 run_bench side_skew side_skew +case=side_skew
 run_bench core_skew core_skew +case=core_skew
 run_bench plain side_plain +case=side_skew
 run_bench plain core_plain +case=core_skew
 run_bench plain status_cut +case=status_cut
+run_bench plain cut_taken +case=cut_taken
 for seed in 1 2; do
   run_bench side_skew "side_skew_seed$seed" +seed="$seed"
   run_bench core_skew "core_skew_seed$seed" +seed="$seed"

@@ -59,6 +59,7 @@ module tb_reg_crossing;
   logic             core_rst_reg_n;
   logic             reg_rst_core_n;
   logic             reg_rst_loop_n;
+  logic             core_rst_back_n;
   logic [3:0]       tile_rst_n;
   logic             pred_rst_n;
   logic             reg_req;
@@ -77,18 +78,19 @@ module tb_reg_crossing;
   logic [4:0]       part_rst_n;
 
   kfp_top_reset u_reset (
-    .clk_core       (clk_core),
-    .clk_reg        (clk_reg),
-    .rst_core_n     (rst_core_n),
-    .rst_reg_n      (rst_reg_n),
-    .test_mode      (1'b0),
-    .core_rst_n     (core_rst_sync_n),
-    .reg_rst_n      (reg_rst_sync_n),
-    .core_rst_reg_n (core_rst_reg_n),
-    .reg_rst_core_n (reg_rst_core_n),
-    .reg_rst_loop_n (reg_rst_loop_n),
-    .tile_rst_n     (tile_rst_n),
-    .pred_rst_n     (pred_rst_n)
+    .clk_core        (clk_core),
+    .clk_reg         (clk_reg),
+    .rst_core_n      (rst_core_n),
+    .rst_reg_n       (rst_reg_n),
+    .test_mode       (1'b0),
+    .core_rst_n      (core_rst_sync_n),
+    .reg_rst_n       (reg_rst_sync_n),
+    .core_rst_reg_n  (core_rst_reg_n),
+    .reg_rst_core_n  (reg_rst_core_n),
+    .reg_rst_loop_n  (reg_rst_loop_n),
+    .core_rst_back_n (core_rst_back_n),
+    .tile_rst_n      (tile_rst_n),
+    .pred_rst_n      (pred_rst_n)
   );
 
   kfp_top_reg u_reg (
@@ -99,6 +101,7 @@ module tb_reg_crossing;
     .core_rst_reg_n   (core_rst_reg_n),
     .reg_rst_core_n   (reg_rst_core_n),
     .reg_rst_loop_n   (reg_rst_loop_n),
+    .core_rst_back_n  (core_rst_back_n),
     .reg_req          (reg_req),
     .reg_we           (reg_we),
     .reg_addr         (reg_addr),
@@ -687,6 +690,44 @@ module tb_reg_crossing;
             errors += 1;
           end
           #1_000_000;
+        end
+      end
+
+      // A COMMAND write sampled at the second register edge after a short
+      // core reset is answered as cut. The core half must not take it, and
+      // the next access, raised while a slow partition would still be
+      // executing it, must get its own answer.
+      "cut_taken": begin
+        delay_max    = 0;
+        long_percent = 100;
+        for (int trial = 0; trial < 8; trial++) begin
+          @(posedge clk_reg);
+          #(500 + $urandom_range(1500));
+          rst_core_n = 1'b0;
+          core_pulses += 1;
+          #(500 + $urandom_range(1500));
+          rst_core_n = 1'b1;
+
+          kick(1'b1, 16'h3001);
+          write_id = cur.id;
+          wait_ack("COMMAND write cut by a core reset");
+          if (last_rdata != 32'd0) begin
+            $display("ERROR %0t: cut COMMAND write returned %h", $time, last_rdata);
+            errors += 1;
+          end
+          if (core_exec.exists(write_id)) begin
+            $display("ERROR %0t: cut COMMAND write %0d taken by the core half", $time, write_id);
+            errors += 1;
+          end
+
+          repeat (7 + $urandom_range(2)) @(posedge clk_reg);
+          if (trial % 2 == 0) begin
+            check_id("ID read after a cut access");
+          end else begin
+            kick(1'b1, 16'h1002);
+            wait_ack("PARAM write after a cut access");
+          end
+          #4_000_000;
         end
       end
 
