@@ -131,10 +131,16 @@ set own_root [trunk_buffer clk_own_root $trunk_master $hub_x [expr {$trunk_y + [
 # are named, or the tree builder buffers the trunk again.
 set_wire_rc -clock -layer M5
 
+# Leaf clusters hold at most 24 registers. Left to the tree builder, the
+# output slice's leaves took 34 to 38 registers each, with their buffers
+# legalized up to 50 um east of them, and their clock pins reached 61.4 ps
+# of slew at TT against the 60 ps allowed (run R26). Clusters of up to 24
+# gave 43.8 ps (run R23).
 set tree_options [expr {[info exists ::env(TREE_OPTIONS)] ? $::env(TREE_OPTIONS) : ""}]
 clock_tree_synthesis \
     -root_buf BUFx16f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -sink_clustering_size 24 \
     -clk_nets [list [$own_net getName] [[[$block findBTerm clk_reg] getNet] getName]] \
     {*}$tree_options
 
