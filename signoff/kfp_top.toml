@@ -98,6 +98,12 @@ from   = ["u_reset.u_sync_core_rst.sync_out_n", "u_reset.u_sync_reg_rst.sync_out
 reason = "each synchronised reset clears a synchroniser of the other clock, which releases it through two stages of its own"
 
 [[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["u_reset.u_sync_core_rst_seen.sync_out"]
+reason = "the register half's view of the core reset goes back into clk_core through the two-flop synchroniser u_sync_core_rst_back, so that the core half arms only after the register half has seen the core reset end; the core half takes it as a level that it must see low and then high"
+
+[[crossing]]
 scheme = "other"
 modes  = ["func"]
 from   = ["rst_reg_n"]
