@@ -49,11 +49,20 @@ ECO_MARGIN   ?= 1.0
 # every clock wire piece that enters the hub left without keep-outs over its
 # whole length, the repair's new wires ran beside the own tree's wires over
 # the slice and moved the output slice's clock by up to 27.5 ps (run R23).
+# Only the trunk and the partitions' branches (ECO_HUB_NETS) lose their
+# keep-outs in the whole hub. The own tree keeps them east of ECO_EXIT, the
+# slice's west edge, where the chains leave the slice. In run R26, with
+# every clock net open in the hub, the output slice's clock moved by 14.8
+# ps on one base and setup failed by 11.3 ps on the next. With the own tree
+# closed in the whole hub, 70 markers were left at x = 391 to 393 um.
 ECO_HUB      ?= 386 0 424 18
 ECO_HUB_FREE ?= 398 0 422 14
+ECO_HUB_NETS ?= clk_trunk_.*|clk_u_.*
+ECO_EXIT     ?= 386 0 395 18
 ECO_HOLD     ?= --halo-tracks 1 --halo-layers M4,M5,M6,M7 --halo-nets '.*' \
                 --held-on u_tile0,u_tile1,u_tile2,u_tile3,u_pred \
-                --halo-skip $(ECO_HUB) --free-box $(ECO_HUB_FREE)
+                --halo-skip $(ECO_HUB) --free-box $(ECO_HUB_FREE) --halo-skip-nets '$(ECO_HUB_NETS)' \
+                --halo-open $(ECO_EXIT)
 
 define eco_route
 	$(ECO_NETS) hold $(1).def $(1).held.def --route $(1).nets --tech-lef $(ECO_TECH_LEF) \

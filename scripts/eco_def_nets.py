@@ -264,6 +264,7 @@ def hold(args):
     halo_layers = set(args.halo_layers.split(",")) if args.halo_layers else set()
     pitches = routing_layers(args.tech_lef, "PITCH") if args.halo_tracks else {}
     skip_boxes = [tuple(round(value * 1000) for value in box) for box in args.halo_skip or []]
+    open_boxes = [tuple(round(value * 1000) for value in box) for box in args.halo_open or []]
     blockages = []
 
     regular = []
@@ -285,7 +286,8 @@ def hold(args):
                 halo = args.halo_tracks * pitches[layer] - pitches[layer] // 4
                 if args.halo_skip_whole and any(subtract((x1, y1, x2, y2), [box]) != [(x1, y1, x2, y2)] for box in skip_boxes):
                     continue
-                for box in subtract((x1 - halo, y1 - halo, x2 + halo, y2 + halo), skip_boxes):
+                skip = (skip_boxes if re.fullmatch(args.halo_skip_nets, name) else []) + open_boxes
+                for box in subtract((x1 - halo, y1 - halo, x2 + halo, y2 + halo), skip):
                     blockages.append(f"    - LAYER {layer} RECT ( {box[0]} {box[1]} ) ( {box[2]} {box[3]} ) ;\n")
         if not clock and not (fixed_instances and fixed_instances & set(re.findall(r"\( (\S+) \S+ \)", statement.partition("+")[0]))) \
                 and any((free_box and free_box.touches(rect[1:])) or
@@ -365,6 +367,8 @@ def main():
     command.add_argument("--halo-layers")
     command.add_argument("--halo-nets", default=".*")
     command.add_argument("--halo-skip", type=float, nargs=4, action="append")
+    command.add_argument("--halo-skip-nets", default=".*")
+    command.add_argument("--halo-open", type=float, nargs=4, action="append")
     command.set_defaults(run=hold)
 
     command = commands.add_parser("splice")
