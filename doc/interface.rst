@@ -656,7 +656,7 @@ Port            While the core is in reset                  After the release
                                                             fourth edge takes the first beat
 ``pred_tvalid`` 0 from the assertion                        0 until the predictor sends a new packet
 ``reg_req``     an access that arrives is held without      the held access is taken, at the earliest at
-                acknowledge, but one sampled at the first   the sixth ``clk_reg`` edge
+                acknowledge, but one sampled at the first   the eighth ``clk_reg`` edge
                 two or three ``clk_reg`` edges after the
                 assertion is cut (section 8.4)
 ``reg_ack``     no new acknowledge                          the interrupted access, see section 8.4
@@ -697,14 +697,13 @@ included, still executes once (section 8.4).
 -------------------------------
 
 The outcome of an access that meets a reset is given in the following table.
-Every access executes at most once. Except after a short core reset, as
-described below the table, no later access is answered with the acknowledge
-or data of an interrupted one.
+Every access executes at most once, and no later access is answered with the
+acknowledge or data of an interrupted one.
 
 =============================================== ==================== =============================================
 Case                                            Executed             Seen by the host
 =============================================== ==================== =============================================
-``rst_core_n`` before the core takes the        not at all, or once  ``reg_ack`` after the core leaves reset, with
+``rst_core_n`` before the core takes the        not at all           ``reg_ack`` after the core leaves reset, with
 access                                                               ``reg_rdata`` 0 (1 for a STATUS read), and
                                                                      STATUS[0] set
 ``rst_core_n`` after the core takes it, before  once or not at all   as above, or, where the core had answered
@@ -721,12 +720,8 @@ after its assertion (section 8.1), an access that the port samples at the
 first or second edge after ``rst_core_n`` asserts is answered as in the first
 row, however short the reset. So is an access sampled at the third edge when
 the assertion falls within the setup window of the first, since the
-synchroniser can then take it one edge late. If the core has left the reset
-when such an access reaches it, the core can still take it, and it then
-executes once although the host sees it cut. If its partition has not yet
-answered it when the host's next access reaches the core, that later access
-can be answered with the acknowledge and data of the earlier one and may not
-execute.
+synchroniser can then take it one edge late. Its ``reg_ack`` comes seven or
+eight ``clk_reg`` edges after the release.
 
 An initialise command or a RECORD write that waits for a busy track and meets
 ``rst_reg_n`` executes once, after the track's update. One that meets
@@ -742,7 +737,10 @@ track, and its data is lost. A STATUS read whose acknowledge is lost to
 While the core is in reset, the core half holds its acknowledge low. After a
 reset of either domain, it holds its acknowledge high and takes no request
 until it has seen the synchronised request low in two
-consecutive ``clk_core`` cycles after the reset has ended. One low sample is
+consecutive ``clk_core`` cycles after the reset has ended. After a core reset
+it also waits until it has seen, through two flops of its own, the register
+half's view of that reset asserted and then released, so that it never takes
+an access that the register half has answered as cut. One low sample is
 not enough, because the request may still be rising through the synchroniser
 when the reset begins. After any reset, and after any acknowledge, the
 register half raises no request until it sees the core out of reset and the

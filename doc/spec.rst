@@ -984,12 +984,14 @@ the request low in two consecutive cycles, and the register half raises no
 request until that acknowledge has fallen. In the core reset itself the
 acknowledge is low, so an acknowledge that the register half sees while its
 request is outstanding answers that access, even where it sees the core reset
-an edge later. The exception is an access cut by a core reset that has ended
-before the access reaches the core half. The core half can then take and
-execute it, while the register half answers it as cut without waiting for
-its acknowledge, which can meet the next access (interface description,
-section 8.4). A STATUS read cut by a core reset is answered with bit 0 set.
-The rules at the port are given in the interface description, section 8.5.
+an edge later. A core reset can end before the register half sees it, so
+after a core reset the core half also stays unarmed until it has seen the
+register half's view of that reset (``u_sync_core_rst_seen``, through the
+two flops of ``u_sync_core_rst_back``) low and then high. The register half
+has by then dropped any request that the reset cut and answers it without
+the core, so a cut access never executes and its answer never meets the next
+access. A STATUS read cut by a core reset is answered with bit 0 set. The
+rules at the port are given in the interface description, section 8.5.
 
 Each half takes the other domain's reset as data, to choose its next state
 and to load the access or its answer. It takes that reset from the other
@@ -1014,7 +1016,7 @@ clocks. A register half that does not wait for the acknowledge to fall, or
 for the core to see its reset, fails at 9.1 ns only, because at 943 ps the
 core half answers within the register half's own synchroniser delay.
 
-Three directed cases follow. Two of them run on copies of the halves in
+Four directed cases follow. Two of them run on copies of the halves in
 which the other domain's reset reaches one group of registers 40 ps after
 the rest (``tests/unit/top/skew_level.py``), and the level falls 20 ps
 before the edge that takes an access: an ID read in the register half with
@@ -1023,11 +1025,20 @@ every register but the access copy late. The third cuts a RECORD write and
 then the STATUS read after it by short core resets and checks that the read
 returns bit 0 set. With the other domain's reset taken straight from its
 synchroniser, the first case hangs the port, the second executes the
-COMMAND write twice and the third reads 0. The two skewed copies also run
-two seeds of the random traffic. The sign-off command's crossing check does
-not follow an asynchronous clear through a flop to its output, so it finds
-no crossing in these paths with or without the two flops, and these cases
-stand in for it there.
+COMMAND write twice and the third reads 0. The fourth (``cut_taken``) cuts
+eight COMMAND writes, sampled at the second edge after a short core reset,
+with partitions that answer 100 to 400 cycles late, and follows each with an
+ID read or a PARAM write. With a core half that arms without waiting for the
+register half's view of the reset, the cut write is taken and the ID read
+returns 0. The two skewed copies also run two seeds of the random traffic.
+The top-level bench's run ``reset_core`` ends with eight such cut accesses
+on the real tiles, an initialise command or a RECORD write that waits for the
+update of a packet taken after the release, each followed by an ID read or a
+PARAM write of another tile, which must be acknowledged within 20
+``clk_reg`` edges with its own data.
+The sign-off command's crossing check does not follow an asynchronous clear
+through a flop to its output, so it finds no crossing in these paths with or
+without the two flops, and these cases stand in for it there.
 
 8.4 Resets
 ----------
@@ -1047,6 +1058,7 @@ register reset, core domain        clk_core   register reset                   `
 register reset, returned           clk_reg    register reset, core domain      ``u_reset/u_sync_reg_rst_loop``
 core reset, register half          clk_reg    core reset, register domain      ``u_reset/u_sync_core_rst_seen``
 register reset, core half          clk_core   register reset, core domain      ``u_reset/u_sync_reg_rst_seen``
+core reset, back to core half      clk_core   core reset, register half        ``u_reset/u_sync_core_rst_back``
 SRS port mask                      clk_core   ``rst_core_n``                   ``u_srs/u_in/u_sync_port``
 prediction port mask               clk_core   ``rst_core_n``                   ``u_pred_out/u_sync_port``
 partition resets                   clk_core   core reset, one register each    ``u_reset``
@@ -2021,12 +2033,6 @@ Prediction with cancelling      within 0.9 + B/16 O LSB of the formula     the p
 beams                           (section 7.8), so beyond 2 O LSB where     2^-16, times the power, dominates; only
                                 B exceeds 16 and the beams cancel (92 O    a finer table would mend it
                                 LSB seen at a^12 = 4,086)
-Access after a short core reset an access that the register half cuts but  none yet; the register half leaves its
-                                the core takes after a short reset         cut state once the core is out of reset
-                                executes once, and if its partition        with its acknowledge low, which an
-                                answers late, the next access can take     access still running in the core also
-                                that answer and not execute (interface     gives
-                                description, section 8.4)
 Released top's clock spacing    no spacing rule: on release 1.1's base its sign-off timing has no crosstalk analysis,
                                 178 clock nets carry none, and 780 signal  so this coupling is not analysed anywhere.
                                 neighbours run within one free track of    Base 1.2, with one free track on every
@@ -2040,18 +2046,19 @@ Released top's clock spacing    no spacing rule: on release 1.1's base its sign-
 18 RTL freeze
 =============
 
-The RTL is frozen at commit ``fe22a01``, the last change to ``rtl/``, and
-run R23 laid out and signed off every level from it. Release 2.0 is built
-from it (run R25). A later change to
-``rtl/`` needs a reason from a report, a review or a failing test, and a
-record in ``runs/``.
+The RTL is frozen at commit ``4b3a37e``, the last change to ``rtl/``, and
+run R26 laid out and signed off every level from it. Release 3.0 is built
+from it (run R27). A later change to ``rtl/`` needs a reason from a report,
+a review or a failing test, and a record in ``runs/``.
 
 The frozen RTL differs from that of run R11 (commit ``af7170d``, which added
 the track record window of the architecture, section 13, for design review
-finding R11) by three changes, each made with a test that failed before it.
+finding R11) by four changes, each made with a test that failed before it.
 Commit ``8fff536`` takes the other domain's reset into each half of the
 register crossing through two flops, holds the core half's acknowledge low in
 reset and answers a cut STATUS read with bit 0 set (section 8.3). Commits
 ``d7701b1`` and ``7a95a5e`` give the predictor powers with an exponent and a
 single rounding to format O (section 7), and ``fe22a01`` merges the two
-lines. The tile's RTL is unchanged since ``af7170d``.
+lines. Commit ``4b3a37e`` keeps the core half of the register crossing
+unarmed after a core reset until it has seen the register half's view of
+that reset end (section 8.3). The tile's RTL is unchanged since ``af7170d``.
