@@ -27,7 +27,7 @@ keep   = ["ports", "clock_tree", "logic", "outline"]
 reason = "the ECO moves the prediction pins and repairs by buffers, sizes and moves only; the clock tree, the registers, the port list and the outline stay as the base has them"
 
 # Cells added, resized and moved: at most 3% of the predictor's 29,075 and
-# the top's own 13,798 placed cells in the base of run R23 (42,873, taps,
+# the top's own 13,995 placed cells in the base of run R26 (43,070, taps,
 # fill and partitions aside, counted by the sign-off command as placed
 # cells). The change is counted in the same units, fill aside, and no tap or
 # partition changes. A cell that is both resized and moved counts in both
@@ -36,7 +36,7 @@ reason = "the ECO moves the prediction pins and repairs by buffers, sizes and mo
 [[goal]]
 figure = "eco_changed_cells"
 value  = "cells_added + cells_resized + cells_moved"
-max    = 1286
+max    = 1292
 
 # ---------------------------------------------------------------------------
 # Modes
