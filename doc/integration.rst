@@ -21,30 +21,32 @@ specification. The ECO revision moves the prediction output pins and widens
 two port budgets, as the requirements' ECO section asks, on the base's
 routed database, and must keep the base's clock tree, partitions and every
 interface latency. Both revisions are laid out and their views are built.
-The base gives SIGNOFF PASS at every level (run R23), and so does the ECO
-revision (run R24), both under the release bars in the release run of
-release 2.0 (run R25). The ECO keeps every clock cell and wire of the base,
-and flat timing of the ECO revision meets setup and hold with its partition
-clock pins 9.1 ps apart, but its wires move clock arrivals by coupling, by up
-to 11.07 ps at the partitions' clock pins (run R24, specification sections
-16 and 17). The ECO revision's own views come from its own extraction and carry the
-moved arrivals, so an integrator times the ECO revision with those views,
-never with the base's.
+On the RTL of commit ``4b3a37e`` the base gives SIGNOFF PASS at every level
+(run R26). The ECO revision on it keeps every clock cell and wire of the
+base but fails the change goal (1,499 cells against 1,292), misses flat
+setup by 8.3 ps on ``pred_tvalid`` and leaves the partition clock pins 11.8
+ps apart at SS, and its wires move clock arrivals by up to 10.25 ps (run
+R26, specification sections 16 and 17). Release 2.0, on the RTL of commit
+``fe22a01``, is the last release: both revisions gave SIGNOFF PASS under the
+release bars (run R25), and its ECO met flat timing with the pins 9.1 ps
+apart. The ECO revision's own views come from its own extraction and carry
+the moved arrivals, so an integrator times the ECO revision with those
+views, never with the base's.
 
 The I/O ECO of the requirements puts the prediction pins on the south edge's
 west third and widens the prediction output delay to 472 ps and the SRS
 input delay to 424 ps. It is a stage on the base's routed database (``make
 eco-final``). Each of its routes runs on a copy of the layout in which every
 other net is held and the tracks beside the clock wires are kept free, which
-leaves the clock tree's wires as they were. In run R24 the ECO routed with no
-marker, gave SIGNOFF PASS and met flat timing. The project's clock
-comparison found every clock wire equal, but the arrivals moved by coupling
-(run R24, specification, section 17).
+leaves the clock tree's wires as they were. In run R26 the ECO routed with no
+marker and kept its port budgets, but missed the targets given above. The
+project's clock comparison found every clock wire equal, but the arrivals
+moved by coupling (run R26, specification, section 17).
 
 .. image:: img/kfp_top_eco_routed.png
    :width: 640
 
-The picture shows the routed top of the ECO revision of run R24, with the
+The picture shows the routed top of the ECO revision of run R26, with the
 prediction pins on the south edge's west third.
 
 The open items are listed in the specification, section 17, and in the
@@ -220,23 +222,23 @@ constraints.
 ------------------
 
 The slack of both revisions in the top's sign-off runs and in flat timing
-is given in the following table (run R23 for the base, run R24 for the ECO
-revision).
+is given in the following table (run R26).
 
 ========================================== ========== ========== ========== ==========
 Figure                                     Base, top  Base, flat ECO, top   ECO, flat
 ========================================== ========== ========== ========== ==========
-Setup WNS, func, SS                        +80.3 ps   +33.4 ps   +31.5 ps   +33.4 ps
-Hold WNS, func, FF                         +13.7 ps   +8.5 ps    +12.9 ps   +3.8 ps
-Setup WNS, shift, SS                       +588.2 ps  +588.0 ps  +584.8 ps  +584.6 ps
+Setup WNS, func, SS                        +47.6 ps   +33.4 ps   +26.9 ps   -8.3 ps
+Hold WNS, func, FF                         +14.6 ps   +5.8 ps    +14.1 ps   +8.3 ps
+Setup WNS, shift, SS                       +562.0 ps  +561.9 ps  +562.0 ps  +561.9 ps
 ========================================== ========== ========== ========== ==========
 
 Flat timing counts the port budgets from a partition register, while the
 top's own view takes an own register and credits the own tree that it
 shares with the launching register. The ECO therefore repairs the moved
-outputs 120 ps inside their budget on its own view, and flat timing of the
-ECO revision is limited inside the tiles, as the base's is. The ECO's worst
-hold at FF is a path from the predictor into the top's output slice.
+outputs 120 ps inside their budget on its own view. Flat timing of the base
+is limited inside the tiles. That of the ECO revision misses on
+``pred_tvalid``, from the output slice's port synchroniser to the moved pin,
+which the top's own view passes with room.
 
 4 Clocks and resets
 ===================
@@ -480,7 +482,7 @@ load and a write-back with the other slot's run, and the boundary
 processor's 15-stage pipeline, which meets the clock (specification, section
 5.6). With them the design synthesized to about 246,000 cells at FOLD 3 (run
 R01), and as built, with the clock gates and the track record window, to
-219,856 (run R23). It holds 271,365 placed cells (run R23), and the size
+219,798 (run R26). It holds 271,562 placed cells (run R26), and the size
 stands as a known limitation.
 
 The views add these limitations:

@@ -1294,7 +1294,10 @@ SS and FF. The own tree takes longer than a partition's, so the own branch
 loses whole stages until the own registers are no later than half a delay
 stage, and delay buffers at its root then bring them in. With a full-length
 branch and no stage to take out, they came 41.9 ps (SS) and 43.9 ps (FF)
-after the partitions' registers in run R12.
+after the partitions' registers in run R12. The own tree's leaf clusters
+hold at most 24 registers. With clusters of up to 43 the output slice's
+clock pins reached 61.4 ps of slew at TT against the 60 ps allowed (run
+R26).
 
 The trunk is built from the placement estimate and trimmed on the routed
 top in rounds. Each round writes the layout, extracts it as sign-off does,
@@ -1861,8 +1864,9 @@ FOLD   Tile cells   Flops     Whole design, 4 tiles, predictor and top
 FOLD 3 comes nearest the planned 129,000 cells and meets its own latency
 bounds (section 9), so ``FOLD`` is 3. The netlists of the design as built,
 with the clock gates of run R03 and the track record window of run R11 in the
-tile and the repairs of run R23 in the predictor and the top, are given in
-the following table. The top is counted without its partitions.
+tile, the repairs of run R23 in the predictor and the register crossing of
+run R26 in the top, are given in the following table. The top is counted
+without its partitions.
 
 =============== ============ ============ ============ ============ =====
 Level           Planned      Synthesized  Flops        Ceiling      Run
@@ -1870,8 +1874,8 @@ Level           Planned      Synthesized  Flops        Ceiling      Run
 =============== ============ ============ ============ ============ =====
 ``kfp_tile``    25,000       47,574       11,188       50,000       R11
 ``kfp_pred``    20,000       21,962       4,496        40,000       R23
-``kfp_top``     9,000 own    7,598        2,212        18,000       R23
-Total           129,000      219,856      51,460
+``kfp_top``     9,000 own    7,540        2,216        18,000       R26
+Total           129,000      219,798      51,464
 =============== ============ ============ ============ ============ =====
 
 The design is about 1.7 times its planned size, for the reasons given in
@@ -1893,46 +1897,46 @@ configuration bus to tiles 2 and 3 (-21.3 ps), were mended by the top's scan
 ends and its timing-driven placement at a lower density (run R10).
 
 Every level was then taken through its clock tree, routing and GDS, and the
-sign-off command was run on it in full, both modes at every corner, by the
-steps of ``make signoff`` on the RTL of commit ``fe22a01`` (run R23). The
-release run of release 2.0 rebuilt every level and the ECO from a clean
-clone under the release bars and gave the same layouts and figures (run
-R25). The results are given in the following table, with setup at SS and hold at FF
-from the sign-off command's extraction. The top's cells are its own, without
-the partitions, and the partitions are timed at the top by their views.
+sign-off command was run on it in full, both modes at every corner. The
+partitions are those of run R23 (RTL unchanged since, layouts equal), and
+the top and the ECO revision those of run R26 on the RTL of commit
+``4b3a37e``. The results are given in the following table, with setup at SS
+and hold at FF from the sign-off command's extraction. The top's cells are
+its own, without the partitions, and the partitions are timed at the top by
+their views.
 
 =============== ================= ========= ========= ====== ===== ====== ===== ========
 Level           Die (um)          Cells     Util.     WNS    TNS   Hold   DRC   Verdict
 =============== ================= ========= ========= ====== ===== ====== ===== ========
 ``kfp_tile``    169.02 x 146.34   57,123    56.3%     +33.8  0     +8.5   0     PASS
 ``kfp_pred``    104.76 x 146.34   29,075    54.0%     +24.3  0     +9.2   0     PASS
-``kfp_top``     852.768 x 170.10  13,798    80.9%     +80.3  0     +13.7  0     PASS
-ECO revision    852.768 x 170.10  14,181    80.9%     +31.5  0     +12.9  0     PASS
+``kfp_top``     852.768 x 170.10  13,995    80.9%     +47.6  0     +14.6  0     PASS
+ECO revision    852.768 x 170.10  14,479    81.0%     +26.9  0     +14.1  0     FAIL
 =============== ================= ========= ========= ====== ===== ====== ===== ========
 
-WNS, TNS and hold are in ps, and the ECO revision's row is that of run R24
-on the base of run R23. By its own summary the ECO adds 383 cells, resizes
-466 and moves 13 more. The sign-off command's goal adds its resized and
-moved counts, in which cells that were resized and moved count twice, and
-gives 1,167 against the limit of 1,286, 3% of the predictor's and the top's
-42,873 placed cells, counted alike with taps, fill and partitions aside. The top's utilisation counts the partitions as macros. Global routing
-ended without overflow at every level, detailed routing with no violation,
-and the DRC deck found nothing beyond the classes that stock blocks break
-too. The whole design holds 271,365 placed cells, 2.10 times the planned
-129,000.
+WNS, TNS and hold are in ps. The ECO revision fails the change goal: the
+sign-off command counts 484 cells added, 661 resized and 354 moved (the
+mirrored chains among them), 1,499 against the limit of 1,292, 3% of the
+predictor's and the top's 43,070 placed cells of run R26, counted alike with
+taps, fill and partitions aside. On run R23's base the ECO of run R24 gave
+1,167. The top's utilisation counts the partitions as macros. Global
+routing ended without overflow at every level, detailed routing with no
+violation, and the DRC deck found nothing beyond the classes that stock
+blocks break too. The whole design holds 271,562 placed cells, 2.11 times
+the planned 129,000.
 
 Flat timing of the whole design (``tools/run_flat_timing.sh``), with every
 partition's routed netlist and extraction, is given in the following table
-(run R23 for the base, run R24 for the ECO revision). Its port budgets count from the mean arrival of every
+(run R26). Its port budgets count from the mean arrival of every
 ``clk_core`` register of the whole design, SRAMs and clock gates aside.
 
 ====== ====== ============ ============ ============ ============
 Mode   Corner Base setup   Base hold    ECO setup    ECO hold
 ====== ====== ============ ============ ============ ============
-func   SS     +33.4 ps     +25.3 ps     +33.4 ps     +25.3 ps
-func   FF     +254.5 ps    +8.5 ps      +185.8 ps    +3.8 ps
-shift  SS     +588.0 ps    +25.3 ps     +584.6 ps    +25.3 ps
-shift  FF     +744.6 ps    +8.5 ps      +743.0 ps    +3.8 ps
+func   SS     +33.4 ps     +25.3 ps     -8.3 ps      +25.3 ps
+func   FF     +243.5 ps    +5.8 ps      +151.9 ps    +8.3 ps
+shift  SS     +561.9 ps    +25.3 ps     +561.9 ps    +25.3 ps
+shift  FF     +731.8 ps    +5.8 ps      +731.8 ps    +8.3 ps
 ====== ====== ============ ============ ============ ============
 
 The ECO keeps every clock wire of the base. Every buffer on a moved output's
@@ -1942,14 +1946,18 @@ leaves the slice westward, towards its new pin. The repair then works to
 120 ps inside their budget, because that view takes an own register as
 reference and credits the own tree that it shares with the launching
 register, while flat timing takes a partition register. Flat timing of the
-ECO revision is limited at SS inside the tiles, as the base's is, and keeps
-3.8 ps of hold at FF on a path from the predictor into the output slice.
+base is limited at SS inside the tiles. That of the ECO revision misses by
+8.3 ps at SS on ``pred_tvalid``, from the output slice's port synchroniser
+(``u_pred_out.u_sync_port``) to the moved pin, against a register of
+``u_tile2`` as reference, while the top's own view gives that path its
+budget with room.
 
 16.1 Clock insertion
 --------------------
 
 The insertion across the hierarchy, from the project's clock report on the
-sign-off extraction of run R23, is given in the following table (ps).
+sign-off extraction of run R26, is given in the following table (ps). The
+partitions' own figures are those of run R23.
 
 ========================================== ====== ======== ======== ======== ============ =======
 Group                                      Corner Least    Mean     Most     Target       Result
@@ -1959,21 +1967,21 @@ Tile, every register                       SS     229.8    239.0    259.7    300
 Predictor port registers, alone            SS     235.9    241.1    244.3    250 +- 15    met
 Predictor, every register                  SS     234.6    239.7    244.3    300 at most  met
 Port registers of both partitions          FF     147.1    153.1    166.4    30 band      met
-Partition clock pins, flat                 SS     333.0    336.4    339.0    10 spread    met
-Partition clock pins, flat                 FF     249.8    253.6    255.6    10 spread    met
-Top's registers less partitions' mean      SS     +4.9     +14.0    +28.8    0            near
-Top's registers less partitions' mean      FF     -14.1    -0.2     +10.8    0            near
-Top's port registers less own mean         SS     -5.8     +2.7     +14.8    +- 30        met
-Top's port registers less own mean         FF     -6.3     +2.3     +9.2     +- 30        met
+Partition clock pins, flat                 SS     346.4    351.0    355.0    10 spread    met
+Partition clock pins, flat                 FF     257.0    260.5    263.5    10 spread    met
+Top's registers less partitions' mean      SS     +8.3     +15.6    +36.2    0            near
+Top's registers less partitions' mean      FF     -9.6     -0.8     +19.1    0            near
+Top's port registers less own mean         SS     -1.6     +5.0     +20.5    +- 30        met
+Top's port registers less own mean         FF     -5.8     +5.3     +19.9    +- 30        met
 ========================================== ====== ======== ======== ======== ============ =======
 
-In the ECO revision the partition pins lie 9.1 ps apart at SS (320.3 to
-329.4 ps) and 7.0 ps at FF (240.5 to 247.5 ps), within the 10 ps allowed
-(run R24). The ECO keeps every clock wire, but the coupling of its wires
-moves 3,931 of the 4,434 clock pins by more than 0.5 ps against the base, by
-up to 11.07 ps at SS. Long signal nets routed again beside changed cells
-leave the partitions' branches, whose pins come 7.0 to 11.1 ps earlier at
-SS, and the repair's new wires come beside the own tree.
+In the ECO revision the partition pins lie 11.8 ps apart at SS (338.0 to
+349.8 ps) and 10.0 ps at FF (248.3 to 258.3 ps), beyond the 10 ps allowed
+(run R26). The ECO keeps every clock wire, but the coupling of its wires
+moves 4,250 of the 4,442 clock pins by more than 0.5 ps against the base, by
+up to 10.25 ps at SS. Long signal nets routed again beside changed cells
+leave the partitions' branches, whose pins come 5.2 to 10.2 ps earlier at
+SS, unevenly, and the repair's new wires come beside the own tree.
 
 17 Known limitations
 ====================
@@ -1984,8 +1992,8 @@ has been relaxed for any of them.
 =============================== ========================================== ==========================================
 Limitation                      Figure                                     Remedy or reason
 =============================== ========================================== ==========================================
-Size                            271,365 placed cells against the planned   none yet, because the working slots and
-                                129,000 (run R23)                          the boundary pipeline serve the latency
+Size                            271,562 placed cells against the planned   none yet, because the working slots and
+                                129,000 (run R26)                          the boundary pipeline serve the latency
                                                                            bound and the clock (section 5.6)
 Innovation clip                 each part of e held at +-2, so an outlier  designed behaviour, and the reference
                                 moves the state by at most 2 p_i           filter applies it too (section 4.5)
@@ -1999,12 +2007,12 @@ only                            reset, a queue pop with a request at the   runs 
                                 head of the queue) survive the top-level   cycle that either changes; the score
                                 bench; the tile's unit bench catches both  passes at 93.3% (run R11)
 ECO clock arrivals              every clock wire kept, but the ECO's       keep-outs of one track beside held clock
-                                wires move arrivals by up to 11.07 ps at   wires on M4 to M7 took the shift from
+                                wires move arrivals by up to 10.25 ps at   wires on M4 to M7 took the shift from
                                 SS (``u_tile1``'s clock pin) on the base   45.9 to 15.95 ps, and the clock wires at
-                                of run R23, against the project's 0.5 ps   the hub keep none, since keep-outs there
-                                (run R24; 15.95 ps on release 1.1's        left 43 to 106 routing markers (run
-                                base), while flat timing and the           R15). Keep-outs kept over the slice took
-                                partition pins' 10 ps spread are met       the shift from 27.53 to 11.07 ps (run
+                                of run R26, against the project's 0.5 ps   the hub keep none, since keep-outs there
+                                (11.07 ps on the base of run R23, 15.95    left 43 to 106 routing markers (run
+                                ps on release 1.1's base)                  R15). Keep-outs kept over the slice took
+                                                                           the shift from 27.53 to 11.07 ps (run
                                                                            R24). Signal nets routed again beside
                                                                            the branches cause the rest (runs R17,
                                                                            R24), and leaving their own tracks open
@@ -2024,6 +2032,18 @@ ECO clock arrivals              every clock wire kept, but the ECO's       keep-
                                                                            nets (run R21). Routing the port nets
                                                                            on their direct way moved the shortage
                                                                            to other nets or left markers (run R22)
+ECO revision on the base of     the change goal (1,499 cells against       none yet. The base's pads trim the
+run R26                         1,292), flat setup at SS (-8.3 ps on       partition pins in steps of about 16 ps
+                                ``pred_tvalid``) and the partition pins    at SS, which left them 8.6 ps apart, and
+                                (11.8 ps apart at SS, 10.0 ps at FF) are   the ECO's released nets leave the
+                                missed, while the ECO of run R24 met all   branches of ``u_pred`` and ``u_tile1``
+                                three on run R23's base                    about 5 ps more than the others. Holding
+                                                                           the signal nets beside the branches kept
+                                                                           every pin within 2.1 ps of the base and
+                                                                           the arrivals within 2.97 ps, but setup
+                                                                           fell to -24.3 ps on ``pred_tready``, and
+                                                                           by the ECO's own counts the goal stayed
+                                                                           over (run R26)
 Predictor mutants seen by no    two predictor mutants survive the top-     the bench checks data and the order
 bench                           level bench: a constant of the beam        within a track, and neither mutant
                                 write's state in ``kfp_pred_cfg`` and      changes either; the score passes at
@@ -2047,9 +2067,11 @@ Released top's clock spacing    no spacing rule: on release 1.1's base its sign-
 =============
 
 The RTL is frozen at commit ``4b3a37e``, the last change to ``rtl/``, and
-run R26 laid out and signed off every level from it. Release 3.0 is built
-from it (run R27). A later change to ``rtl/`` needs a reason from a report,
-a review or a failing test, and a record in ``runs/``.
+run R26 laid out every level from it. Its base gives SIGNOFF PASS at every
+level, but its ECO revision does not (section 17), so no release has been
+built from it. Release 2.0 holds the RTL of commit ``fe22a01``. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test,
+and a record in ``runs/``.
 
 The frozen RTL differs from that of run R11 (commit ``af7170d``, which added
 the track record window of the architecture, section 13, for design review

@@ -98,6 +98,16 @@ R25     kfp_tile, release          sign-off      +33.8           0          +8.5
 R25     kfp_pred, release          sign-off      +24.3           0          +9.2      0         0       15,331
 R25     kfp_top, release           sign-off      +80.3           0          +13.7     0         0       145,056
 R25     I/O ECO, release           sign-off      +31.5           0          +12.9     0         0       145,056
+R26     kfp_top, crossing, first   sign-off      +31.7           0          +12.4     0         0       145,056
+R26     I/O ECO on first base      sign-off      +40.1           0          +13.6     0         0       145,056
+R26     I/O ECO on first, flat     timing        +30.3           0          +8.5      n/a       n/a     n/a
+R26     I/O ECO, own tree closed   detailed      n/a             n/a        n/a       n/a       70      145,056
+R26     I/O ECO, all hub open      router        -11.3 (flow)    n/a        +12.2     0         0       145,056
+R26     I/O ECO, neighbours held   router        -24.3 (flow)    n/a        +12.2     0         0       145,056
+R26     kfp_top, leaf clusters 24  sign-off      +47.6           0          +14.6     0         0       145,056
+R26     whole design, flat         timing        +33.4           0          +5.8      n/a       n/a     n/a
+R26     I/O ECO, slice exit open   sign-off      +26.9           0          +14.1     0         0       145,056
+R26     I/O ECO, flat              timing        -8.3            -8.3       +8.3      n/a       n/a     n/a
 ======  =========================  ============  ==============  =========  ========  ========  ======  ================
 
 2 Records
@@ -134,6 +144,8 @@ r23.rst       repaired register crossing and predictor, every level
 r24.rst       causes of the I/O ECO's misses on the repaired base,
               and the ECO that meets them
 r25.rst       release run of both revisions, release 2.0
+r26.rst       register crossing mended, top laid out again, I/O
+              ECO on the new base
 ============  =====================================================
 
 3 Releases
@@ -222,3 +234,13 @@ those of runs R23 and R24, every configuration gave SIGNOFF PASS under the
 release bars, and the project's checks passed but for ``make eco-clock``,
 whose arrivals moved by up to 11.07 ps. Release 2.0, the commit that
 records it, carries the repaired RTL and replaces release 1.1.
+
+Run R26 mended a fault of the register crossing that release 2.0 carries:
+an access cut by a short core reset could still be taken by the core half,
+and its late answer then went to the next access, which never executed
+(commit ``4b3a37e``). The top was laid out again from that RTL, with leaf
+clusters of at most 24 registers to keep the clock slew limit, and its base
+gives SIGNOFF PASS at every level with the partitions of run R23. No I/O ECO
+on the new base met the change goal, flat setup and the partition clock pins
+at once, so no release was made from it and release 2.0 stays the last
+release.
