@@ -296,6 +296,7 @@ if {$step eq "prepare"} {
     set axis [expr {[[$predictor getBBox] xMin] + [[$predictor getBBox] getDX] / 2}]
 
     set chain_cells {}
+    set head_cells  {}
     foreach bterm $moved_ports {
         set net [$bterm getNet]
         while {$net ne "NULL" && [llength [$net getITerms]] <= 2} {
@@ -313,7 +314,12 @@ if {$step eq "prepare"} {
                         OUTPUT { incr outputs }
                     }
                 }
-                if {$inputs != 1 || $outputs != 1} continue
+                if {$inputs != 1 || $outputs != 1} {
+                    if {$outputs == 1 && ![get_property [get_cells [$inst getName]] is_sequential]} {
+                        dict set head_cells [$inst getName] $inst
+                    }
+                    continue
+                }
                 dict set chain_cells [$inst getName] $inst
                 set other [expr {[$iterm isInputSignal] ? "Y" : "A"}]
                 set next [[$inst findITerm $other] getNet]
@@ -330,6 +336,23 @@ if {$step eq "prepare"} {
         incr mirrored
     }
     puts "top_eco_held: [dict size $chain_cells] chain cells, $mirrored mirrored about x = [format %.3f [um $axis]] um"
+
+    # A chain's head, the gate that drives its first net, is mirrored too
+    # unless it is a register, since the clock tree keeps its sinks. Left
+    # beside the old pins at the slice's east edge, a head sends its path
+    # east and back west past the slice: pred_tvalid's NOR2 stands there in
+    # the base, 73 um east of the gate that drives it.
+    set heads 0
+    dict for {name inst} $head_cells {
+        if {[dict exists $chain_cells $name]} continue
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        if {2 * $x + $width <= 2 * $axis} continue
+        $inst setLocation [expr {2 * $axis - $x - $width}] $y
+        incr heads
+        puts "top_eco_held: chain head $name ([[$inst getMaster] getName]) mirrored"
+    }
+    puts "top_eco_held: [dict size $head_cells] chain heads that are no register, $heads mirrored"
 
     # A chain net that spans more than repeater_span gets a repeater halfway.
     # The hop from pred_tready's hold chain to the slice spans about 115 um and
@@ -495,10 +518,11 @@ if {$step eq "prepare"} {
     }
 
     # The moved outputs are repaired ECO_PORT_MARGIN ps inside their budget,
-    # because flat timing counts it from a partition register while the top's
-    # own view credits the own tree shared with the launching register (an
-    # output that met the own view by 24.7 ps missed flat timing by 15.5 ps in
-    # run R14). The budget of 472 ps is restored after the repair.
+    # because this view reads the router's extraction, which puts the own
+    # tree's clock about 35 ps earlier at SS than sign-off's extraction does,
+    # and flat timing counts the budget from a partition register: the moved
+    # outputs read 44 to 58 ps worse in flat timing than here (run R27). The
+    # budget of 472 ps is restored after the repair.
     set port_margin $::env(ECO_PORT_MARGIN)
     set moved_outputs [get_ports -filter "direction == output" pred_*]
     set core_reference [at_mean_arrival clk_core]
@@ -595,11 +619,16 @@ if {$step eq "prepare"} {
         if {[string match FILLER* [$master getName]]} continue
         set name [$inst getName]
         dict set present $name 1
+        # A cell both resized and moved counts in both terms, as in the
+        # sign-off command's change goal.
         if {![dict exists $start_master $name]} {
             incr added
-        } elseif {[dict get $start_master $name] ne [$master getName]} {
+            continue
+        }
+        if {[dict get $start_master $name] ne [$master getName]} {
             incr resized
-        } elseif {[dict get $start_place $name] ne [$inst getLocation]} {
+        }
+        if {[dict get $start_place $name] ne [$inst getLocation]} {
             incr moved
         }
     }
@@ -646,6 +675,7 @@ if {$step eq "prepare"} {
     puts $channel [format "%-18s %d"   cells_added     $added]
     puts $channel [format "%-18s %d"   cells_resized   $resized]
     puts $channel [format "%-18s %d"   cells_moved     $moved]
+    puts $channel [format "%-18s %d"   change_sum      [expr {$added + $resized + $moved}]]
     puts $channel [format "%-18s %d"   cells_removed   $removed]
     puts $channel [format "%-18s %d"   clock_net_lines [llength $start_tree]]
     puts $channel [format "%-18s %d"   clock_changes   $tree_changes]
