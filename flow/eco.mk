@@ -57,6 +57,12 @@ ECO_MARGIN   ?= 1.0
 # every clock net open in the hub, the output slice's clock moved by 14.8
 # ps on one base and setup failed by 11.3 ps on the next. With the own tree
 # closed in the whole hub, 70 markers were left at x = 391 to 393 um.
+# Signal nets with wires within two tracks of the trunk's and the branches'
+# wires, on the same layer, stay held even beside a changed cell
+# (--keep-beside-nets), so that the branches keep their neighbours. Released
+# and routed again, such nets left the branches of u_pred and u_tile1, whose
+# pins came about 9 ps earlier at SS and the others 4 to 5 ps, and the
+# partition pins ended 11.1 ps apart (run R27).
 ECO_HUB      ?= 386 0 424 18
 ECO_HUB_FREE ?= 398 0 422 14
 ECO_HUB_NETS ?= clk_trunk_.*|clk_u_.*
@@ -64,7 +70,7 @@ ECO_EXIT     ?= 386 0 395 18
 ECO_HOLD     ?= --halo-tracks 1 --halo-layers M4,M5,M6,M7 --halo-nets '.*' \
                 --held-on u_tile0,u_tile1,u_tile2,u_tile3,u_pred \
                 --halo-skip $(ECO_HUB) --free-box $(ECO_HUB_FREE) --halo-skip-nets '$(ECO_HUB_NETS)' \
-                --halo-open $(ECO_EXIT)
+                --halo-open $(ECO_EXIT) --keep-beside-nets '$(ECO_HUB_NETS)' --keep-beside-tracks 2
 
 define eco_route
 	$(ECO_NETS) hold $(1).def $(1).held.def --route $(1).nets --tech-lef $(ECO_TECH_LEF) \

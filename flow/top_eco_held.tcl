@@ -399,7 +399,12 @@ if {$step eq "prepare"} {
 # Route between held nets
 # ---------------------------------------------------------------------------
 } elseif {$step eq "route"} {
-    read_layout
+    # The route loads the timing views and constraints, so that global
+    # routing gives the nets on late paths the upper layers, as it did in the
+    # base. Routed without timing, nets of pred_tready's enable trees that
+    # the repair had changed left M6 for M2 to M4 and lost 20 to 60 ps after
+    # the repair had met them (run R27).
+    read_timed
     set block [ord::get_db_block]
     set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -537,10 +542,13 @@ if {$step eq "prepare"} {
     # registers and the logic stay as the base has them. The setup margin,
     # which hold repair keeps too, covers the second route, which now takes
     # only the repaired nets. A margin of 10 ps cost 1,100 more resized cells
-    # than 5 ps and broke the change budget.
+    # than 5 ps and broke the change budget. No cell is made smaller: the
+    # repair reads the nets that it changes as estimates, and a buffer of
+    # pred_tready's enable tree that it weakened (BUFx6f SLVT to BUFx4 LVT)
+    # cost that path 40 ps once routed (run R27).
     set setup_margin 5
-    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_remap -copy_registers off -skip_placing_again
-    repair_timing -hold -hold_margin 0 -setup_margin $setup_margin -copy_registers off -skip_placing_again
+    repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_remap -copy_registers off -skip_placing_again -skip_size_down
+    repair_timing -hold -hold_margin 0 -setup_margin $setup_margin -copy_registers off -skip_placing_again -skip_size_down
     legalize
     set_output_delay {*}$core_reference -max 472 $moved_outputs
 

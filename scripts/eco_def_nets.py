@@ -267,6 +267,23 @@ def hold(args):
     open_boxes = [tuple(round(value * 1000) for value in box) for box in args.halo_open or []]
     blockages = []
 
+    # Signal wires within some tracks of these clock nets' wires, on the same
+    # layer, stay held, so that the clock keeps its neighbours and coupling.
+    beside = {}
+    if args.keep_beside_nets:
+        beside_pitches = routing_layers(args.tech_lef, "PITCH")
+        for name, statement in nets.items():
+            if "+ USE CLOCK" not in statement or not re.fullmatch(args.keep_beside_nets, name):
+                continue
+            converted = special_statement(name, statement, widths, vias)
+            if converted is None:
+                continue
+            for layer, x1, y1, x2, y2 in converted[1]:
+                reach = args.keep_beside_tracks * beside_pitches[layer]
+                beside.setdefault(layer, []).append((x1 - reach, y1 - reach, x2 + reach, y2 + reach))
+        beside = {layer: Boxes(boxes) for layer, boxes in beside.items()}
+    kept_beside = 0
+
     regular = []
     special = []
     released = []
@@ -293,6 +310,10 @@ def hold(args):
                 and any((free_box and free_box.touches(rect[1:])) or
                              (free_around and (free_layers is None or rect[0] in free_layers)
                               and free_around.touches(rect[1:])) for rect in rects):
+            if beside and any(rect[0] in beside and beside[rect[0]].touches(rect[1:]) for rect in rects):
+                kept_beside += 1
+                special.append(text_special)
+                continue
             regular.append(statement)
             released.append(name)
             continue
@@ -314,7 +335,8 @@ def hold(args):
         with open(args.released, "w") as handle:
             handle.write("".join(name + "\n" for name in released))
     print(f"eco_def_nets: {len(special)} nets held as special, {len(routed)} to route, "
-          f"{len(released)} released around the change, {len(blockages)} clock keep-outs")
+          f"{len(released)} released around the change, {kept_beside} kept beside clock nets, "
+          f"{len(blockages)} clock keep-outs")
 
 
 def splice(args):
@@ -369,6 +391,8 @@ def main():
     command.add_argument("--halo-skip", type=float, nargs=4, action="append")
     command.add_argument("--halo-skip-nets", default=".*")
     command.add_argument("--halo-open", type=float, nargs=4, action="append")
+    command.add_argument("--keep-beside-nets")
+    command.add_argument("--keep-beside-tracks", type=int, default=2)
     command.set_defaults(run=hold)
 
     command = commands.add_parser("splice")
