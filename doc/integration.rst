@@ -22,11 +22,11 @@ two port budgets, as the requirements' ECO section asks, on the base's
 routed database, and must keep the base's clock tree, partitions and every
 interface latency. Both revisions are laid out and their views are built.
 On the RTL of commit ``4b3a37e`` the base gives SIGNOFF PASS at every level
-(run R26). The ECO revision on it keeps every clock cell and wire of the
-base but fails the change goal (1,499 cells against 1,292), misses flat
-setup by 8.3 ps on ``pred_tvalid`` and leaves the partition clock pins 11.8
-ps apart at SS, and its wires move clock arrivals by up to 10.25 ps (run
-R26, specification sections 16 and 17). Release 2.0, on the RTL of commit
+(run R26), and so does the ECO revision on it (run R27), which meets the
+change goal (929 cells against 1,292), flat timing and the partition clock
+pins (6.4 ps apart at SS). It keeps every clock cell and wire of the base,
+but its wires move clock arrivals by up to 3.10 ps (run R27, specification
+sections 16 and 17). No release holds that RTL yet. Release 2.0, on the RTL of commit
 ``fe22a01``, is the last release: both revisions gave SIGNOFF PASS under the
 release bars (run R25), and its ECO met flat timing with the pins 9.1 ps
 apart. The ECO revision's own views come from its own extraction and carry
@@ -38,15 +38,15 @@ west third and widens the prediction output delay to 472 ps and the SRS
 input delay to 424 ps. It is a stage on the base's routed database (``make
 eco-final``). Each of its routes runs on a copy of the layout in which every
 other net is held and the tracks beside the clock wires are kept free, which
-leaves the clock tree's wires as they were. In run R26 the ECO routed with no
-marker and kept its port budgets, but missed the targets given above. The
+leaves the clock tree's wires as they were. In run R27 the ECO routed with no
+marker, kept its port budgets and met the targets given above. The
 project's clock comparison found every clock wire equal, but the arrivals
-moved by coupling (run R26, specification, section 17).
+moved by coupling (run R27, specification, section 17).
 
 .. image:: img/kfp_top_eco_routed.png
    :width: 640
 
-The picture shows the routed top of the ECO revision of run R26, with the
+The picture shows the routed top of the ECO revision of run R27, with the
 prediction pins on the south edge's west third.
 
 The open items are listed in the specification, section 17, and in the
@@ -222,23 +222,23 @@ constraints.
 ------------------
 
 The slack of both revisions in the top's sign-off runs and in flat timing
-is given in the following table (run R26).
+is given in the following table (base of run R26, ECO of run R27).
 
 ========================================== ========== ========== ========== ==========
 Figure                                     Base, top  Base, flat ECO, top   ECO, flat
 ========================================== ========== ========== ========== ==========
-Setup WNS, func, SS                        +47.6 ps   +33.4 ps   +26.9 ps   -8.3 ps
-Hold WNS, func, FF                         +14.6 ps   +5.8 ps    +14.1 ps   +8.3 ps
+Setup WNS, func, SS                        +47.6 ps   +33.4 ps   +23.6 ps   +32.7 ps
+Hold WNS, func, FF                         +14.6 ps   +5.8 ps    +14.7 ps   +5.5 ps
 Setup WNS, shift, SS                       +562.0 ps  +561.9 ps  +562.0 ps  +561.9 ps
 ========================================== ========== ========== ========== ==========
 
-Flat timing counts the port budgets from a partition register, while the
-top's own view takes an own register and credits the own tree that it
-shares with the launching register. The ECO therefore repairs the moved
-outputs 120 ps inside their budget on its own view. Flat timing of the base
-is limited inside the tiles. That of the ECO revision misses on
-``pred_tvalid``, from the output slice's port synchroniser to the moved pin,
-which the top's own view passes with room.
+Flat timing counts the port budgets from a partition register and reads the
+sign-off extraction, while the ECO's own view reads the router's
+extraction, which puts the own tree's clock about 35 ps earlier at SS. The
+ECO therefore repairs the moved outputs 80 ps inside their budget on its
+own view. Flat timing of the base is limited inside the tiles, and that of
+the ECO revision by ``pred_tready``'s paths into the output slice (+32.7 ps),
+0.7 ps ahead of the tiles.
 
 4 Clocks and resets
 ===================

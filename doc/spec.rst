@@ -1898,9 +1898,9 @@ ends and its timing-driven placement at a lower density (run R10).
 
 Every level was then taken through its clock tree, routing and GDS, and the
 sign-off command was run on it in full, both modes at every corner. The
-partitions are those of run R23 (RTL unchanged since, layouts equal), and
-the top and the ECO revision those of run R26 on the RTL of commit
-``4b3a37e``. The results are given in the following table, with setup at SS
+partitions are those of run R23 (RTL unchanged since, layouts equal), the
+top that of run R26 and the ECO revision that of run R27, on the RTL of
+commit ``4b3a37e``. The results are given in the following table, with setup at SS
 and hold at FF from the sign-off command's extraction. The top's cells are
 its own, without the partitions, and the partitions are timed at the top by
 their views.
@@ -1911,15 +1911,15 @@ Level           Die (um)          Cells     Util.     WNS    TNS   Hold   DRC   
 ``kfp_tile``    169.02 x 146.34   57,123    56.3%     +33.8  0     +8.5   0     PASS
 ``kfp_pred``    104.76 x 146.34   29,075    54.0%     +24.3  0     +9.2   0     PASS
 ``kfp_top``     852.768 x 170.10  13,995    80.9%     +47.6  0     +14.6  0     PASS
-ECO revision    852.768 x 170.10  14,479    81.0%     +26.9  0     +14.1  0     FAIL
+ECO revision    852.768 x 170.10  14,289    80.9%     +23.6  0     +14.7  0     PASS
 =============== ================= ========= ========= ====== ===== ====== ===== ========
 
-WNS, TNS and hold are in ps. The ECO revision fails the change goal: the
-sign-off command counts 484 cells added, 661 resized and 354 moved (the
-mirrored chains among them), 1,499 against the limit of 1,292, 3% of the
+WNS, TNS and hold are in ps. The ECO revision meets the change goal: the
+sign-off command counts 294 cells added, 330 resized and 305 moved (the
+mirrored chains among them), 929 against the limit of 1,292, 3% of the
 predictor's and the top's 43,070 placed cells of run R26, counted alike with
-taps, fill and partitions aside. On run R23's base the ECO of run R24 gave
-1,167. The top's utilisation counts the partitions as macros. Global
+taps, fill and partitions aside. The top's utilisation counts the partitions
+as macros. Global
 routing ended without overflow at every level, detailed routing with no
 violation, and the DRC deck found nothing beyond the classes that stock
 blocks break too. The whole design holds 271,562 placed cells, 2.11 times
@@ -1927,30 +1927,32 @@ the planned 129,000.
 
 Flat timing of the whole design (``tools/run_flat_timing.sh``), with every
 partition's routed netlist and extraction, is given in the following table
-(run R26). Its port budgets count from the mean arrival of every
-``clk_core`` register of the whole design, SRAMs and clock gates aside.
+(base of run R26, ECO of run R27). Its port budgets count from the mean
+arrival of every ``clk_core`` register of the whole design, SRAMs and clock
+gates aside.
 
 ====== ====== ============ ============ ============ ============
 Mode   Corner Base setup   Base hold    ECO setup    ECO hold
 ====== ====== ============ ============ ============ ============
-func   SS     +33.4 ps     +25.3 ps     -8.3 ps      +25.3 ps
-func   FF     +243.5 ps    +5.8 ps      +151.9 ps    +8.3 ps
+func   SS     +33.4 ps     +25.3 ps     +32.7 ps     +25.3 ps
+func   FF     +243.5 ps    +5.8 ps      +205.2 ps    +5.5 ps
 shift  SS     +561.9 ps    +25.3 ps     +561.9 ps    +25.3 ps
-shift  FF     +731.8 ps    +5.8 ps      +731.8 ps    +8.3 ps
+shift  FF     +731.8 ps    +5.8 ps      +731.8 ps    +5.5 ps
 ====== ====== ============ ============ ============ ============
 
 The ECO keeps every clock wire of the base. Every buffer on a moved output's
-chain east of the predictor's middle is mirrored about it, so each output
+chain east of the predictor's middle is mirrored about it, and so is the
+gate at the head of each chain unless it is a register, so each output
 leaves the slice westward, towards its new pin. The repair then works to
 5 ps of setup and 0 ps of hold on the top's own view, with the moved outputs
-120 ps inside their budget, because that view takes an own register as
-reference and credits the own tree that it shares with the launching
-register, while flat timing takes a partition register. Flat timing of the
-base is limited at SS inside the tiles. That of the ECO revision misses by
-8.3 ps at SS on ``pred_tvalid``, from the output slice's port synchroniser
-(``u_pred_out.u_sync_port``) to the moved pin, against a register of
-``u_tile2`` as reference, while the top's own view gives that path its
-budget with room.
+80 ps inside their budget, and makes no cell smaller. That view reads the
+router's extraction, which puts the own tree's clock about 35 ps earlier at
+SS than the sign-off command's extraction, and flat timing counts the
+budgets from a partition register, so the moved outputs read 44 to 58 ps
+worse in flat timing than on the ECO's view. The routes load the timing
+views, so that global routing gives the nets on late paths the upper
+layers. Flat timing of the base is limited at SS inside the tiles, and that
+of the ECO revision by ``pred_tready``'s paths into the output slice.
 
 16.1 Clock insertion
 --------------------
@@ -1975,13 +1977,14 @@ Top's port registers less own mean         SS     -1.6     +5.0     +20.5    +- 
 Top's port registers less own mean         FF     -5.8     +5.3     +19.9    +- 30        met
 ========================================== ====== ======== ======== ======== ============ =======
 
-In the ECO revision the partition pins lie 11.8 ps apart at SS (338.0 to
-349.8 ps) and 10.0 ps at FF (248.3 to 258.3 ps), beyond the 10 ps allowed
-(run R26). The ECO keeps every clock wire, but the coupling of its wires
-moves 4,250 of the 4,442 clock pins by more than 0.5 ps against the base, by
-up to 10.25 ps at SS. Long signal nets routed again beside changed cells
-leave the partitions' branches, whose pins come 5.2 to 10.2 ps earlier at
-SS, unevenly, and the repair's new wires come beside the own tree.
+In the ECO revision the partition pins lie 6.4 ps apart at SS (349.4 to
+355.8 ps) and 6.2 ps at FF (258.2 to 264.4 ps) (run R27). The ECO keeps
+every clock wire, and the signal nets within two tracks of the trunk's and
+the branches' wires stay held, but the coupling of its wires moves 3,956 of
+the 4,442 clock pins by more than 0.5 ps against the base, by up to 3.10 ps
+at SS. New wires beside the trunk in the hub, where its keep-outs are cut,
+make every pin below it later, and nets released beside changed cells leave
+the own tree's leaves over the output slice.
 
 17 Known limitations
 ====================
@@ -2007,17 +2010,19 @@ only                            reset, a queue pop with a request at the   runs 
                                 head of the queue) survive the top-level   cycle that either changes; the score
                                 bench; the tile's unit bench catches both  passes at 93.3% (run R11)
 ECO clock arrivals              every clock wire kept, but the ECO's       keep-outs of one track beside held clock
-                                wires move arrivals by up to 10.25 ps at   wires on M4 to M7 took the shift from
-                                SS (``u_tile1``'s clock pin) on the base   45.9 to 15.95 ps, and the clock wires at
-                                of run R26, against the project's 0.5 ps   the hub keep none, since keep-outs there
-                                (11.07 ps on the base of run R23, 15.95    left 43 to 106 routing markers (run
-                                ps on release 1.1's base)                  R15). Keep-outs kept over the slice took
+                                wires move arrivals by up to 3.10 ps at    wires on M4 to M7 took the shift from
+                                SS (the output slice's registers) on the   45.9 to 15.95 ps, and the clock wires at
+                                base of run R26 (run R27), against the     the hub keep none, since keep-outs there
+                                project's 0.5 ps (11.07 ps on the base of  left 43 to 106 routing markers (run
+                                run R23, 15.95 ps on release 1.1's base)   R15). Keep-outs kept over the slice took
                                                                            the shift from 27.53 to 11.07 ps (run
-                                                                           R24). Signal nets routed again beside
-                                                                           the branches cause the rest (runs R17,
-                                                                           R24), and leaving their own tracks open
-                                                                           in the keep-outs gained 0.1 ps and broke
-                                                                           a slew limit (run R24).
+                                                                           R24), and holding the signal nets
+                                                                           beside the trunk and the branches from
+                                                                           10.25 to 3.10 ps (run R27). New wires
+                                                                           beside the trunk in the hub, where its
+                                                                           keep-outs are cut, and nets released
+                                                                           beside the own tree's leaves over the
+                                                                           slice cause the rest (run R27).
                                                                            A corridor that isolates the port nets
                                                                            in the south channel left the channel's
                                                                            other nets no room (run R18), so a base
@@ -2032,18 +2037,6 @@ ECO clock arrivals              every clock wire kept, but the ECO's       keep-
                                                                            nets (run R21). Routing the port nets
                                                                            on their direct way moved the shortage
                                                                            to other nets or left markers (run R22)
-ECO revision on the base of     the change goal (1,499 cells against       none yet. The base's pads trim the
-run R26                         1,292), flat setup at SS (-8.3 ps on       partition pins in steps of about 16 ps
-                                ``pred_tvalid``) and the partition pins    at SS, which left them 8.6 ps apart, and
-                                (11.8 ps apart at SS, 10.0 ps at FF) are   the ECO's released nets leave the
-                                missed, while the ECO of run R24 met all   branches of ``u_pred`` and ``u_tile1``
-                                three on run R23's base                    about 5 ps more than the others. Holding
-                                                                           the signal nets beside the branches kept
-                                                                           every pin within 2.1 ps of the base and
-                                                                           the arrivals within 2.97 ps, but setup
-                                                                           fell to -24.3 ps on ``pred_tready``, and
-                                                                           by the ECO's own counts the goal stayed
-                                                                           over (run R26)
 Predictor mutants seen by no    two predictor mutants survive the top-     the bench checks data and the order
 bench                           level bench: a constant of the beam        within a track, and neither mutant
                                 write's state in ``kfp_pred_cfg`` and      changes either; the score passes at
@@ -2068,8 +2061,8 @@ Released top's clock spacing    no spacing rule: on release 1.1's base its sign-
 
 The RTL is frozen at commit ``4b3a37e``, the last change to ``rtl/``, and
 run R26 laid out every level from it. Its base gives SIGNOFF PASS at every
-level, but its ECO revision does not (section 17), so no release has been
-built from it. Release 2.0 holds the RTL of commit ``fe22a01``. A later
+level (run R26), and so does its ECO revision (run R27), but no release run
+has been made of it, so no release holds it. Release 2.0 holds the RTL of commit ``fe22a01``. A later
 change to ``rtl/`` needs a reason from a report, a review or a failing test,
 and a record in ``runs/``.
 

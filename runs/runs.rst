@@ -108,6 +108,11 @@ R26     kfp_top, leaf clusters 24  sign-off      +47.6           0          +14.
 R26     whole design, flat         timing        +33.4           0          +5.8      n/a       n/a     n/a
 R26     I/O ECO, slice exit open   sign-off      +26.9           0          +14.1     0         0       145,056
 R26     I/O ECO, flat              timing        -8.3            -8.3       +8.3      n/a       n/a     n/a
+R27     I/O ECO, head mirrored     sign-off      +4.5            0          +14.2     0         0       145,056
+R27     I/O ECO, untimed route     router        -61.1 to +6.7   n/a        +12.2     0         0       145,056
+        (23 trials)                              (flow)
+R27     I/O ECO, timed route       sign-off      +23.6           0          +14.7     0         0       145,056
+R27     I/O ECO, flat              timing        +32.7           0          +5.5      n/a       n/a     n/a
 ======  =========================  ============  ==============  =========  ========  ========  ======  ================
 
 2 Records
@@ -146,6 +151,8 @@ r24.rst       causes of the I/O ECO's misses on the repaired base,
 r25.rst       release run of both revisions, release 2.0
 r26.rst       register crossing mended, top laid out again, I/O
               ECO on the new base
+r27.rst       causes of the I/O ECO's misses on run R26's base, and
+              the ECO that meets them
 ============  =====================================================
 
 3 Releases

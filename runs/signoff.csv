@@ -57,18 +57,18 @@ kfp_top_eco,bench_symbol_cycles,132552
 kfp_top_eco,bench_symbol_end_ns,354494
 kfp_top_eco,bench_symbol_start_ns,229498
 kfp_top_eco,bench_track_latency_cycles,1992
-kfp_top_eco,cell_area_um2,2050.47
+kfp_top_eco,cell_area_um2,1993.01
 kfp_top_eco,core_area_um2,143952
 kfp_top_eco,die_area_um2,145056
-kfp_top_eco,eco_changed_cells,1499
+kfp_top_eco,eco_changed_cells,929
 kfp_top_eco,excepted_endpoints,376
 kfp_top_eco,exceptions,16
-kfp_top_eco,hold_slack_ns,0.014063
+kfp_top_eco,hold_slack_ns,0.014707
 kfp_top_eco,max_delays_ns,0.943
 kfp_top_eco,period_ns,0.943
-kfp_top_eco,power_mw,162.759
-kfp_top_eco,setup_slack_ns,0.02692
+kfp_top_eco,power_mw,162.746
+kfp_top_eco,setup_slack_ns,0.023639
 kfp_top_eco,synth_cells,7540
 kfp_top_eco,timed_endpoints,12679
 kfp_top_eco,track_latency_over_cycles,-558
-kfp_top_eco,wire_length_um,464082
+kfp_top_eco,wire_length_um,462804
