@@ -11,9 +11,8 @@ ECO_ENV    = LEVEL=kfp_top SDC=$(ECO_SDC) ABSTRACT_LEFS="$(TOP_LEFS)" ABSTRACT_V
              ECO_PORT_MARGIN=$(ECO_PORT_MARGIN) REPAIR_HOOK=$(ECO_REPAIR_HOOK)
 
 # The moved outputs are repaired ECO_PORT_MARGIN ps inside their budget
-# (flow/top_eco_held.tcl says why). In run R27, 80 ps left the outputs 13.5
-# ps or more in flat timing at SS, 60 ps left 2.4 ps, and 120 ps took 1,226
-# changed cells against 1,050.
+# (flow/top_eco_held.tcl says why). With 80 ps, the moved outputs of run
+# R27's ECO keep 46.5 ps or more in flat timing at SS.
 ECO_PORT_MARGIN ?= 80
 
 .PHONY: eco-io eco-final eco-gds eco-check

@@ -526,7 +526,7 @@ if {$step eq "prepare"} {
     # because this view reads the router's extraction, which puts the own
     # tree's clock about 35 ps earlier at SS than sign-off's extraction does,
     # and flat timing counts the budget from a partition register: the moved
-    # outputs read 44 to 58 ps worse in flat timing than here (run R27). The
+    # outputs read up to 58 ps worse in flat timing than here (run R27). The
     # budget of 472 ps is restored after the repair.
     set port_margin $::env(ECO_PORT_MARGIN)
     set moved_outputs [get_ports -filter "direction == output" pred_*]

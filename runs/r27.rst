@@ -189,7 +189,8 @@ The last line of each sign-off run::
 Flat timing of the ECO revision is limited at SS by ``pred_tready``'s paths
 into the output slice (+32.7 ps), 0.7 ps ahead of the tiles' own paths, and
 its hold at FF by a path from the predictor into the top's output slice
-(+5.5 ps). The partition clock pins lie at 349.4 to 355.8 ps at SS and
+(+5.5 ps). The moved outputs keep 46.5 ps or more at SS, ``pred_tvalid``
+77.5 ps (a query of the same flat session for the ports' worst paths). The partition clock pins lie at 349.4 to 355.8 ps at SS and
 258.2 to 264.4 ps at FF, 1.4 to 2.6 ps later than in the base on the
 router's extraction. ``make views`` built and read back 11 views of the ECO
 revision, 0 failed, and ``scripts/check_targets.py`` passed 18 of 18.
