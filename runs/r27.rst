@@ -195,6 +195,43 @@ its hold at FF by a path from the predictor into the top's output slice
 router's extraction. ``make views`` built and read back 11 views of the ECO
 revision, 0 failed, and ``scripts/check_targets.py`` passed 18 of 18.
 
+``make signoff`` on a clean clone
+=================================
+
+``make signoff`` ran on a clean clone of commit ``5def27b``, build folder
+empty, in 106 minutes. The base and the ECO came out byte for byte equal to
+the DEFs above, and each level's figures equal those given above. Its steps
+and wall times were these::
+
+    PASS  tile_layout           190 s
+    PASS  pred_layout            87 s
+    PASS  top_layout            252 s
+    PASS  eco_layout            132 s
+    FAIL  eco_clock               5 s
+    PASS  views                  97 s
+    PASS  signoff_kfp_pred     1148 s
+    PASS  signoff_kfp_tile     2610 s
+    PASS  signoff_kfp_top      3179 s
+    PASS  signoff_kfp_top_eco  3215 s
+    PASS  scan_shift             18 s
+    PASS  flat_timing            19 s
+    PASS  clock_report           17 s
+    PASS  eco_flat_timing        18 s
+    PASS  eco_clock_report       17 s
+    PASS  fourstate               0 s
+    PASS  tile_latency          137 s
+    PASS  targets                 1 s
+    signoff.sh: 17 passed, 0 open, 1 failed; logs in build/signoff-all
+
+The one failed step is ``make eco-clock`` (3,956 differences), which
+``signoff/pending`` lists as ``eco_clock_arrivals``. Every sign-off run gave
+SIGNOFF PASS; their lock check found no locked copy beside that clone and
+was not applicable there, and ``signoff lock`` in the working clone gave
+LOCK PASS. Its ``--record`` runs
+wrote the predictor's bench and power figures anew (symbol end 354,494 ns
+against 354,610, power 31.73 mW against 31.71), within the record check's
+2%, and ``runs/signoff.csv`` holds them.
+
 Not run or not met
 ==================
 

@@ -1,8 +1,8 @@
 name,figure,value
 kfp_pred,bench_fold,3
 kfp_pred,bench_symbol_cycles,132552
-kfp_pred,bench_symbol_end_ns,354610
-kfp_pred,bench_symbol_start_ns,229482
+kfp_pred,bench_symbol_end_ns,354494
+kfp_pred,bench_symbol_start_ns,229498
 kfp_pred,bench_track_latency_cycles,1992
 kfp_pred,cell_area_um2,4256.41
 kfp_pred,core_area_um2,15060.6
@@ -11,7 +11,7 @@ kfp_pred,excepted_endpoints,0
 kfp_pred,exceptions,4
 kfp_pred,hold_slack_ns,0.009192
 kfp_pred,period_ns,0.943
-kfp_pred,power_mw,31.7077
+kfp_pred,power_mw,31.7267
 kfp_pred,setup_slack_ns,0.024301
 kfp_pred,synth_cells,21962
 kfp_pred,timed_endpoints,19466
